@@ -1,0 +1,299 @@
+rxcorr interface specification
+==============================
+
+This is what the slice shows at its ports and registers. The arithmetic
+behind the envelope is in the slice plan (doc/plan.rst), sections Demodulator
+to Accumulator. Everything here is testable from the ports.
+
+Ports
+-----
+
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| Port               | Width | Dir | Clock    | Edge  | Meaning                              |
++====================+=======+=====+==========+=======+======================================+
+| clk_f              | 1     | in  |          | south | 1.125 GHz main clock; test clock in  |
+|                    |       |     |          |       | shift mode (100 MHz)                 |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| clk_ring           | 1     | in  |          | south | 100 MHz ring clock, asynchronous     |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| div_sync           | 1     | in  | clk_f    | south | divider phasing pulse                |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| rst_n              | 1     | in  | none     | south | core reset, active low, asynchronous |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| test_mode          | 1     | in  | static   | south | 1 selects clk_f for every clock      |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| scan_en            | 1     | in  | shift    | south | scan shift enable                    |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| scan_in            | 8     | in  | shift    | south | scan chain inputs                    |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| scan_out           | 8     | out | shift    | south | scan chain outputs                   |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| adc_data           | 96    | in  | clk_q    | west  | eight 12-bit samples, channel c in   |
+|                    |       |     |          |       | bits 12c+11 to 12c, two's complement |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| adc_valid          | 1     | in  | clk_q    | west  | sample strobe                        |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| fire_start         | 1     | in  | clk_q    | north | sample zero of a firing              |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| fire_second        | 1     | in  | clk_q    | north | 0 for sequence A, 1 for sequence B   |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| ring_in_data       | 8     | in  | clk_ring | north | ring byte from the previous slice    |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| ring_in_valid      | 1     | in  | clk_ring | north | ring byte valid                      |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| ring_out_data      | 8     | out | clk_ring | north | ring byte to the next slice          |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| ring_out_valid     | 1     | out | clk_ring | north | ring byte valid                      |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| ring_rst_n         | 1     | in  | none     | north | ring reset, active low, asynchronous |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| env_valid          | 1     | out | clk_q    | east  | envelope sample valid                |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| env_first          | 1     | out | clk_q    | east  | first sample of a line (depth 0,     |
+|                    |       |     |          |       | beam 0)                              |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| env_beam           | 3     | out | clk_q    | east  | beam of the sample                   |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+| env_data           | 16    | out | clk_q    | east  | envelope, unsigned                   |
++--------------------+-------+-----+----------+-------+--------------------------------------+
+
+Ports on clk_q are sampled and launched on clk_q rising edges. The block's
+clk_q rises on the clk_f edge two cycles after the edge that registers a
+``div_sync`` accepted in reset, and on every fourth clk_f edge after, so the top
+knows the phase at the boundary because it issues ``div_sync``. The parameter
+``BEAMS`` (6 to 8, default 8) gives the number of beams. ``scan_out`` is driven
+only in the layout, where the scan chains are stitched. In the RTL it is 0.
+
+Sampling
+--------
+
+- ``adc_valid`` is high in one clk_q cycle of every four while the ADC runs.
+  An ``adc_valid`` less than four clk_q cycles after the last accepted one is
+  ignored and sets ``strobe_error``. Longer gaps are allowed. The output then
+  comes later and is otherwise unchanged.
+- ``fire_start`` is accepted only in a cycle with an accepted ``adc_valid``,
+  with the core out of reset, and at least 64 samples after the last accepted
+  ``fire_start``. Otherwise it is ignored and sets ``fire_error``.
+- ``fire_second`` is read only with an accepted ``fire_start``.
+- The host must leave at least 1,024 samples between the firings, so that 512
+  depths fit. A shorter interval ends the earlier firing's window at the later
+  ``fire_start``; depths it leaves out are neither written nor output.
+- Outputs are defined once the ADC has run for 256 samples after the core
+  reset, since the FIR, sample store and correlator start with unknown
+  contents.
+
+Envelope stream
+---------------
+
+A B firing that follows an A firing gives the line's envelope. For each depth
+d = 0..511 it gives one sample for each beam b = 0..BEAMS-1 in that order, one a
+clk_q cycle at eight beams. With fewer beams the missing beams' cycles carry no
+sample. ``env_first`` is high with depth 0 of beam 0. ``env_beam`` gives the
+beam. ``env_valid`` is low in every other cycle, and the stream has no
+backpressure.
+
+- An A firing gives no output.
+- A B firing with no A firing since the last B firing or the core reset gives
+  no output and sets ``orphan_second``.
+- An A firing after an A firing replaces the first.
+
+The envelope rate is 100 samples per 100 clk_q cycles across a line's output
+at eight beams.
+
+The latency from the first sample of an echo at ``adc_data`` to its envelope
+peak, less the code length (1,024 clk_f cycles) and the beam delay (16 clk_f
+cycles a sample), is at most 400 clk_f cycles and is the same in every run.
+
+Register ring
+-------------
+
+Each slice has one register stage on the ring. A byte taken on
+``ring_in_data`` with ``ring_in_valid`` leaves on ``ring_out_data`` one
+clk_ring cycle later, changed only where this section says so. A frame is a
+run of consecutive valid bytes; one idle cycle at least separates frames.
+
+Header byte (the first byte of a frame):
+
++------+-----------+----------------------------------------------+
+| Bits | Field     | Meaning                                      |
++======+===========+==============================================+
+| 7    | broadcast | 1 for every slice                            |
++------+-----------+----------------------------------------------+
+| 6:5  | op        | 0 write, 1 read, 2 apply, 3 none             |
++------+-----------+----------------------------------------------+
+| 4    |           | reserved, passed on unchanged                |
++------+-----------+----------------------------------------------+
+| 3:0  | hop       | slices still to pass                         |
++------+-----------+----------------------------------------------+
+
+Every slice passes the header on with hop decremented modulo 16. A frame is
+for this slice when hop is 0 on arrival or broadcast is 1. With 16 slices or
+fewer a frame is taken by one slice at most, unless it is a broadcast.
+
++--------+-------------------------+--------------------------------------+
+| op     | Bytes after the header  | Action in the addressed slice        |
++========+=========================+======================================+
+| write  | address, data           | staging[address] = data              |
++--------+-------------------------+--------------------------------------+
+| read   | address, any byte       | the third byte is replaced by        |
+|        |                         | the register's value                 |
++--------+-------------------------+--------------------------------------+
+| apply  | none                    | starts an apply                      |
++--------+-------------------------+--------------------------------------+
+| none   | any                     | none                                 |
++--------+-------------------------+--------------------------------------+
+
+A frame that ends before its last byte is ignored. Bytes past the ones that
+the op needs are passed on and ignored. A broadcast read changes nothing.
+
+Registers
+---------
+
++-----------+-------+--------+------------------------------------------+---------+
+| Address   | Bits  | Access | Content                                  | Reset   |
++===========+=======+========+==========================================+=========+
+| 2e        | 7:0   | rw     | bits 7:0 of delay entry e = 8b + c       | none    |
++-----------+-------+--------+------------------------------------------+---------+
+| 2e+1      | 0     | rw     | bit 8 of delay entry e; bits 7:1 read 0  | none    |
++-----------+-------+--------+------------------------------------------+---------+
+| 0x80      | 3:0   | rw     | correlator weights, bit k-1 for stage k, | none    |
+|           |       |        | 1 for -1                                 |         |
++-----------+-------+--------+------------------------------------------+---------+
+| 0x81      | 2:0   | rw     | accumulator shift                        | none    |
++-----------+-------+--------+------------------------------------------+---------+
+| 0xC0      | 0     | r      | apply_pending                            | 0       |
++-----------+-------+--------+------------------------------------------+---------+
+| 0xC0      | 1     | r      | write_refused (sticky)                   | 0       |
++-----------+-------+--------+------------------------------------------+---------+
+| 0xC1      | 0     | r      | fire_error (sticky)                      | 0       |
++-----------+-------+--------+------------------------------------------+---------+
+| 0xC1      | 1     | r      | strobe_error (sticky)                    | 0       |
++-----------+-------+--------+------------------------------------------+---------+
+| 0xC1      | 2     | r      | orphan_second (sticky)                   | 0       |
++-----------+-------+--------+------------------------------------------+---------+
+| 0xC1      | 3     | r      | sync_slip (sticky)                       | 0       |
++-----------+-------+--------+------------------------------------------+---------+
+| 0xC1      | 4     | r      | apply_on_second (sticky)                 | 0       |
++-----------+-------+--------+------------------------------------------+---------+
+| 0xC1      | 5     | r      | core_in_reset                            | 1       |
++-----------+-------+--------+------------------------------------------+---------+
+| 0xC2      | 3:0   | r      | BEAMS                                    | BEAMS   |
++-----------+-------+--------+------------------------------------------+---------+
+
+Delay entry e holds the delay of beam b = e/8 and channel c = e mod 8 in
+quarter samples (0 to 507). An integer part of 127 is taken as 126 when it is
+loaded. Entries of beams at or above BEAMS read 0 and ignore writes. Every
+other address reads 0 and ignores writes.
+
+The staging registers (0x00 to 0x81) are not reset by either reset, so they
+are unknown after power-up. The host writes all of them before the first
+apply. The active set that the core uses is reset by the core reset to delays
+0, weights 0 and shift 3.
+
+The 0xC0 flags live in the clk_ring domain and clear on the ring reset. The
+0xC1 flags are set in the core and read through two-register synchronizers, so
+a flag shows in a read about three clk_ring cycles after it is set. They clear
+on the core reset. ``core_in_reset`` is 1 while the core is in reset.
+
+Apply
+-----
+
+An apply moves the whole staging set into the core's active set at the next
+accepted ``fire_start``.
+
+1. An apply frame for this slice flips the ring side's request toggle when no
+   apply is pending. It is ignored when one is pending.
+2. ``apply_pending`` is high from the apply frame until the core's acknowledge
+   toggle, synchronized back, matches the request.
+3. The core sees the request through a two-register synchronizer on clk_q. At
+   the next accepted ``fire_start`` it copies the staging set into the active
+   set and flips its acknowledge toggle. The new set applies from sample zero
+   of that firing in every unit: each unit copies its part of the active set
+   when the firing's tag reaches it.
+4. While ``apply_pending`` is high, a write frame for this slice is refused,
+   sets ``write_refused`` and changes nothing, because the core may copy the
+   staging set at any clk_q edge.
+5. An apply that is loaded by a B firing sets ``apply_on_second``, since the
+   line's two firings then used different sets.
+
+The least time from the apply header entering the first slice of the ring to
+the next ``fire_start`` is 220 ns: 16 stages of 10 ns, two cycles of decode,
+the synchronizer and margin. The host applies between lines and, before firing,
+reads ``apply_pending`` from every slice or waits that time. A ``fire_start``
+inside the window can find one slice loaded and the next not; the slice that
+loads at the following B firing then shows ``apply_on_second``.
+
+Conflicts
+---------
+
++----------------------------------------+-----------------------------------------------+
+| Case                                   | Outcome                                       |
++========================================+===============================================+
+| Sample store read and write of one     | Cannot occur: the write of sample n and the   |
+| word on one edge                       | last read of frame n-1 meet only at a delay   |
+|                                        | of 127, which is never used.                  |
++----------------------------------------+-----------------------------------------------+
+| Line buffer access                     | One access a clk_q cycle at most: beams 0 to 3|
+|                                        | and 4 to 7 alternate between the buffers in   |
+|                                        | groups of four cycles.                        |
++----------------------------------------+-----------------------------------------------+
+| Correlator delay macro                 | The read of a word precedes its write by one  |
+|                                        | cycle, so the old pair is read.               |
++----------------------------------------+-----------------------------------------------+
+| Ring write while an apply is pending   | Refused, ``write_refused`` set.               |
++----------------------------------------+-----------------------------------------------+
+| Apply frame while an apply is pending  | Ignored.                                      |
++----------------------------------------+-----------------------------------------------+
+| Apply request and ``fire_start`` in one| The core loads if the synchronized request is |
+| clk_q cycle                            | already pending at that edge, otherwise at    |
+|                                        | the next accepted ``fire_start``.             |
++----------------------------------------+-----------------------------------------------+
+| ``fire_start`` without ``adc_valid``   | Ignored, ``fire_error`` set.                  |
++----------------------------------------+-----------------------------------------------+
+| ``fire_start`` within 64 samples of    | Ignored, ``fire_error`` set.                  |
+| the last accepted one                  |                                               |
++----------------------------------------+-----------------------------------------------+
+| B firing without an A firing           | No output, ``orphan_second`` set.             |
++----------------------------------------+-----------------------------------------------+
+| ``div_sync`` while the core runs       | Ignored by the divider, so the line in flight |
+|                                        | is unchanged; ``sync_slip`` set unless the    |
+|                                        | divider was already in that phase.            |
++----------------------------------------+-----------------------------------------------+
+| ``adc_valid`` early                    | Ignored, ``strobe_error`` set.                |
++----------------------------------------+-----------------------------------------------+
+
+Resets
+------
+
++------------+------------------+----------------------------------+-----------------------------+
+| Reset      | Least length     | Clears                           | Keeps                       |
++============+==================+==================================+=============================+
+| rst_n      | 4 clk_f cycles   | every control register of clk_f, | staging, ring state and     |
+|            | low, then        | clk_h and clk_q; the active set; | ring flags; the divider     |
+|            | ``div_sync``     | the core flags; a pending apply  | runs on                     |
+|            | 4 clk_f cycles   | is cancelled                     |                             |
+|            | or more after    |                                  |                             |
+|            | the rise         |                                  |                             |
++------------+------------------+----------------------------------+-----------------------------+
+| ring_rst_n | 8 clk_ring       | ring control and flags; a pending| staging; the core           |
+|            | cycles low       | apply is cancelled               |                             |
++------------+------------------+----------------------------------+-----------------------------+
+
+- The core leaves reset 30 clk_f cycles after the edge that loads the divider
+  on ``div_sync``, on a clk_q rising edge. Until then ``adc_valid`` and
+  ``fire_start`` are ignored and ``env_valid`` is low. In the first clk_q
+  cycle after the release an ``adc_valid`` is accepted.
+- While the ring is in reset, ``ring_out_valid`` is low and ring bytes are
+  neither taken nor passed on. A frame that starts in the first clk_ring cycle
+  after the release is taken.
+- On its own reset each side of the apply handshake takes the other side's
+  synchronized toggle, so a reset cancels an apply and never creates one. When
+  both resets are asserted together, the core side sees the ring reset through
+  its own synchronizer, sets its toggle to 0, and the ring side follows, so
+  the pair settles within the least ring reset length.
+- The ring reset leaves the staging registers alone, so a ``fire_start`` just
+  after it, while the core still sees the old request, copies the complete
+  staged set. A staging write can only come after the ring reset ends, by
+  which time the core's synchronizer holds the cancelled request.
+- A core reset in mid-line drops the line: no output comes from firings begun
+  before it, and the first B firing after it is an orphan.

@@ -1,0 +1,110 @@
+kind = "block"
+kit = "asap7"
+cells = 100000                 # ceiling, twice the planned 50,000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_2048x39 = 4.0
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeram_32x46 = 3.0
+macro_mw.fakeregfile_64x64 = 3.0
+macro_mw.fakeram7_128x64 = 3.0
+macro_mw.fakeram_256x64 = 3.0
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk_f"]
+modes = ["func"]
+period_ns = 0.888889
+uncertainty_ns = [0.008, 0.026667]
+
+[[timing.clock]]
+name = ["clk_h"]
+modes = ["func"]
+period_ns = 1.777778
+uncertainty_ns = [0.008, 0.053333]
+
+[[timing.clock]]
+name = ["clk_q"]
+modes = ["func"]
+period_ns = 3.555556
+uncertainty_ns = [0.008, 0.106667]
+
+[[timing.clock]]
+name = ["clk_ring"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+# PORTS
+[[timing.port]]
+name = ["adc_*"]
+modes = ["func"]
+input_ns = [0.0, 1.6]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["fire_*"]
+modes = ["func"]
+input_ns = [0.0, 1.95]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["div_sync"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["env_*"]
+modes = ["func"]
+output_ns = [0.0, 1.8]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# BENCH GOALS
+[[goal]]
+figure = "bench_envelope_rate_pct"
+min = 75
+
+[[goal]]
+figure = "bench_max_excess_latency_f"
+max = 400
+
+[[goal]]
+figure = "excess_latency_spread_f"
+value = "bench_max_excess_latency_f - bench_min_excess_latency_f"
+max = 0
