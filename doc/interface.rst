@@ -72,8 +72,8 @@ Sampling
   ignored and sets ``strobe_error``. Longer gaps are allowed. The output then
   comes later and is otherwise unchanged.
 - ``fire_start`` is accepted only in a cycle with an accepted ``adc_valid``,
-  with the core out of reset, and at least 64 samples after the last accepted
-  ``fire_start``. Otherwise it is ignored and sets ``fire_error``.
+  with the core out of reset, and at least 64 accepted samples after the last
+  accepted ``fire_start`` (sample zero plus 64 is the first accepted). Otherwise it is ignored and sets ``fire_error``.
 - ``fire_second`` is read only with an accepted ``fire_start``.
 - The host must leave at least 1,024 samples between the firings, so that 512
   depths fit. A shorter interval ends the earlier firing's window at the later
@@ -279,8 +279,8 @@ Resets
 |            | cycles low       | apply is cancelled               |                             |
 +------------+------------------+----------------------------------+-----------------------------+
 
-- The core leaves reset 30 clk_f cycles after the edge that loads the divider
-  on ``div_sync``, on a clk_q rising edge. Until then ``adc_valid`` and
+- The core leaves reset 30 clk_f cycles after the clk_f edge that registers
+  an accepted ``div_sync``, on a clk_q rising edge. Until then ``adc_valid`` and
   ``fire_start`` are ignored and ``env_valid`` is low. In the first clk_q
   cycle after the release an ``adc_valid`` is accepted.
 - While the ring is in reset, ``ring_out_valid`` is low and ring bytes are

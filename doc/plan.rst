@@ -357,7 +357,8 @@ is seen:
    with (0,0), so the next clk_f edge is a rising edge of clk_h and clk_q.
    A ``div_sync`` while ``rst_n`` is still low, or synchronizing, is ignored.
 2. The clk_f, clk_h and clk_q logic leave reset together on the eighth clk_q
-   rising edge after the last such load, 30 clk_f cycles after it. Each
+   rising edge after the last such load, which is 30 clk_f cycles after the
+   edge that registers that ``div_sync``. Each
    domain's reset register takes the release from a clk_f register that
    changes one clk_f cycle before that edge.
 3. A ``div_sync`` while the core runs never touches the divider, so no clock
