@@ -77,7 +77,11 @@ Sampling
 - ``fire_second`` is read only with an accepted ``fire_start``.
 - The host must leave at least 1,024 samples between the firings, so that 512
   depths fit. A shorter interval ends the earlier firing's window at the later
-  ``fire_start``; depths it leaves out are neither written nor output.
+  ``fire_start``. Depths that it leaves out, and held beams of a depth not
+  yet delivered when the next firing's first result arrives, are neither
+  written nor output. A B firing outputs every depth of its own window, so
+  depths that a shortened A firing did not write give envelopes from older
+  line-buffer contents.
 - Outputs are defined once the ADC has run for 256 samples after the core
   reset, since the FIR, sample store and correlator start with unknown
   contents.
