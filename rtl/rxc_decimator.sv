@@ -57,14 +57,22 @@ module rxc_decimator (
 
   // Checks of the crossing: a load only at the end of an odd phase, and never on two
   // consecutive clk_f edges, so that clk_h sees every pair for one whole period.
+  // The checks start once the reset has been seen, since the state before it is arbitrary.
   logic pair_loaded;
+  logic checking_f;
 
   always_ff @(posedge clk_f) begin
     pair_loaded <= pair_load;
   end
 
   always_ff @(posedge clk_f) begin
-    if (!rst_f && pair_load) begin
+    if (rst_f) begin
+      checking_f <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_f) begin
+    if (checking_f && !rst_f && pair_load) begin
       assert (phase_f[0]) else $error("pair register loaded at an even phase");
       assert (!pair_loaded) else $error("pair register loaded on consecutive clk_f edges");
     end
@@ -204,13 +212,20 @@ module rxc_decimator (
   // before or after the shared edge depending on the simulator's event order; phase_f[1]
   // equals phase_f[0] at a clk_q edge in both cases (3 before it, 0 after).
   logic output_loaded;
+  logic checking_h;
 
   always_ff @(posedge clk_h) begin
     output_loaded <= phase_h;
   end
 
   always_ff @(posedge clk_h) begin
-    if (!rst_h) begin
+    if (rst_h) begin
+      checking_h <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_h) begin
+    if (checking_h && !rst_h) begin
       assert (phase_h == (phase_f[1] == phase_f[0])) else $error("output register loaded off a clk_q edge");
       assert (!(phase_h && output_loaded)) else $error("output register loaded on consecutive clk_h edges");
     end
