@@ -1,0 +1,248 @@
+rxcorr floorplan
+================
+
+The slice is a flat block of about 40,000 cells and ten macros, laid out as
+a rectangle 3 high by 2 wide. The floorplan follows the data flow from the
+ADC pins on the west edge to the envelope pins in the north-east corner. The
+scripts are flow/floorplan.tcl and flow/place.tcl, with their settings in
+flow/settings.tcl and the pin order in flow/pins.tcl. Every size below is
+worked out by the scripts from the netlist and the macros they find by
+master name, so none of it is typed in.
+
+Outline
+-------
+
+The core area is the cell area with scan plus the macro area, divided by
+the utilization target of 0.52. Each plain register is counted at the area of
+its scan twin, because the swap to scan registers comes after the outline is
+fixed. The width is rounded to the 0.054 um site and the height to the
+0.27 um row.
+
+============================================= ==================
+Quantity                                      Value
+============================================= ==================
+Cell area with scan registers                 7,304.1 um2
+Macro area                                    9,263.1 um2
+Core, width by height                         145.746 x 218.700 um
+Core area                                     31,874.7 um2
+Utilization as planned                        51.98 %
+Die, with a 1.08 um margin on every side      147.906 x 220.860 um
+============================================= ==================
+
+The line buffers are 166.6 um tall. With their 0.54 um halos and two rows
+they need 168.2 um of core height, which the 218.7 um core leaves with room
+above them for the output stage. The script stops with an error when a
+smaller netlist would give a core too short for them.
+
+Macros
+------
+
+We place the macros by the data flow in the plan, on the 0.054 um site grid
+in x. In y every macro sits on a multiple of 0.048 um, which puts its M4 pins
+(0.06 um above its edge) on the M4 tracks. All signal pins of these macros
+lie on M4 at their west edge, so a macro mirrored about the y axis (MY) has
+its pins on the east.
+
+===================================== ==================== ====== ========= =========
+Instance                              Master               Orient x (um)    y (um)
+===================================== ==================== ====== ========= =========
+u_acc.u_line0.u_macro                 fakeram7_2048x39     MY      92.124     1.104
+u_acc.u_line1.u_macro                 fakeram7_2048x39     R0     126.468     1.104
+u_bf.g_store[0].u_store.u_macro       fakeregfile_128x64   MY      33.102   147.312
+u_bf.g_store[1].u_store.u_macro       fakeregfile_128x64   MY      33.102   111.552
+u_bf.g_store[2].u_store.u_macro       fakeregfile_128x64   MY      33.102    75.792
+u_bf.g_store[3].u_store.u_macro       fakeregfile_128x64   MY      33.102    40.032
+u_cor.u_stage3.g_delay4.u_ram.u_macro fakeram7_128x64      MY      50.706   121.728
+u_cor.u_stage4.g_delay8.u_ram.u_macro fakeram_256x64       MY      50.706    77.568
+u_cor.u_stage1.g_delay1.u_ram.u_macro fakeram_32x46        R0      77.166   119.952
+u_cor.u_stage2.g_delay2.u_ram.u_macro fakeregfile_64x64    R0      77.166    89.760
+===================================== ==================== ====== ========= =========
+
+- The line buffers stand on the south edge, the eastern one flush with the
+  core's east edge. The western one is mirrored, so both pin edges face the
+  14 um channel between them, where the accumulator sits.
+- The four store macros form a column at 0.22 of the core width, centred in
+  height, with macro 0 at the top like ADC channel 0. They are mirrored so
+  that their pins face the adder tree to the east.
+- The correlator's delay macros stand in two stacks with a 9.72 um channel
+  between them, 0.6 of the way from the store column to the line buffers.
+  Stages 3 and 4 on the west are mirrored, stages 1 and 2 on the east are
+  not, so all four face the correlator in the channel.
+
+Keep-outs
+---------
+
+Every macro has a halo of 1.08 um in x and 0.54 um in y, and the rows are cut
+that far from it. Each macro input needs about five hold buffers near its
+pin, so a soft placement blockage runs along the pin edge beyond the halo.
+Global placement leaves it empty and legalization may use it, so the buffers
+that hold repair adds later find room there. Its width is the area of those
+buffers (BUFx2, 0.0729 um2 each) over the height of the macro, and at least
+1.08 um.
+
+==================== ====== =============
+Master               Inputs Band (um)
+==================== ====== =============
+fakeram7_2048x39     53     1.08
+fakeregfile_128x64   146    1.62
+fakeram_256x64       75     1.08
+fakeram7_128x64      74     1.30
+fakeregfile_64x64    144    1.89
+fakeram_32x46        54     1.78
+==================== ====== =============
+
+Pins
+----
+
+Pins on the west and east edges are on M4, those on the north and south edges
+on M5, each on a track of its layer. The order along each edge is fixed, and
+the script places the pins in exactly this order.
+
+======= ================= ============================================================
+Edge    Direction         Order
+======= ================= ============================================================
+West    north to south    adc_data[0] to adc_data[47] (channels 0 to 3), adc_valid,
+                          adc_data[48] to adc_data[95] (channels 4 to 7)
+North   west to east      fire_start, fire_second, ring_rst_n, ring_in_valid,
+                          ring_in_data[0] to [7], ring_out_data[0] to [7],
+                          ring_out_valid
+East    north to south    env_valid, env_first, env_beam[0] to [2],
+                          env_data[0] to [15]
+South   west to east      scan_in[0], scan_out[0], scan_in[1], scan_out[1],
+                          scan_in[2], scan_out[2], scan_in[3], scan_out[3],
+                          scan_en, test_mode, rst_n, div_sync, clk_f, clk_ring,
+                          scan_in[4], scan_out[4], scan_in[5], scan_out[5],
+                          scan_in[6], scan_out[6], scan_in[7], scan_out[7]
+======= ================= ============================================================
+
+- The ADC pins are spread evenly along the store column, so each pair of
+  channels lies beside the macro that holds it.
+- The envelope pins start 2 um below the north-east corner of the core at a
+  pitch of 1.2 um, above the line buffers.
+- The north pins run from 0.08 to 0.5 of the core width, over the
+  demodulator and the ring logic.
+- The south pins run from 0.04 of the core width to 2 um short of the western
+  line buffer, which puts clk_f at x = 54.5 um.
+
+Tracks and layers
+-----------------
+
+Signals route on M2 to M7. M1 carries only the cell pins and rails. M8 and M9
+have no routing tracks at all, so they carry the power grid alone.
+
+M7 tracks lie at x = 0.016 + 0.064 k um. Every track with k mod 3 = 2 is left
+out of the router's tracks and is kept for the top's buses across the slice
+array. The router sees two patterns at a 0.192 um step, from 0.016 and
+0.080 um.
+
+Power grid
+----------
+
+============ ============ ========== ========== ==========================================
+Layer        Width (um)   Spacing    Pitch      Placement
+============ ============ ========== ========== ==========================================
+M1, M2       0.018        rows       0.54       rails along the rows
+M5           0.12         0.072      5.4        across the macros' M4 supply pins
+M6           0.288        0.096      5.4        pairs, VSS first
+M8           1.6          3.8        10.8       in the gaps between the M6 pairs
+M9           1.6          3.776      10.752     centred on M7 tracks with k mod 3 = 0
+============ ============ ========== ========== ==========================================
+
+- The M5 straps cross the macros and join their M4 supply pins through the
+  macro grid.
+- M6 joins M9 by via stacks where the straps cross. Each stack has one column
+  of cuts, so its M7 pad is one track wide (0.032 um) and sits on an unreserved
+  track. The neighbouring reserved track then keeps the least M7 spacing of
+  0.032 um to it.
+- The M9 pitch and the spacing of the VDD and VSS straps are whole multiples
+  of 0.192 um, so every stack lands on such a track.
+- The M8 straps keep 1.56 um from the M6 pairs, so the M8 pads of the stacks
+  never meet an M8 strap of the other net.
+- The cut pitch is 0.08 um between M6 and M7 and 0.114 um between M8 and M9.
+  The block's supply pins are the M9 straps.
+- M8 and M9 get a sheet resistance of 0.0084 and 0.0089 ohm for drop
+  analysis, which the kit leaves out.
+
+Taps
+----
+
+Tap cells (TAPCELL_ASAP7_75t_R) stand every 25 um along each row and as end
+caps, so every cell lies within 30 um of a tap in its own row. Rows are cut at
+the macro halos, and the row pieces beside the macros get taps like the rest.
+
+Scan
+----
+
+The scan registers of ASAP7 (SDFHx1 to x3) have only a QN output, like the
+DFFHQNx1 to x3 that synthesis uses, so the floorplan swaps each plain register
+for its twin with the same D, CLK and QN. SE goes to scan_en. The chains
+invert at every stage, which the test patterns allow for. The two divider
+registers are found as the registers whose output reaches a clock pin, and
+stay plain.
+
+After the first global placement the registers are stitched by location into
+eight chains of equal length. The registers are sorted by x into eight strips,
+west to east like the scan pins. Each chain runs north up the western half of
+its strip and back south down the eastern half, so both its ends lie near the
+south edge. A register whose D input comes straight from an asynchronous
+input or from a register of another clock domain is the first stage of a
+synchronizer, and no chain ends on one. The RTL ties scan_out low, and that
+driver is replaced by a buffer from the chain's last QN.
+
+Placement
+---------
+
+Global placement is timing-driven and routability-driven at a target density
+of 0.62. After the stitch, the divider, the clock muxes and the bypass delays
+are moved beside the clk_f pin and held there while a second, incremental
+global placement pulls their neighbours after them. repair_design and
+detailed placement follow.
+
+Results
+-------
+
+Taken at placement, with ideal clocks at SS:
+
+================================================ =================================
+Figure                                           Value
+================================================ =================================
+Utilization as planned (floorplan, with scan)    51.98 %
+Utilization after global placement               52.55 %
+Utilization after repair_design                  52.61 % (53.14 % with taps)
+Scan registers                                   11,680, eight chains of 1,460
+Worst setup slack, clk_f                         -6.9 ps (u_bf.u_partial.rotated_i)
+Worst setup slack, clk_h and clk_q               +93.7 ps and +285.6 ps
+Global route overflow                            none, 6.9 % of the tracks used
+Run time on 4 threads                            floorplan 2.5 s, placement 19 s
+================================================ =================================
+
+Timing-driven placement resizes cells, which adds 0.57 points of utilization
+before repair. The utilization as planned is the floorplan figure, since that
+is the area with scan and before any repair.
+
+Floorplan check
+---------------
+
+scripts/check_floorplan.tcl reads the placed DEF, the floorplan DEF beside it
+and the flow settings, and exits with 1 when any of these is off target:
+
+- utilization at the floorplan within 0.5 points of 52 %, and at most 62 %
+  after repair,
+- macro halos, and the hold-buffer room at each pin edge,
+- a tap within 30 um of every cell in its row,
+- the side, layer and order of every pin,
+- the macro count, orientations, positions and M4 pins on track,
+- eight chains from scan_in[i] to scan_out[i] that hold every scan register,
+  with SE on scan_en, no divider register on a chain and no chain ending on
+  the first stage of a synchronizer,
+- no routing tracks, signal wires or pins above M7, and supply shapes on M8
+  and M9,
+- no router track on a reserved M7 track, and no M7 shape, supply or signal,
+  within 0.032 um of one.
+
+The check traces clocks on its own from the netlist in the DEF. A register
+belongs to the clock domain of the cell that drives its clock through
+buffers and clock gates, which flow/settings.tcl maps to the core and ring
+domains. tests/cases/floorplan_pins holds the placed pins twice, once as
+placed and once with adc_data[0] moved to the east edge, and its run.sh
+expects the check to pass on the first and to fail on the second.

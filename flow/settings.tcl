@@ -1,0 +1,66 @@
+# SIZING
+set flow(utilization)        0.52   ;# cells with scan and macros over the core, at global placement
+set flow(aspect)             1.5    ;# core height over width
+set flow(core_margin)        1.08   ;# die edge to core, four rows
+set flow(max_placed_util)    0.62   ;# ceiling after repair_design
+
+# MACROS
+set flow(macro_halo)         1.08   ;# hard keep-out, rows are cut this far from a macro
+set flow(macro_halo_y)       0.54
+set flow(hold_buffers)       5      ;# hold buffers kept room for, per macro input
+set flow(hold_buffer_cell)   BUFx2_ASAP7_75t_R
+set flow(buffer_channel)     14.0   ;# least width between the two line buffers
+set flow(store_column_x)     0.22   ;# share of the core width
+set flow(column_gap)         2.16   ;# between stacked macros
+set flow(correlator_channel) 9.72   ;# between the two flanks of the correlator
+set flow(correlator_x)       0.6    ;# share of the way from the store column to the line buffers
+
+# TRACKS AND LAYERS
+set flow(signal_layers)      {M2 M7}
+set flow(clock_layers)       {M4 M7}
+set flow(power_layers)       {M8 M9}
+set flow(m7_pitch)           0.064
+set flow(m7_offset)          0.016
+set flow(m7_period)          3      ;# every third M7 track is kept for the top
+set flow(m7_reserved)        2      ;# index within the period of the reserved track
+set flow(m7_width)           0.032
+set flow(m7_spacing)         0.032
+
+# TAPS
+set flow(tap_cell)           TAPCELL_ASAP7_75t_R
+set flow(tap_distance)       25.0
+set flow(tap_reach)          30.0   ;# farthest a cell may be from a tap along its row
+
+# POWER GRID
+set flow(m5_strap)           {0.12 0.072 5.4 0.3}     ;# width spacing pitch offset
+set flow(m6_strap)           {0.288 0.096 5.4 0.513}
+set flow(m8_strap)           {1.6 3.8 10.8}           ;# width spacing pitch
+set flow(m9_strap)           {1.6 3.776 10.752}       ;# width spacing pitch, offset from the M7 grid
+set flow(m8_rc)              8.4e-3
+set flow(m9_rc)              8.9e-3
+
+# PINS
+set flow(pin_layer_h)        M4     ;# west and east edges
+set flow(pin_layer_v)        M5     ;# north and south edges
+set flow(pin_pitch)          1.2
+
+# SCAN
+set flow(scan_chains)        8
+set flow(async_inputs)       {rst_n ring_rst_n}
+set flow(clock_families)     {{clk_f clk_h clk_q} {clk_ring}}
+set flow(scan_pairs)         {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+# The checker's own view of the clocks: what each register's clock comes
+# from, through buffers and clock gates.
+set flow(clock_roots) {
+  core {{port clk_f} u_clocks.u_mux_h.u_mux u_clocks.u_mux_q.u_mux}
+  ring {{port clk_ring} u_clocks.u_mux_r.u_mux}
+}
+
+# PLACEMENT
+# Cells the repairs may not choose, as in synthesis but for the scan flops.
+set flow(dont_use)           {*x1p*_ASAP7* *xp*_ASAP7* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set flow(place_density)      0.62
