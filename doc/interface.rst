@@ -93,8 +93,9 @@ A B firing that follows an A firing gives the line's envelope. For each depth
 d = 0..511 it gives one sample for each beam b = 0..BEAMS-1 in that order, one a
 clk_q cycle at eight beams. With fewer beams the missing beams' cycles carry no
 sample. ``env_first`` is high with depth 0 of beam 0. ``env_beam`` gives the
-beam. ``env_valid`` is low in every other cycle, and the stream has no
-backpressure.
+beam and holds between samples (0 after the core reset). ``env_data`` is
+defined only with ``env_valid``. ``env_valid`` is low in every other cycle,
+and the stream has no backpressure.
 
 - An A firing gives no output.
 - A B firing with no A firing since the last B firing or the core reset gives

@@ -233,8 +233,16 @@ module rxc_accumulator (
     end
   end
 
+  // The beam output holds between samples and is known from the reset on.
   always_ff @(posedge clk_q) begin
-    env_beam <= beam_cordic[3];
+    if (rst_q) begin
+      env_beam <= 3'd0;
+    end else if (valid_cordic[3]) begin
+      env_beam <= beam_cordic[3];
+    end
+  end
+
+  always_ff @(posedge clk_q) begin
     if (saturated_cordic[3] || envelope > 24'd65535) begin
       env_data <= 16'hffff;
     end else begin
