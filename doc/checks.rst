@@ -1,0 +1,186 @@
+rxcorr own checks
+=================
+
+The sign-off command judges the bench, gate simulation, equivalence,
+crossings, timing, layout and decks. Five short checks of our own cover the
+targets that it does not measure: scan shift, a four-state reset, the clock
+trees and crossing skew, the cell and floorplan figures of the final layout,
+and the latency at two reset-to-``div_sync`` offsets. Each ends with a
+non-zero exit and a line that names the fault, and each has a bad input in
+``tests/cases`` that it must refuse.
+
+The checks read the final layout in ``build/rxcorr``: the netlist
+``6_final.v``, the DEF ``6_final.def`` and the parasitics ``6_final.spef``
+written after routing. Make variables ``CHECK_NETLIST``, ``CHECK_DEF`` and
+``CHECK_SPEF`` point them at another stage, for example the placed netlist.
+Scratch output goes to ``build/checks``. Tool versions and the tool behind
+each step are listed in the README of the tools folder.
+
+Running
+-------
+
++-------------------+-------------------------------------------+--------------+
+| Target            | Check                                     | Time         |
++===================+===========================================+==============+
+| ``check-scan``    | shift through the eight scan chains       | 5 s          |
++-------------------+-------------------------------------------+--------------+
+| ``check-reset``   | no unknown control output after reset     | 5 s          |
++-------------------+-------------------------------------------+--------------+
+| ``check-clocks``  | insertion delay, skew and crossing skew   | 15 s         |
++-------------------+-------------------------------------------+--------------+
+| ``check-layout``  | SLVT share, utilization, pin sides, M7    | 35 s         |
++-------------------+-------------------------------------------+--------------+
+| ``check-latency`` | equal latency at two reset offsets        | 3 min        |
++-------------------+-------------------------------------------+--------------+
+| ``checks``        | all five                                  |              |
++-------------------+-------------------------------------------+--------------+
+| ``check-cases``   | every check on its bad input              | 5 s          |
++-------------------+-------------------------------------------+--------------+
+
+The targets are defined in ``scripts/checks/checks.mk``, which the Makefile
+includes. The netlist simulations use the kit's Verilog cell models, with
+the LVT and SLVT cells renamed from the RVT text at run time, and the macro
+models of the bench.
+
+Scan shift
+----------
+
+The chains are traced in the netlist from each ``scan_out`` back to its
+``scan_in``, through buffers, inverters and the scan input of each SDFH
+flop. Every flop on a chain must have its scan enable on ``scan_en``, and
+every scan flop must be on a chain. The trace gives each chain's length and
+whether it inverts: an SDFH flop has only QN, so each flop inverts once,
+and every inverter on the way adds one.
+
+The netlist then runs in the four-state simulator in shift mode
+(``test_mode`` and ``scan_en`` high, 100 MHz on ``clk_f``). Each chain gets
+its own pseudo-random stream, and the bit sent before clock edge k must
+appear on ``scan_out``, inverted where the chain inverts, after edge
+k + length - 1. The 96 bits after the first full pass are compared on
+every chain. The chain lengths are reported and not judged, since the
+floorplan check holds them to the balance target.
+
+Bad input ``scan_gated_chain``: chain 6 is clocked through a clock gate
+whose test enable is tied low, so it never shifts.
+
+Four-state reset
+----------------
+
+A short bench drives the reset sequence of the interface specification
+(section Resets) with every data input at 0: ``rst_n`` low for 8 cycles,
+``div_sync`` 5 cycles after its rise, then 31 cycles, and the ring reset
+released after it. From there every ``clk_f`` cycle for 400 cycles must show
+known ``env_valid``, ``env_first`` and ``env_beam``, and every ring cycle a
+known ``ring_out_valid`` and, while it is high, a known ``ring_out_data``.
+Three ring reads (0xC0 to 0xC2) make the ring drive valid bytes. The bench
+then switches to shift mode, flushes the longest chain with zeros and
+requires a known ``scan_out`` for 16 cycles.
+
+All registers and memories start unknown, and the divider too, as at
+power-up. Note that ``env_beam`` is judged in every cycle, not only with
+``env_valid``.
+
+Bad input ``reset_unknown_valid``: ``env_valid`` comes from a register that
+no reset reaches.
+
+Clock trees and crossings
+-------------------------
+
+A Tcl script reads the routed DEF, the SPEF and the Liberty of one corner
+(SS or FF, with the macros' typical view at both), then the SDC of one mode,
+and propagates the clocks. It runs four times: two modes at two corners.
+For every register and macro clock pin it writes the clock and the rising
+arrival from the clock's port, so the divided clocks count from the
+``clk_f`` port through the divider and the bypass mux. Clock gates are part
+of the tree and are not sinks. The two divider registers sit at the root of
+``clk_f``, ahead of its tree, and start the divided clocks, so they are
+reported as their own group and not held to the ``clk_f`` skew.
+
+The arrivals are nominal. The OCV derates of the SDC are removed, because
+the sign-off timing applies them itself.
+
+Crossing register pairs come from the functional mode at SS. For each
+ordered pair of ``clk_f``, ``clk_h`` and ``clk_q`` the timer lists up to
+1,000 paths to every capture pin, at setup and at hold, and each launching
+register is paired with the capturing one. The shift mode judges the same
+pairs with its own arrivals, and groups the sinks by their functional clock.
+
++----------------------------------------+--------+
+| Limit                                  | ps     |
++========================================+========+
+| insertion delay, ``clk_f``             | 350    |
++----------------------------------------+--------+
+| insertion delay, ``clk_h``, ``clk_q``  | 420    |
++----------------------------------------+--------+
+| skew within each clock                 | 80     |
++----------------------------------------+--------+
+| launch minus capture arrival, crossing | 80     |
++----------------------------------------+--------+
+
+Insertion is the latest sink arrival, and skew the latest less the earliest.
+``clk_ring`` is held to the skew limit, and its insertion is reported.
+The clock-pin slew is judged only where an SDC sets a max transition on
+clock paths. None does at present, so it is reported. Each crossing pair
+with its arrivals is listed in ``build/checks/clocks/crossings_MODE_CORNER.tsv``.
+
+The pairs are those that the timer enumerates, so a launching register
+behind more than 1,000 paths to one capture pin can be missed.
+
+Bad input ``clock_crossing_skew``: a small set of arrivals in which one
+``clk_f`` to ``clk_h`` pair differs by 90 ps at FF.
+
+Layout figures
+--------------
+
+The standard cells of the final DEF are counted by threshold flavour, with
+taps, fillers, decaps and macros left out, and SLVT may be at most 35% of
+them. The floorplan check of the placement then runs on the final DEF for
+utilization (the slice plan, section Floorplan), pin sides and the M7
+reservation. It reports utilization at the floorplan with the scan
+registers and after routing.
+
+Bad input ``layout_slvt_share``: a DEF with four SLVT cells among ten.
+
+Latency at two offsets
+----------------------
+
+The top-level bench runs on the netlist in two-state simulation, with
+registers and memories drawn from a random seed. The workload run syncs
+once, five ``clk_f`` cycles after the reset. The divider run restarts the
+core with ``div_sync`` 4 and 37 cycles after the reset and in each divider
+phase, and the bench fails that run itself if its lines differ. The check
+requires ``BENCH PASS`` in both runs, one ``excess_latency_f`` figure each,
+every timed line equal to it, the two figures equal and at most 400 cycles.
+
+The bench sets its offsets itself, so the check compares two of its tests
+rather than one test at two offsets. The four-state simulator cannot run this
+bench: the data path starts unknown and stays so.
+
+Bad input ``latency_offsets``: two bench logs with figures of 184 and 188.
+
+Results
+-------
+
+On the final layout (netlist, DEF and SPEF after routing):
+
++------------+--------+------------------------------------------------------+
+| Check      | Result | Detail                                               |
++============+========+======================================================+
+| scan       | pass   | 8 chains of 1,460 flops, none inverting              |
++------------+--------+------------------------------------------------------+
+| reset      | fail   | ``env_beam`` unknown in every cycle of the window    |
++------------+--------+------------------------------------------------------+
+| clocks     | pass   | SS: insertion 280, 279 and 295 ps (``clk_f``,        |
+|            |        | ``clk_h``, ``clk_q``), skew at most 13 ps, crossing  |
+|            |        | skew at most 21 ps; FF: insertion at most 188 ps     |
++------------+--------+------------------------------------------------------+
+| layout     | pass   | SLVT 2.6%, utilization 51.98% at the floorplan and   |
+|            |        | 53.53% after routing                                 |
++------------+--------+------------------------------------------------------+
+| latency    | pass   | 184 cycles in both runs and in each of their lines   |
++------------+--------+------------------------------------------------------+
+| cases      | pass   | each of the five bad inputs refused                  |
++------------+--------+------------------------------------------------------+
+
+The ``env_beam`` register and the beam pipeline ahead of it have no reset,
+so the output stays unknown until the first envelope has passed.

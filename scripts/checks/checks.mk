@@ -1,0 +1,97 @@
+BUILD ?= build/rxcorr
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/checks.mk
+
+CHECK_DIR ?= build/checks
+CHECK_NETLIST ?= $(BUILD)/6_final.v
+CHECK_DEF ?= $(BUILD)/6_final.def
+CHECK_SPEF ?= $(BUILD)/6_final.spef
+CHECK_CELLS := build/checks/cells
+CHECK_MACROS := $(sort $(wildcard tb/models/fake*.sv))
+CHECK_SDC_func := constraints/rxcorr_func.sdc
+CHECK_SDC_shift := constraints/rxcorr_shift.sdc
+CHECK_CASES := scan_gated_chain reset_unknown_valid clock_crossing_skew layout_slvt_share latency_offsets
+
+.PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-cases
+
+checks: check-scan check-reset check-clocks check-layout check-latency
+
+# CELL MODELS
+$(CHECK_CELLS)/cells.f: scripts/checks/cell_models.sh
+	PLATFORM_DIR=$(PLATFORM_DIR) scripts/checks/cell_models.sh $(CHECK_CELLS)
+
+# SCAN SHIFT
+check-scan: $(CHECK_CELLS)/cells.f
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/checks/scan_chains.py $(CHECK_NETLIST) --plusargs $(CHECK_DIR)/scan.plusargs
+	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(CHECK_MACROS) $(CHECK_NETLIST) scripts/checks/scan_tb.sv; } \
+		> $(CHECK_DIR)/scan.f
+	$(call check_sim,$(CHECK_DIR)/scan.f,scan_tb,$(CHECK_DIR)/scan.log,$$(cat $(CHECK_DIR)/scan.plusargs)) \
+		|| { grep -v '^chain .* 0 wrong$$' $(CHECK_DIR)/scan.log | tail -20; exit 1; }
+	grep '^chain [0-9]*: length' $(CHECK_DIR)/scan.log
+	grep -q '^SCAN CHECK DONE' $(CHECK_DIR)/scan.log && ! grep -q 'SCAN CHECK FAIL' $(CHECK_DIR)/scan.log
+	@echo "SCAN CHECK PASS"
+
+# FOUR-STATE RESET
+# The shift part needs the longest chain, so the chains are traced first.
+check-reset: $(CHECK_CELLS)/cells.f
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/checks/scan_chains.py $(CHECK_NETLIST) --plusargs $(CHECK_DIR)/reset_scan.plusargs > /dev/null
+	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(CHECK_MACROS) $(CHECK_NETLIST) scripts/checks/reset_tb.sv; } \
+		> $(CHECK_DIR)/reset.f
+	$(call check_sim,$(CHECK_DIR)/reset.f,reset_tb,$(CHECK_DIR)/reset.log,$$(grep longest_chain $(CHECK_DIR)/reset_scan.plusargs)) \
+		|| { cat $(CHECK_DIR)/reset.log; exit 1; }
+	grep -q '^RESET CHECK PASS' $(CHECK_DIR)/reset.log
+	@echo "RESET CHECK PASS"
+
+# CLOCK TREES AND CROSSINGS
+CLOCK_DIR = $(CHECK_DIR)/clocks
+
+clock_report = OUT_DIR=$(CLOCK_DIR) MODE=$(1) CORNER=$(2) DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) \
+	SDC="$(CHECK_SDC_$(1))" PATHS_PER_END=1000 DIVIDER='u_clocks.u_divider.*' PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call check_layout_tcl,scripts/checks/clock_report.tcl,$(CLOCK_DIR)/$(1)_$(2).log)
+
+check-clocks:
+	@mkdir -p $(CLOCK_DIR)
+	@test -f $(CHECK_DEF) && test -f $(CHECK_SPEF) \
+		|| { echo "CLOCK CHECK FAIL: $(CHECK_DEF) or $(CHECK_SPEF) is missing"; exit 1; }
+	rm -f $(CLOCK_DIR)/*.tsv
+	$(call clock_report,func,ss)
+	$(call clock_report,func,ff)
+	$(call clock_report,shift,ss)
+	$(call clock_report,shift,ff)
+	python3 scripts/checks/clock_judge.py $(CLOCK_DIR) --sdc $(CHECK_SDC_func) $(CHECK_SDC_shift)
+
+# LAYOUT FIGURES
+# The floorplan script judges utilization, pin sides and the M7 reservation.
+check-layout:
+	python3 scripts/checks/cell_share.py $(CHECK_DEF); share=$$?; \
+	tclsh scripts/check_floorplan.tcl $(CHECK_DEF) -only utilization,pins,reservation; plan=$$?; \
+	test $$share -eq 0 && test $$plan -eq 0
+
+# LATENCY AT TWO RESET-TO-DIV_SYNC OFFSETS
+# The workload run syncs once, five cycles after the reset; the divider run
+# also restarts the core at offsets of 4 and 37 cycles and in every divider
+# phase. Each starts from its own random state.
+LATENCY_DIR = $(CHECK_DIR)/latency
+
+check-latency: $(CHECK_CELLS)/cells.f
+	rm -rf $(LATENCY_DIR)
+	mkdir -p $(LATENCY_DIR)/obj
+	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(CHECK_MACROS) $(CHECK_NETLIST) \
+		model/rxcorr_model.sv tb/rxcorr_stimulus_pkg.sv tb/tb_rxcorr.sv; } > $(LATENCY_DIR)/bench.f
+	$(call check_sim_build,$(LATENCY_DIR)/bench.f,tb_rxcorr,$(LATENCY_DIR)/obj) \
+		|| { tail -20 $(LATENCY_DIR)/obj/build.log; exit 1; }
+	$(call check_sim_run,$(LATENCY_DIR)/obj,tb_rxcorr,11,+test=workload,$(LATENCY_DIR)/workload.log) & \
+	$(call check_sim_run,$(LATENCY_DIR)/obj,tb_rxcorr,23,+test=divider,$(LATENCY_DIR)/divider.log) & \
+	wait
+	python3 scripts/checks/latency_judge.py $(LATENCY_DIR)/workload.log $(LATENCY_DIR)/divider.log
+
+# BAD INPUTS
+# Each case runs one check on an input that it must refuse.
+check-cases:
+	@status=0; for case in $(CHECK_CASES); do \
+		sh tests/cases/$$case/run.sh || status=1; \
+	done; exit $$status

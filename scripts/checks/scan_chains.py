@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+from netlist import Netlist
+
+BUFFER = re.compile(r"^(BUF|HB\d)x")
+INVERTER = re.compile(r"^(INV|CKINVDC)x")
+SCAN_FLOP = re.compile(r"^SDF[HL]x")
+FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
+
+
+def follow_buffers(netlist, net):
+    """The net behind any buffers and assigns, and the inversion on the way."""
+    inverted = 0
+    for _ in range(1000):
+        if net in netlist.alias:
+            net = netlist.alias[net]
+            continue
+        if net not in netlist.driver:
+            return net, inverted, None
+        instance, _pin = netlist.driver[net]
+        if BUFFER.match(instance.cell):
+            net = instance.pins.get("A", "")
+        elif INVERTER.match(instance.cell):
+            inverted ^= 1
+            net = instance.pins.get("A", "")
+        else:
+            return net, inverted, instance
+    raise RuntimeError("buffer loop at net %s" % net)
+
+
+def trace_chain(netlist, index, flop_count):
+    net = "scan_out[%d]" % index
+    inverted = 0
+    flops = []
+    while True:
+        net, flipped, instance = follow_buffers(netlist, net)
+        inverted ^= flipped
+        if net == "scan_in[%d]" % index:
+            return flops, inverted
+        if instance is None:
+            raise RuntimeError("net %s has no driver" % net)
+        if not SCAN_FLOP.match(instance.cell):
+            raise RuntimeError("the path reaches %s (%s), not a scan flop" % (instance.name, instance.cell))
+        enable, _, _ = follow_buffers(netlist, instance.pins.get("SE", ""))
+        if enable != "scan_en":
+            raise RuntimeError("%s has SE on %s, not scan_en" % (instance.name, enable or "nothing"))
+        if len(flops) > flop_count:
+            raise RuntimeError("the chain loops")
+        flops.append(instance.name)
+        inverted ^= 1
+        net = instance.pins.get("SI", "")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--top", default="rxcorr")
+    parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--plusargs", required=True)
+    args = parser.parse_args()
+
+    netlist = Netlist(args.netlist, args.top)
+    scan_flops = [i.name for i in netlist.instances if SCAN_FLOP.match(i.cell)]
+    other_flops = [i.name for i in netlist.instances if FLOP.match(i.cell) and not SCAN_FLOP.match(i.cell)
+                   and not i.cell.startswith("ICG")]
+
+    errors = []
+    plusargs = []
+    lengths = []
+    chained = set()
+    print("chain  length  inverted")
+    for index in range(args.chains):
+        try:
+            flops, inverted = trace_chain(netlist, index, len(scan_flops))
+        except RuntimeError as error:
+            errors.append("chain %d: %s" % (index, error))
+            continue
+        if not flops:
+            errors.append("chain %d: scan_out is wired to scan_in with no scan flop" % index)
+        chained.update(flops)
+        lengths.append(len(flops))
+        plusargs += ["+length%d=%d" % (index, len(flops)), "+invert%d=%d" % (index, inverted)]
+        print("%5d  %6d  %8s" % (index, len(flops), "yes" if inverted else "no"))
+
+    loose = [name for name in scan_flops if name not in chained]
+    if loose:
+        errors.append("%d scan flops are on no chain, such as %s" % (len(loose), loose[0]))
+    print("scan flops %d, on chains %d, other flops %d %s" % (
+        len(scan_flops), len(chained), len(other_flops), " ".join(other_flops[:4])))
+    if lengths:
+        print("chain lengths %d to %d" % (min(lengths), max(lengths)))
+        plusargs.append("+longest_chain=%d" % max(lengths))
+
+    with open(args.plusargs, "w") as handle:
+        handle.write("\n".join(plusargs) + "\n")
+    for error in errors:
+        print("SCAN CHAIN ERROR " + error, file=sys.stderr)
+    return 1 if errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
