@@ -1,0 +1,166 @@
+TOP := rxcorr
+BUILD := build/$(TOP)
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_SDC_DIR := /opt/signoff
+SIGNOFF_CONFIG := signoff/rxcorr.toml
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/rxcorr_func.sdc
+FLOW_SCRIPTS := $(wildcard flow/*.tcl)
+
+MACROS := fakeram7_2048x39 fakeregfile_128x64 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64 fakeram_32x46
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)) \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+EQ_LIBS = $(CELL_LIBS) $(MACRO_LIBS)
+
+comma := ,
+space := $(subst ,, )
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: finish equivalence
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hashes of its inputs or its settings
+# change, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(MACROS))
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.stamp
+	$(synthesize)
+	$(count_cells)
+	@cat $(BUILD)/synth_count.txt
+
+synth: $(BUILD)/1_synth.v
+
+# FLOORPLAN
+$(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$(BUILD)/1_synth.v $(FUNC_SDC) $(FLOW_SCRIPTS),)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
+	$(call layout,flow/floorplan.tcl,2_floorplan,)
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# PLACEMENT
+$(BUILD)/place.stamp: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/2_floorplan.odb $(FUNC_SDC) $(FLOW_SCRIPTS),)
+
+$(BUILD)/3_place.odb: $(BUILD)/place.stamp
+	$(call layout,flow/place.tcl,3_place,$(BUILD)/2_floorplan.odb)
+
+place: $(BUILD)/3_place.odb
+
+# CLOCK TREE
+$(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(BUILD)/3_place.odb $(FUNC_SDC) $(FLOW_SCRIPTS),)
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
+	$(call layout,flow/cts.tcl,4_cts,$(BUILD)/3_place.odb)
+
+cts: $(BUILD)/4_cts.odb
+
+# ROUTING
+$(BUILD)/route.stamp: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.odb $(FUNC_SDC) $(FLOW_SCRIPTS),)
+
+$(BUILD)/5_route.odb: $(BUILD)/route.stamp
+	$(call layout,flow/route.tcl,5_route,$(BUILD)/4_cts.odb)
+
+route: $(BUILD)/5_route.odb
+
+# FINISH
+$(BUILD)/finish.stamp: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(BUILD)/5_route.odb $(FUNC_SDC) $(FLOW_SCRIPTS),)
+
+$(BUILD)/6_final.odb: $(BUILD)/finish.stamp
+	$(call layout,flow/finish.tcl,6_final,$(BUILD)/5_route.odb)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
+	python3 flow/gds.py --def $(BUILD)/6_final.def --out $@ --top $(TOP) --platform $(PLATFORM_DIR)
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/picture.tcl
+	DEF=$(BUILD)/6_final.def PICTURE=$@ OUT_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/6_final_png.log 2>&1
+
+finish: $(BUILD)/6_final.gds
+
+picture: $(BUILD)/6_final.png
+
+# EQUIVALENCE
+# The netlist of a layout stage, scan included, against the RTL with scan_en
+# held low and the scan outputs taken off both sides. CI checks the placed
+# netlist; EQ_STAGE=6_final checks the routed one.
+EQ_STAGE ?= 3_place
+EQ_WORK := $(BUILD)/equivalence/$(EQ_STAGE)
+
+$(BUILD)/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl
+	$(call export_netlist,$<,$@)
+
+$(EQ_WORK).stamp: $(BUILD)/$(EQ_STAGE).v FORCE
+	$(call stamp,$(BUILD)/$(EQ_STAGE).v $(RTL_FILES) tools/tools.mk scripts/drop_port.py,$(EQ_WALL))
+
+$(EQ_WORK)/passed: $(EQ_WORK).stamp
+	rm -rf $(EQ_WORK)
+	mkdir -p $(EQ_WORK)/in
+	cp -r $(BUILD)/stages $(EQ_WORK)/in/stages
+	python3 scripts/drop_port.py $(BUILD)/$(EQ_STAGE).v $(EQ_WORK)/in/net.v $(TOP) scan_out
+	$(eq_reference)
+	$(eq_job)
+	$(eq_run)
+	touch $@
+
+equivalence: $(EQ_WORK)/passed
+
+# SIGN-OFF
+early: $(BUILD)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
+
+layout-checks: $(BUILD)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) -D stage=place -D layout=$(BUILD)/3_place --only placement,macros,grid
+
+check-floorplan: $(BUILD)/3_place.odb
+	tclsh scripts/check_floorplan.tcl $(BUILD)/3_place.def -floorplan $(BUILD)/2_floorplan.def
+
+signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG)
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Every run of the bench in the simulator, with the period that sign-off adds.
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SEED ?= 1
+
+sim:
+	@mkdir -p $(BUILD)/sim
+	@python3 -c 'import json; b = json.load(open("design.json")); print("\n".join(b["bench"]["files"] + b["files"]))' > $(BUILD)/bench.f
+	@for run in $(BENCH_RUNS); do \
+	  log=$(BUILD)/sim/$$(echo $$run | tr -c 'A-Za-z0-9\n' _).log; \
+	  $(call simulate,$$(echo $$run | tr , ' ') +period_ns=$(PERIOD_NS)) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "pass $$run"; \
+	  else \
+	    echo "FAIL $$run, see $$log"; exit 1; \
+	  fi; \
+	done
+
+ci: bench place equivalence early layout-checks check-floorplan
+
+clean:
+	rm -rf $(BUILD)
