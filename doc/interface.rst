@@ -77,9 +77,11 @@ Sampling
 - ``fire_second`` is read only with an accepted ``fire_start``.
 - The host must leave at least 1,024 samples between the firings, so that 512
   depths fit. A shorter interval ends the earlier firing's window at the later
-  ``fire_start``. Depths that it leaves out, and held beams of a depth not
-  yet delivered when the next firing's first result arrives, are neither
-  written nor output. A B firing outputs every depth of its own window, so
+  ``fire_start``. Depth d of the earlier firing is kept when its sample
+  2d comes before the later sample zero. With an odd interval the last kept
+  depth's beams 4 to 7, which are held into the frame of the later sample
+  zero, are dropped. Depths left out and dropped beams are neither written
+  nor output. A B firing outputs every depth of its own window, so
   depths that a shortened A firing did not write give envelopes from older
   line-buffer contents.
 - Outputs are defined once the ADC has run for 256 samples after the core
@@ -206,8 +208,9 @@ Apply
 An apply moves the whole staging set into the core's active set at the next
 accepted ``fire_start``.
 
-1. An apply frame for this slice flips the ring side's request toggle when no
-   apply is pending. It is ignored when one is pending.
+1. An apply frame for this slice flips the ring side's request toggle, on the
+   clk_ring edge that takes its header, when no apply is pending. It is
+   ignored when one is pending.
 2. ``apply_pending`` is high from the apply frame until the core's acknowledge
    toggle, synchronized back, matches the request.
 3. The core sees the request through a two-register synchronizer on clk_q. At
@@ -249,9 +252,11 @@ Conflicts
 +----------------------------------------+-----------------------------------------------+
 | Apply frame while an apply is pending  | Ignored.                                      |
 +----------------------------------------+-----------------------------------------------+
-| Apply request and ``fire_start`` in one| The core loads if the synchronized request is |
-| clk_q cycle                            | already pending at that edge, otherwise at    |
-|                                        | the next accepted ``fire_start``.             |
+| Apply frame and ``fire_start`` close   | The core loads at an accepted ``fire_start``  |
+| together                               | when the request toggle changed before the    |
+|                                        | clk_q edge that samples ``fire_start``, and   |
+|                                        | otherwise at the next accepted one. Near that |
+|                                        | edge the synchronizer decides either way.     |
 +----------------------------------------+-----------------------------------------------+
 | ``fire_start`` without ``adc_valid``   | Ignored, ``fire_error`` set.                  |
 +----------------------------------------+-----------------------------------------------+
@@ -288,9 +293,12 @@ Resets
   an accepted ``div_sync``, on a clk_q rising edge. Until then ``adc_valid`` and
   ``fire_start`` are ignored and ``env_valid`` is low. In the first clk_q
   cycle after the release an ``adc_valid`` is accepted.
-- While the ring is in reset, ``ring_out_valid`` is low and ring bytes are
-  neither taken nor passed on. A frame that starts in the first clk_ring cycle
-  after the release is taken.
+- ``ring_rst_n`` passes a two-register synchronizer, so the ring leaves reset
+  on the second clk_ring rising edge after ``ring_rst_n`` rises. While the
+  ring is in reset, ``ring_out_valid`` is low and ring bytes are neither taken
+  nor passed on. A frame whose header is in the first clk_ring cycle after the
+  release is taken. A frame cut by the reset is dropped to its end, in this
+  slice and beyond, so that no byte from its middle is taken as a header.
 - On its own reset each side of the apply handshake takes the other side's
   synchronized toggle, so a reset cancels an apply and never creates one. When
   both resets are asserted together, the core side sees the ring reset through

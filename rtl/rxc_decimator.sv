@@ -57,9 +57,12 @@ module rxc_decimator (
 
   // Checks of the crossing: a load only at the end of an odd phase, and never on two
   // consecutive clk_f edges, so that clk_h sees every pair for one whole period.
-  // The checks start once the reset has been seen, since the state before it is arbitrary.
-  logic pair_loaded;
-  logic checking_f;
+  // The checks start once the reset has been seen, since the state before it is
+  // arbitrary. A 16-bit key, not a flag, keeps a random start from enabling them.
+  localparam logic [15:0] CHECK_KEY = 16'h5a3c;
+
+  logic        pair_loaded;
+  logic [15:0] checking_f;
 
   always_ff @(posedge clk_f) begin
     pair_loaded <= pair_load;
@@ -67,12 +70,12 @@ module rxc_decimator (
 
   always_ff @(posedge clk_f) begin
     if (rst_f) begin
-      checking_f <= 1'b1;
+      checking_f <= CHECK_KEY;
     end
   end
 
   always_ff @(posedge clk_f) begin
-    if (checking_f && !rst_f && pair_load) begin
+    if (checking_f == CHECK_KEY && !rst_f && pair_load) begin
       assert (phase_f[0]) else $error("pair register loaded at an even phase");
       assert (!pair_loaded) else $error("pair register loaded on consecutive clk_f edges");
     end
@@ -211,8 +214,8 @@ module rxc_decimator (
   // Checks of the crossing. phase_f is a clk_f register, and a clk_h process can see it
   // before or after the shared edge depending on the simulator's event order; phase_f[1]
   // equals phase_f[0] at a clk_q edge in both cases (3 before it, 0 after).
-  logic output_loaded;
-  logic checking_h;
+  logic        output_loaded;
+  logic [15:0] checking_h;
 
   always_ff @(posedge clk_h) begin
     output_loaded <= phase_h;
@@ -220,12 +223,12 @@ module rxc_decimator (
 
   always_ff @(posedge clk_h) begin
     if (rst_h) begin
-      checking_h <= 1'b1;
+      checking_h <= CHECK_KEY;
     end
   end
 
   always_ff @(posedge clk_h) begin
-    if (checking_h && !rst_h) begin
+    if (checking_h == CHECK_KEY && !rst_h) begin
       assert (phase_h == (phase_f[1] == phase_f[0])) else $error("output register loaded off a clk_q edge");
       assert (!(phase_h && output_loaded)) else $error("output register loaded on consecutive clk_h edges");
     end

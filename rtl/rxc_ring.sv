@@ -88,7 +88,20 @@ module rxc_ring #(
   logic apply_now;
   logic write_accept;
 
-  assign take             = ring_in_valid && !ring_reset;
+  // A frame cut by the ring reset is dropped to its end: blocked follows the
+  // input's valid through the reset and clears at the first idle cycle, so no
+  // byte from the middle of a frame is ever taken as a header.
+  logic blocked;
+
+  always_ff @(posedge clk_r) begin
+    if (ring_reset) begin
+      blocked <= ring_in_valid;
+    end else begin
+      blocked <= blocked && ring_in_valid;
+    end
+  end
+
+  assign take             = ring_in_valid && !ring_reset && !blocked;
   assign header           = take && !in_frame;
   assign header_addressed = ring_in_data[7] || ring_in_data[3:0] == 4'd0;
   assign last_byte        = take && in_frame && position == 2'd2 && frame_addressed;
@@ -211,7 +224,7 @@ module rxc_ring #(
     if (ring_reset) begin
       ring_out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid <= take;
     end
   end
 
