@@ -21,10 +21,12 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ci clean FORCE
+.PHONY: check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish equivalence
+
+include scripts/checks/checks.mk
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hashes of its inputs or its settings
@@ -135,8 +137,12 @@ layout-checks: $(BUILD)/3_place.odb
 check-floorplan: $(BUILD)/3_place.odb
 	tclsh scripts/check_floorplan.tcl $(BUILD)/3_place.def -floorplan $(BUILD)/2_floorplan.def
 
+# The sign-off command, then the project's own checks, which run even when
+# the command fails so that one run shows every open item.
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k checks check-cases check-floorplan-case || status=1; \
+	exit $$status
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
@@ -160,7 +166,11 @@ sim:
 	  fi; \
 	done
 
-ci: bench place equivalence early layout-checks check-floorplan
+ci: bench place equivalence early layout-checks check-floorplan check-floorplan-case
+
+# The floorplan check must refuse a pin on the wrong side.
+check-floorplan-case:
+	sh tests/cases/floorplan_pins/run.sh
 
 clean:
 	rm -rf $(BUILD)
