@@ -7,7 +7,8 @@ SIGNOFF_CONFIG := signoff/rxcorr.toml
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/rxcorr_func.sdc
-FLOW_SCRIPTS := $(wildcard flow/*.tcl)
+SHIFT_SDC := constraints/rxcorr_shift.sdc
+FLOW_SCRIPTS := $(wildcard flow/*.tcl) flow/gds.py
 
 MACROS := fakeram7_2048x39 fakeregfile_128x64 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64 fakeram_32x46
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -21,10 +22,10 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ci clean FORCE
+.PHONY: handoff check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ci clean FORCE
 .DELETE_ON_ERROR:
 
-all: finish equivalence
+all: finish handoff equivalence
 
 include scripts/checks/checks.mk
 
@@ -68,7 +69,7 @@ place: $(BUILD)/3_place.odb
 
 # CLOCK TREE
 $(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb $(FUNC_SDC) $(FLOW_SCRIPTS),)
+	$(call stamp,$(BUILD)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SCRIPTS),)
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
 	$(call layout,flow/cts.tcl,4_cts,$(BUILD)/3_place.odb)
@@ -77,7 +78,7 @@ cts: $(BUILD)/4_cts.odb
 
 # ROUTING
 $(BUILD)/route.stamp: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb $(FUNC_SDC) $(FLOW_SCRIPTS),)
+	$(call stamp,$(BUILD)/4_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SCRIPTS),)
 
 $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 	$(call layout,flow/route.tcl,5_route,$(BUILD)/4_cts.odb)
@@ -86,7 +87,7 @@ route: $(BUILD)/5_route.odb
 
 # FINISH
 $(BUILD)/finish.stamp: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(BUILD)/5_route.odb $(FUNC_SDC) $(FLOW_SCRIPTS),)
+	$(call stamp,$(BUILD)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SCRIPTS),)
 
 $(BUILD)/6_final.odb: $(BUILD)/finish.stamp
 	$(call layout,flow/finish.tcl,6_final,$(BUILD)/5_route.odb)
@@ -101,6 +102,27 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/picture.tcl
 finish: $(BUILD)/6_final.gds
 
 picture: $(BUILD)/6_final.png
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, so that the
+# fast view never takes the slow clock-to-output.
+$(BUILD)/rxcorr_%.lib: $(BUILD)/6_final.odb flow/views.tcl
+	VIEW_CORNER=$* $(call layout,flow/views.tcl,6_views_$*,$(BUILD)/6_final.odb)
+
+$(BUILD)/rxcorr.lef: $(BUILD)/rxcorr_slow.lib
+
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(BUILD)/6_final.gds $(BUILD)/rxcorr_slow.lib $(BUILD)/rxcorr_fast.lib $(BUILD)/rxcorr.lef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/6_final.gds $(HANDOFF)/$(TOP).gds
+	cp $(BUILD)/rxcorr.lef $(BUILD)/rxcorr_slow.lib $(BUILD)/rxcorr_fast.lib $(HANDOFF)/
+	cp $(BUILD)/6_final.v $(HANDOFF)/$(TOP).v
+	cp $(BUILD)/6_final.spef $(HANDOFF)/$(TOP).spef
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/
+	cp doc/floorplan.rst $(HANDOFF)/pin_order.rst
+	ls -l $(HANDOFF)
 
 # EQUIVALENCE
 # The netlist of a layout stage, scan included, against the RTL with scan_en

@@ -1,0 +1,188 @@
+rxcorr clock trees
+==================
+
+The slice has four clock trees. clk_f enters on the south edge and clocks the
+beamformer read side and the correlator. clk_h and clk_q come from the divider
+next to the clk_f pin and pass the test bypass muxes, and clk_ring comes from
+its own port through the third mux. The slice plan (Clocking, Clock trees)
+sets the targets, which we restate here:
+
+- insertion delay at most 350 ps on clk_f and 420 ps on clk_h and clk_q,
+  counted from the clk_f port, at the slow corner;
+- skew at most 80 ps within each clock, and between clk_f, clk_h and clk_q at
+  the registers that cross between them;
+- both in the functional mode and in shift mode, where every register runs on
+  clk_f through the bypass.
+
+========= ========= ================ ==================================
+Tree      Registers Clock gates      Macro clock pins
+========= ========= ================ ==================================
+clk_f     3,934     none             9 (beamformer read, correlator)
+clk_h     2,950     none             none
+clk_q     4,171     9 (demodulator)  6 (beamformer write, line buffers)
+clk_ring  625       none             none
+========= ========= ================ ==================================
+
+Root
+----
+
+A root buffer (BUFx16f, SLVT) stands beside the clk_f pin. It drives the two
+divider registers, the three test delay chains and the trunk of the clk_f
+tree, so the divided clocks start ahead of the clk_f tree rather than at one
+of its leaves.
+
+Before the trees are built we gather the divider, its next-state logic, the
+delay chains and the three muxes beside the pin and fix them there. Two
+things in the synthesized netlist needed a change:
+
+- The inverter after each divider register also fed the divider's own next
+  state, and placement had buffered that net across the die, which put about
+  400 ps between the register and its mux. Each mux now takes its own SLVT
+  inverter straight from the register, and the buffers that only led to the
+  mux are removed. The function is unchanged.
+- The divider registers and the muxes are swapped to SLVT. The delay from the
+  root to a mux output sets how much later the divided trees start, and clk_f
+  is padded by that much, so every picosecond here is saved on all trees.
+
+Trees
+-----
+
+The tree builder runs once for all clocks with SLVT buffers (BUFx4 to BUFx16f)
+and no inverters, a BUFx16f at each root and at most 100 um between trunk
+buffers. The divided trunks run from the pin to the middle of the die, and
+these two settings took about 25 ps off them against the defaults. The divider
+registers, the delay chains and the 15 macro clock pins are taken off their
+nets during the build. Left on, the divider would sit at a leaf of clk_f, and
+the builder would follow the delay chains and balance the divided clocks
+through the test path, which is not the functional one. The skew limit is set
+to zero, which also keeps the later timing repair from reworking the trees.
+
+Each macro clock pin then gets its own copy of the leaf buffer nearest to it,
+driven from that leaf's input. The pin so sees the latency of the registers
+around it, and the leaf keeps its load. Hanging the pins straight on a leaf
+made that leaf up to 35 ps late, with its registers.
+
+Clock wires are estimated on M5 (set_wire_rc -clock -layer M5) and routed on
+M4 to M7.
+
+Balance
+-------
+
+After the build we measure the mean register latency of clk_f, clk_h and
+clk_q at the slow corner and pad the early trees at their roots with BUFx2
+SLVT cells until each reaches the latest one, within half a pad (about
+7 ps). clk_f takes its pads between the root buffer and its trunk, so the
+divider stays ahead of them. clk_ring is asynchronous in the functional mode
+and is not padded for it.
+
+In shift mode each divided clock and clk_ring come from clk_f through their
+delay chain and the mux's test input. We balance that mode without touching
+the functional one:
+
+- a chain that is longer than the divider path is swapped to a faster flavour
+  (LVT, then SLVT);
+- a chain that is shorter is padded ahead of the mux input.
+
+The ring chain has a single stage in the synthesized netlist where the RTL
+asks for four, and takes seven pads to meet clk_f.
+
+The tree cells made by hand (root buffer, pads, macro leaf copies, divider
+inverters) and the root cells are marked fixed and untouchable, since the
+timing repair would otherwise size, move or remove them as plain logic. In an
+earlier run without the marks the clk_ring mux ended next to the ring
+registers, 185 um from the pin, and the ring tree came 42 ps early in shift
+mode.
+
+Timing repair
+-------------
+
+Once the trees stand, the functional SDC is read again, so that the port
+budgets count from the trees' mean arrival, and the shift SDC beside it.
+Setup and hold are repaired over four scenes: each mode at the slow corner
+(SS, 0.63 V, 100 C) and the fast corner (FF). Shift mode must be loaded for
+the hold repair to see the scan paths and the ports that only that mode
+times.
+
+Before the repair every port that switches (all but the clock ports and
+test_mode) gets a BUFx4 where it still meets logic, 133 ports in the current
+netlist, and the port buffers are kept through the repairs, which would
+otherwise take some of them out.
+
+Hold is repaired only at the ends that miss the margin: 5 ps after the tree
+and 15 ps on global routes, since the extracted layout came out up to 6 ps
+below the estimate there. In a trial run, padding every end to the margin
+instead took about 4,500 hold buffers against 2,200, for under 3 ps more hold
+slack at the end.
+
+Measured figures
+----------------
+
+The figures below are from the routed and extracted layout, with one parasitic
+extraction for both corners (the kit's rules have a single model). Latency is
+the mean of early and late arrival at each register's clock pin, counted from
+the clk_f port (clk_ring from its own port), without derates.
+
+============ ====== ========= ========= ========= ========
+Clock        Corner Min (ps)  Mean (ps) Max (ps)  Spread
+============ ====== ========= ========= ========= ========
+clk_f        slow   302.5     305.6     311.5     9.0
+clk_f        fast   189.8     193.7     198.9     9.1
+clk_h        slow   297.6     301.5     304.7     7.1
+clk_h        fast   185.3     187.7     190.4     5.1
+clk_q        slow   294.4     302.4     308.4     14.0
+clk_q        fast   188.3     192.8     197.6     9.2
+clk_ring     slow   172.1     174.1     176.0     3.9
+clk_ring     fast   114.4     116.8     118.9     4.5
+============ ====== ========= ========= ========= ========
+
+The crossing figure is the widest gap between any register of one clock and
+any of the other, either way round, so it bounds every crossing between them.
+
+============= ========== ==========
+Clocks        Slow (ps)  Fast (ps)
+============= ========== ==========
+clk_f, clk_h  13.9       13.6
+clk_f, clk_q  17.1       10.6
+clk_h, clk_q  10.9       12.3
+============= ========== ==========
+
+In shift mode all 11,680 registers are on clk_f. Their latency runs from
+293.3 to 311.5 ps at the slow corner (18.1 ps) and from 187.4 to 199.1 ps at
+the fast corner (11.7 ps).
+
+The timer's own skew report (report_clock_skew) shows more on clk_f and clk_q,
+for two structural reasons. The divider registers are clk_f sinks at the root
+(about 25 ps against 300 ps for the tree), so the path from the core reset to
+the divider load shows 300 ps of skew, which the plan intends. The clock gates
+of clk_q sit one level above their registers, so their gating checks show
+about 190 ps. Neither is skew between registers.
+
+================= ========== ==========
+Scene             Setup (ps) Hold (ps)
+================= ========== ==========
+func, slow        +47.8      +34.1
+func, fast        +360.1     +8.1
+shift, slow       +5553.9    +34.1
+shift, fast       +6115.9    +8.1
+================= ========== ==========
+
+The sign-off run's own timing checks (slack, clocks, electrical) pass on the
+same layout, with setup +56.8 ps at SS, hold +6.2 ps at FF, 30.8 ps of clock
+slew at TT and 10.3 ps of port skew. Its clock skew figure (289 ps) counts the
+divider and clock gate pins, as explained above.
+
+=========================== =================================
+Item                        Result
+=========================== =================================
+Global route overflow       0 (5 edges before the last passes)
+Router check                0 violations
+Antenna check               0 (the kit states no rules)
+Reserved M7 tracks used     none
+Clock tree cells            533
+Hold buffers                2,705
+Utilization                 54 %
+=========================== =================================
+
+With 8 threads the stages took 87 s for the tree and its repair, 44 s for
+routing (13 s global, 21 s repair, 9 s detailed), 39 s to finish, 7 s for
+each timing view, 13 s for the GDS and 9 s for the picture.

@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+set_thread_count $threads
+set corner [env_or VIEW_CORNER slow]
+
+# READ
+# One corner a session: with both loaded, each view would take the slow
+# corner's clock-to-output.
+read_db [env_or IN_DB $out_dir/6_final.odb]
+read_corner_liberty [list $corner]
+read_view_sdc $::env(SDC) $out_dir/6_final_view_$corner.sdc
+set_kit_rc
+read_spef $out_dir/6_final.spef
+
+# TIMING MODEL
+write_timing_model -corner $corner -library_name rxcorr_$corner $out_dir/rxcorr_$corner.lib
+
+# ABSTRACT
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/rxcorr.lef
+}
