@@ -17,6 +17,14 @@ set port_net [$block findNet clk_f]
 set started [clock seconds]
 
 # CLOCK ROOT CELLS
+# Placement keeps the bypass delay chains from its repair; here they are
+# sized and moved with the rest of the root, and kept again afterwards.
+foreach inst [$block getInsts] {
+  if {[string match u_clocks.u_delay_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # The divider with its next-state logic, the cells between it and the muxes,
 # the test delay chains and the three muxes are gathered beside the clk_f pin,
 # where the root buffer will stand, so that no tree starts behind a long wire.

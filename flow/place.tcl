@@ -32,6 +32,16 @@ proc design_utilization {} {
   return [list [expr {($cells + $macros) / $core_area}] $cells $macros]
 }
 
+# KEPT CELLS
+# The bypass delay chains are kept out of placement's timing repairs, which
+# otherwise take them for removable buffers. The clock tree step sizes them
+# with the rest of the root.
+foreach inst [$block getInsts] {
+  if {[string match u_clocks.u_delay_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $flow(place_density)
 set placed_util [design_utilization]
