@@ -48,8 +48,8 @@ it. Bench runs are named by their ``+test=`` argument.
 |     |                                             |          | a B firing.                                  |                                     |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 | R8  | In shift mode the bypass skips the divider  | serious  | Matched delay on the bypass inputs of the    | Skew report in both modes from the  |
-|     | register, so clk_h and clk_q sinks arrive   |          | clk_h, clk_q and clk_ring muxes; clk_ring    | routed database (issue of the first |
-|     | about 85 ps early.                          |          | tree built to the clk_f latency.             | full pass)                          |
+|     | register, so clk_h and clk_q sinks arrive   |          | clk_h, clk_q and clk_ring muxes; clk_ring    | routed database (own clock check)   |
+|     | about 85 ps early.                          |          | tree built to the clk_f latency.             |                                     |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 | R9  | Both correlator outputs carried on would    | minor    | The matched output is chosen at the          | ``workload`` and ``intervals`` (A   |
 |     | double the decimator.                       |          | correlator by the firing tag.                | and B firings checked word for      |

@@ -1,0 +1,25 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Slack is at SS
+with the SDC's 5% derates and uncertainty, from the flow's own extraction
+unless the row says sign-off. Area is the cell area over the core, macros and
+taps included. Each run has a record of its own, titled by its number.
+
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| Run | RTL               | Reached | WNS (ps)    | TNS (ps)  | Hold    | Overflow  | DRC      | Area|
+|     |                   |         |             |           | (ps)    |           |          |     |
++=====+===================+=========+=============+===========+=========+===========+==========+=====+
+| 01  | da3db7b           | synth   | met (est.)  |           |         |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 02  | 00d88f5           | place   | -6.9 clk_f  | -6.9      |         | 0 (global |          | 52.6|
+|     |                   |         | (ideal)     |           |         | route)    |          | %   |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 03  | 00d88f5           | final   | +47.8       | 0         | +34.1   | 0         | 0 router | 54% |
+|     |                   |         |             |           | SS,     |           |          |     |
+|     |                   |         |             |           | +8.1 FF |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 04  | 1a284e1           | final   | +55.7       | 0         | +36.2   | 0         | 0 router | 54% |
+|     |                   |         |             |           | SS,     |           |          |     |
+|     |                   |         |             |           | +7.9 FF |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
