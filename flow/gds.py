@@ -22,8 +22,16 @@ def load_options(platform):
     technology.load(os.path.join(platform, "KLayout/asap7.lyt"))
     options = technology.load_layout_options
     # The technology file names its LEF relative to the flow's folder, and a
-    # DEF read from elsewhere would lose its vias with only a warning.
-    options.lefdef_config.lef_files = [os.path.join(platform, "lef/asap7_tech_1x_201209.lef")]
+    # DEF read from elsewhere would lose its vias with only a warning. The
+    # cell and macro LEFs give each cell its size, without which the reader
+    # places every flipped row and mirrored macro one cell height off.
+    lef_folder = os.path.join(platform, "lef")
+    cell_lefs = sorted(
+        os.path.join(lef_folder, name)
+        for name in os.listdir(lef_folder)
+        if re.match(r"asap7sc7p5t_28_(R|L|SL)_1x_.*\.lef$", name) or re.match(r"fake(ram|regfile).*\.lef$", name)
+    )
+    options.lefdef_config.lef_files = [os.path.join(lef_folder, "asap7_tech_1x_201209.lef")] + cell_lefs
     return options
 
 
