@@ -79,9 +79,12 @@ Sampling
   depths fit. A shorter interval ends the earlier firing's window at the later
   ``fire_start``. Depth d of the earlier firing is kept when its sample
   2d comes before the later sample zero. With an odd interval the last kept
-  depth's beams 4 to 7, which are held into the frame of the later sample
-  zero, are dropped. Depths left out and dropped beams are neither written
-  nor output. A B firing outputs every depth of its own window, so
+  depth's beams 4 to 7 are held into the frame of the later sample zero and
+  dropped, when the later sample zero comes four clk_q cycles after the
+  sample before it. A gap of a whole sample slot (eight cycles or more) lets
+  them out first, so they are kept; with five to seven cycles, which of them
+  are kept is not specified. Depths left out and dropped beams are neither
+  written nor output. A B firing outputs every depth of its own window, so
   depths that a shortened A firing did not write give envelopes from older
   line-buffer contents.
 - Outputs are defined once the ADC has run for 256 samples after the core

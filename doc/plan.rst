@@ -73,7 +73,9 @@ holds of the previous line.
 
 Sample index n below counts accepted ADC samples. Every unit is defined as a
 function of n, so a gap in ``adc_valid`` delays the output and changes none of
-it.
+it. The one exception is the end of a firing shortened to an odd interval,
+where a gap decides whether the last depth's held beams are kept (interface
+specification, Sampling).
 
 Demodulator
 ~~~~~~~~~~~

@@ -120,6 +120,14 @@ package rxcorr_model_pkg;
     int  history_i [8][7];
     int  history_q [8][7];
 
+    // Beams 4 to 7 of a kept depth wait one sample: a firing accepted on the next sample, four
+    // clk_q cycles after it, drops them.
+    int  held_count;
+    int  held_beam [4];
+    int  held_depth;
+    int  held_i [4];
+    int  held_q [4];
+
     // LINE BUFFERS
     bit  buffer_known [8][DEPTHS];
     bit  buffer_sat [8][DEPTHS];
@@ -178,6 +186,7 @@ package rxcorr_model_pkg;
       have_first = 0;
       fire_sample = 0;
       shift = 3;
+      held_count = 0;
     endfunction
 
     // One clk_q cycle of the core out of reset. request is 1 when the core
@@ -201,7 +210,11 @@ package rxcorr_model_pkg;
         return;
 
       accepted = 1;
+      // A whole idle sample slot before the later sample zero lets the held beams out.
+      if (!fire_ok || cycles_since_sample >= 8)
+        release_held();
       cycles_since_sample = 0;
+      held_count = 0;
       if (fire_ok)
         start_firing(fire_second, request, staging);
       else if (samples != 0)
@@ -379,13 +392,26 @@ package rxcorr_model_pkg;
       if (!started || offset % 2 != 0 || offset > 2 * (DEPTHS - 1))
         return;
       depth = offset / 2;
+      held_depth = depth;
       for (int b = 0; b < beams; b++) begin
         w_i = (-history_i[b][0] + 9 * history_i[b][2] + 16 * history_i[b][3]
                + 9 * history_i[b][4] - history_i[b][6]) >>> 5;
         w_q = (-history_q[b][0] + 9 * history_q[b][2] + 16 * history_q[b][3]
                + 9 * history_q[b][4] - history_q[b][6]) >>> 5;
-        accumulate(b, depth, w_i, w_q);
+        if (b < 4) begin
+          accumulate(b, depth, w_i, w_q);
+        end else begin
+          held_beam[held_count] = b;
+          held_i[held_count] = w_i;
+          held_q[held_count] = w_q;
+          held_count++;
+        end
       end
+    endfunction
+
+    function void release_held();
+      for (int h = 0; h < held_count; h++)
+        accumulate(held_beam[h], held_depth, held_i[h], held_q[h]);
     endfunction
 
     function void accumulate(int b, int depth, int w_i, int w_q);

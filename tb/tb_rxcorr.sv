@@ -113,13 +113,14 @@ module tb_rxcorr;
 
   // RESULTS
   string test_name;
+  int    sync_offset;
   int    errors;
   int    latency_count;
   int    latency_value;
   int    rate_min;
   bit    finishing;
 
-  function automatic void fail(string message);
+  function automatic void report_error(string message);
     errors++;
     $display("%0.1f ns ERROR %s", $realtime, message);
     if (errors >= ERROR_LIMIT)
@@ -134,9 +135,12 @@ module tb_rxcorr;
     if (finishing)
       return;
     finishing = 1;
-    if (latency_count == 0)
-      fail("no latency was measured");
-    else
+
+    // Counted here rather than through report_error, which calls this function.
+    if (latency_count == 0) begin
+      errors++;
+      note("ERROR no latency was measured");
+    end else
       $display("FIGURE excess_latency_f %0d", latency_value);
     if (rate_min >= 0)
       $display("FIGURE envelope_rate_pct %0d", rate_min);
@@ -149,7 +153,7 @@ module tb_rxcorr;
 
   initial begin
     #(WATCHDOG_NS);
-    fail("watchdog expired");
+    report_error("watchdog expired");
     finish_run();
   end
 
@@ -218,7 +222,7 @@ module tb_rxcorr;
   bit          write_refused;
   bit          ring_live;
   int          ring_reset_cycle;
-  int          ring_live_cycle;
+  int          ring_release_cycle;
   int          loads;
 
   function automatic bit [31:0] next_junk();
@@ -234,10 +238,10 @@ module tb_rxcorr;
       return 2;
     if (!request_live)
       return 0;
-    if (sampled < apply_take_time + period_q - 0.2)
-      return 0;
-    if (sampled >= apply_drive_time + APPLY_TO_FIRE)
+    if (sampled > apply_take_time + period_q)
       return 1;
+    if (sampled < apply_take_time - period_q)
+      return 0;
     return 2;
   endfunction
 
@@ -313,7 +317,7 @@ module tb_rxcorr;
 
     request = request_state(time_of(cycle + 4));
     if (fire && valid && request == 2)
-      fail($sformatf("bench: firing at sample %0d cannot tell whether the apply loads", index));
+      report_error($sformatf("bench: firing at sample %0d cannot tell whether the apply loads", index));
     model.q_cycle(valid, data, fire, second, request == 1, staging);
     if (model.accepted) begin
       launch_cycle[index] = cycle;
@@ -321,9 +325,9 @@ module tb_rxcorr;
     end
     if (fire && valid && firing_plan.exists(index)) begin
       if (!model.fired && !expect_reject.exists(index))
-        fail($sformatf("bench: planned firing at sample %0d was not accepted", index));
+        report_error($sformatf("bench: planned firing at sample %0d was not accepted", index));
       if (model.fired && expect_reject.exists(index))
-        fail($sformatf("bench: firing at sample %0d was meant to be refused", index));
+        report_error($sformatf("bench: firing at sample %0d was meant to be refused", index));
     end
     if (model.loaded) begin
       request_live = 0;
@@ -382,7 +386,7 @@ module tb_rxcorr;
     end
     if (env_valid) begin
       if (model.out_q.size() == 0) begin
-        fail($sformatf("env_valid outside a line: beam %0d data %0d first %0d", env_beam,
+        report_error($sformatf("env_valid outside a line: beam %0d data %0d first %0d", env_beam,
                        env_data, env_first));
         return;
       end
@@ -394,7 +398,7 @@ module tb_rxcorr;
         full_scale_words++;
       if (env_beam != 3'(word.beam) || env_first != word.first
           || (word.known && env_data != 16'(word.value)))
-        fail($sformatf("line %0d depth %0d beam %0d: expected beam %0d first %0d data %0d, seen beam %0d first %0d data %0d",
+        report_error($sformatf("line %0d depth %0d beam %0d: expected beam %0d first %0d data %0d, seen beam %0d first %0d data %0d",
                        word.line, word.depth, word.beam, word.beam, word.first, word.value,
                        env_beam, env_first, env_data));
       record_word(word, launched);
@@ -402,7 +406,7 @@ module tb_rxcorr;
       word = model.out_q[0];
       if (launch_cycle.exists(word.sample) && launched > launch_cycle[word.sample] + MISS_CYCLES
           && (core_running || launched < drop_cycle)) begin
-        fail($sformatf("missing envelope word: line %0d depth %0d beam %0d", word.line,
+        report_error($sformatf("missing envelope word: line %0d depth %0d beam %0d", word.line,
                        word.depth, word.beam));
         void'(model.out_q.pop_front());
       end
@@ -442,12 +446,12 @@ module tb_rxcorr;
     int excess;
     int pct;
     if (!line_count.exists(line)) begin
-      fail($sformatf("line %0d gave no envelope", line));
+      report_error($sformatf("line %0d gave no envelope", line));
       return;
     end
     if (timed_line.exists(line)) begin
       if (!launch_cycle.exists(timed_line[line].first_sample)) begin
-        fail($sformatf("line %0d: echo sample not launched", line));
+        report_error($sformatf("line %0d: echo sample not launched", line));
         return;
       end
       excess = int'(peak_cycle[line] - launch_cycle[timed_line[line].first_sample])
@@ -455,9 +459,9 @@ module tb_rxcorr;
       note($sformatf("line %0d latency %0d clk_f cycles over the code and beam delay (peak %0d, next %0d)",
                      line, excess, peak_value[line], peak_second[line]));
       if (excess > LATENCY_LIMIT)
-        fail($sformatf("line %0d latency %0d over %0d", line, excess, LATENCY_LIMIT));
+        report_error($sformatf("line %0d latency %0d over %0d", line, excess, LATENCY_LIMIT));
       if (latency_count > 0 && excess != latency_value)
-        fail($sformatf("line %0d latency %0d differs from %0d", line, excess, latency_value));
+        report_error($sformatf("line %0d latency %0d differs from %0d", line, excess, latency_value));
       if (latency_count == 0 || excess > latency_value)
         latency_value = excess;
       latency_count++;
@@ -468,7 +472,7 @@ module tb_rxcorr;
       note($sformatf("line %0d: %0d words over %0d clk_q cycles, rate %0d%%", line,
                      line_count[line], (line_last[line] - line_first[line]) / 4 + 1, pct));
       if (line_count[line] != 512 * beams)
-        fail($sformatf("line %0d gave %0d words", line, line_count[line]));
+        report_error($sformatf("line %0d gave %0d words", line, line_count[line]));
       if (rate_min < 0 || pct < rate_min)
         rate_min = pct;
     end
@@ -476,22 +480,46 @@ module tb_rxcorr;
 
   // RING MONITOR
   bit ring_in_valid_seen [64];
+  bit ring_run_cut;
+  bit ring_run_unsure;
   bit ring_trace;
   bit fire_trace;
 
+  // Called half a ring cycle after edge k, when ring_out_valid shows the byte taken at k. The
+  // reset reaches the ring on the third edge after ring_rst_n falls and leaves it on the
+  // second after it rises; a run of valid bytes that meets the reset is dropped to its end.
   function automatic void ring_monitor();
+    bit valid;
+    bit previous;
+    bit in_reset;
+    bit expected;
     if (ring_trace)
       note($sformatf("ring cycle %0d rst %b in %b %02h out %b %02h", ring_cycle, ring_rst_n,
                      ring_in_valid, ring_in_data, ring_out_valid, ring_out_data));
     ring_in_valid_seen[ring_cycle % 64] = ring_in_valid;
-    if (!ring_rst_n) begin
-      if (ring_cycle >= ring_reset_cycle + 3 && ring_out_valid !== 1'b0)
-        fail("ring_out_valid high during the ring reset");
-    end else if (ring_live && ring_cycle >= ring_live_cycle + 1) begin
-      if (ring_out_valid !== ring_in_valid_seen[(ring_cycle + 63) % 64])
-        fail($sformatf("ring_out_valid %b, byte in the cycle before was valid %b", ring_out_valid,
-                       ring_in_valid_seen[(ring_cycle + 63) % 64]));
-    end
+    valid = ring_in_valid_seen[(ring_cycle + 63) % 64];
+    previous = ring_in_valid_seen[(ring_cycle + 62) % 64];
+    in_reset = ring_cycle >= ring_reset_cycle + 3 && ring_cycle <= ring_release_cycle;
+
+    if (!valid) begin
+      ring_run_cut = 0;
+      ring_run_unsure = 0;
+    end else if (!previous) begin
+      ring_run_cut = in_reset;
+      ring_run_unsure = ring_cycle == ring_release_cycle;
+    end else if (in_reset)
+      ring_run_cut = 1;
+
+    if (ring_cycle > ring_reset_cycle && ring_cycle < ring_reset_cycle + 3
+        && ring_cycle <= ring_release_cycle)
+      return;
+    if (ring_run_unsure && !in_reset)
+      return;
+    expected = valid && !in_reset && !ring_run_cut;
+    if (ring_out_valid !== expected)
+      report_error($sformatf("ring_out_valid %b, expected %b (byte valid %b, %s)", ring_out_valid,
+                             expected, valid, in_reset ? "ring in reset"
+                             : ring_run_cut ? "frame cut by the reset" : "ring running"));
   endfunction
 
   // Random start states are not judged: nothing is checked before the first ring clock edge.
@@ -519,9 +547,23 @@ module tb_rxcorr;
       if (i > 0) begin
         seen.push_back(ring_out_data);
         if (ring_live && ring_out_valid !== 1'b1)
-          fail($sformatf("ring byte %0d of a frame did not come out", i - 1));
+          report_error($sformatf("ring byte %0d of a frame did not come out", i - 1));
       end
     end
+  endtask
+
+  // Bytes in consecutive cycles, then one idle cycle; only the monitor judges what comes out.
+  task automatic ring_stream(bit [7:0] bytes [$]);
+    foreach (bytes[i]) begin
+      @(posedge clk_ring);
+      #1;
+      ring_in_valid = 1;
+      ring_in_data = bytes[i];
+    end
+    @(posedge clk_ring);
+    #1;
+    ring_in_valid = 0;
+    ring_in_data = next_junk();
   endtask
 
   function automatic bit frame_is_ours(bit [7:0] header);
@@ -535,12 +577,12 @@ module tb_rxcorr;
       return;
     header = bytes[0];
     if (seen[0] != {header[7:4], header[3:0] - 4'd1})
-      fail($sformatf("ring header %02h came out as %02h", header, seen[0]));
+      report_error($sformatf("ring header %02h came out as %02h", header, seen[0]));
     for (int i = 1; i < bytes.size(); i++) begin
       if (skip_read && i == 2)
         continue;
       if (seen[i] != bytes[i])
-        fail($sformatf("ring byte %0d %02h came out as %02h", i, bytes[i], seen[i]));
+        report_error($sformatf("ring byte %0d %02h came out as %02h", i, bytes[i], seen[i]));
     end
   endfunction
 
@@ -548,7 +590,7 @@ module tb_rxcorr;
     if (!ring_live || !frame_is_ours(header))
       return;
     if (!core_running)
-      fail("bench: apply sent while the core is in reset");
+      report_error("bench: apply sent while the core is in reset");
     if (request_live || pending_state() != 0)
       return;
     request_live = 1;
@@ -568,7 +610,7 @@ module tb_rxcorr;
     pending = pending_state();
     if (ring_live && frame_is_ours(header)) begin
       if (pending == 2)
-        fail("bench: write sent while apply_pending is changing");
+        report_error("bench: write sent while apply_pending is changing");
       else if (pending == 1)
         write_refused = 1;
       else
@@ -589,7 +631,7 @@ module tb_rxcorr;
     check_pass(bytes, seen, !broadcast && hop == 0);
     value = seen[2];
     if ((broadcast || hop != 0) && seen[2] != filler)
-      fail($sformatf("read for another slice changed byte 2: %02h to %02h", filler, seen[2]));
+      report_error($sformatf("read for another slice changed byte 2: %02h to %02h", filler, seen[2]));
   endtask
 
   task automatic ring_apply();
@@ -665,7 +707,7 @@ module tb_rxcorr;
     ring_read(address, value);
     expected_register(address, expect_value, mask);
     if ((value & mask) != (expect_value & mask))
-      fail($sformatf("register %02h read %02h, expected %02h (mask %02h)", address, value,
+      report_error($sformatf("register %02h read %02h, expected %02h (mask %02h)", address, value,
                      expect_value, mask));
   endtask
 
@@ -795,13 +837,13 @@ module tb_rxcorr;
     int guard;
     guard = 0;
     while ((model.out_q.size() != 0 || (model.started && model.second && !model.orphan
-            && model.samples - model.fire_sample <= 2 * (DEPTHS - 1))) && guard < 400000) begin
+            && model.samples - model.fire_sample <= 2 * DEPTHS - 1)) && guard < 400000) begin
       @(negedge clk_f);
       guard++;
     end
     repeat (64) @(negedge clk_f);
     if (model.out_q.size() != 0)
-      fail($sformatf("%0d envelope words never came", model.out_q.size()));
+      report_error($sformatf("%0d envelope words never came", model.out_q.size()));
   endtask
 
   task automatic finish_line(bit rate = 0);
@@ -857,19 +899,31 @@ module tb_rxcorr;
       @(posedge clk_ring);
       #1;
     end
+    ring_reset_assert(with_core);
+    repeat (low_cycles) @(posedge clk_ring);
+    #1;
+    ring_reset_release();
+  endtask
+
+  function automatic void ring_reset_assert(bit with_core);
     ring_rst_n = 0;
     ring_live = 0;
     ring_reset_cycle = ring_cycle;
+    ring_release_cycle = 1 << 30;
     if (!with_core && (request_live || $realtime < pending_clear_time))
       request_unsure_until = $realtime + RESET_SETTLE;
     request_live = 0;
     pending_clear_time = 0;
     write_refused = 0;
-    repeat (low_cycles) @(posedge clk_ring);
-    #1;
+  endfunction
+
+  // Called just after a clk_ring edge. A frame sent from its return has its header in the
+  // first cycle after the release.
+  task automatic ring_reset_release();
     ring_rst_n = 1;
+    ring_release_cycle = ring_cycle + 2;
+    @(posedge clk_ring);
     ring_live = 1;
-    ring_live_cycle = ring_cycle + 1;
   endtask
 
   task automatic both_resets_low(bit now = 0);
@@ -898,23 +952,35 @@ module tb_rxcorr;
     repeat (12) @(posedge clk_ring);
     #1;
     ring_rst_n = 1;
+    ring_release_cycle = ring_cycle + 2;
+    @(posedge clk_ring);
     ring_live = 1;
-    ring_live_cycle = ring_cycle + 1;
-    repeat (4) @(posedge clk_ring);
+    repeat (3) @(posedge clk_ring);
     ring_read('hc2, value);
     beams = int'(value);
     note($sformatf("BEAMS %0d", beams));
     if (beams < 6 || beams > 8) begin
-      fail($sformatf("register C2 reads %0d beams", beams));
+      report_error($sformatf("register C2 reads %0d beams", beams));
       beams = 8;
     end
     model = new(beams);
     check_register('hc1);
+
+    // The apply toggles are unknown until clk_q runs, so the ring reset is held again
+    // across the core's release and the core side settles them to 0. No fork here: the
+    // simulator's split of this long initial block loses a fork's join state.
+    @(posedge clk_ring);
+    #1;
+    ring_reset_assert(0);
     core_reset_low(8);
     pulse_div_sync(sync_offset);
     adc_on = 1;
     quiet_until = WARMUP;
     wait_release();
+    wait_ns(RESET_SETTLE);
+    @(posedge clk_ring);
+    #1;
+    ring_reset_release();
     write_set(standard_set(0));
     apply_and_wait();
     parity = 1;
@@ -937,9 +1003,9 @@ module tb_rxcorr;
     warm_up();
   endtask
 
-  // Sends an apply header that the slice takes less than one clk_q cycle before the edge
-  // that samples a firing, so that this firing cannot load it.
-  task automatic apply_just_before(int earliest, firing_t plan);
+  // Plans a firing whose fire_start is sampled two to five clk_q cycles after the slice takes an
+  // apply header, and sends the header. The firing loads the apply.
+  task automatic apply_before_fire(int earliest, firing_t plan);
     bit      found;
     int      index;
     longint  launch;
@@ -956,24 +1022,50 @@ module tb_rxcorr;
       index = model.samples;
       for (int j = 0; j < 4 && !found; j++) begin
         sampled = time_of(launch + 16 * j + 4);
-        if (index + j >= earliest && sampled > take + 0.3 && sampled < take + period_q - 0.3) begin
+        if (index + j >= earliest && sampled > take + 2.0 * period_q
+            && sampled < take + 5.0 * period_q) begin
           found = 1;
           plan_fire(index + j, plan);
           next_fire = index + j;
         end
       end
-      if (found) begin
-        ring_in_valid = 1;
-        ring_in_data = 8'h40;
-        apply_taken($realtime, 8'h40);
-      end
     end
+    send_apply_header();
+  endtask
+
+  // Plans a firing and sends an apply header that the slice takes two to five clk_q cycles
+  // after the edge that samples its fire_start. The firing after it loads the apply.
+  task automatic apply_after_fire(int index, firing_t plan);
+    realtime take;
+    realtime sampled;
+    plan_fire(index, plan);
+    next_fire = index;
+    wait_sample(index + 1);
+    sampled = time_of(launch_cycle[index] + 4);
+    forever begin
+      @(posedge clk_ring);
+      #1;
+      take = $realtime + RING_PERIOD - 1.0;
+      if (take > sampled + 2.0 * period_q)
+        break;
+    end
+    if (take > sampled + 5.0 * period_q)
+      report_error("bench: apply header sent too late after the firing");
+    send_apply_header();
+  endtask
+
+  // Drives an apply header for this slice at once, one ring cycle long.
+  task automatic send_apply_header();
+    ring_in_valid = 1;
+    ring_in_data = 8'h40;
+    apply_taken($realtime, 8'h40);
     @(posedge clk_ring);
     #1;
     ring_in_valid = 0;
     #3;
     if (ring_out_valid !== 1'b1 || ring_out_data != 8'h4f)
-      fail($sformatf("apply header came out as valid %b data %02h", ring_out_valid, ring_out_data));
+      report_error($sformatf("apply header came out as valid %b data %02h", ring_out_valid,
+                             ring_out_data));
   endtask
 
   // Another apply so that the toggles of the handshake reach the wanted parity.
@@ -1041,6 +1133,7 @@ module tb_rxcorr;
   endtask
 
   task automatic test_intervals();
+    int first;
     line(1024, 1025);
     line(1026, 1027, 0);
     fork
@@ -1055,6 +1148,21 @@ module tb_rxcorr;
     join_none
     line(1024, 701, 0);
     line(777, 1023, 0);
+    finish_line();
+
+    // a gap in adc_valid just before a firing, after an odd and after an even window
+    next_slot();
+    first = next_fire;
+    fork
+      begin
+        wait_sample(first + 600);
+        gap_next = 1;
+        wait_sample(first + 1498);
+        gap_next = 2;
+      end
+    join_none
+    line(601, 898, 0);
+    line(400, 400, 0);
     finish_line();
     for (int i = 1; i < model.line; i++)
       line_figures(i, 0);
@@ -1105,6 +1213,7 @@ module tb_rxcorr;
   task automatic test_resets();
     bit [7:0] bytes [$];
     bit [7:0] seen [$];
+    bit [7:0] kept;
     line(400, 400);
     finish_line();
 
@@ -1119,7 +1228,7 @@ module tb_rxcorr;
     quiet_until = WARMUP;
     wait_sample(2);
     if (!model.orphan_second)
-      fail("bench: no firing in the first cycle after the release");
+      report_error("bench: no firing in the first cycle after the release");
     check_status();
     next_fire = 64;
     single(0, 0);
@@ -1157,6 +1266,27 @@ module tb_rxcorr;
     ring_write(6, 8'hc3);
     check_register(7);
     finish_line();
+
+    // ring reset asserted and released inside a frame; zeros would make a write to address 0
+    // if any byte after the reset were taken as a header
+    kept = staging.delay[0][7:0];
+    ring_write(0, 8'h5c);
+    bytes = '{8'h60};
+    repeat (23)
+      bytes.push_back(8'h00);
+    fork
+      ring_stream(bytes);
+      begin
+        repeat (5) @(posedge clk_ring);
+        #1;
+        ring_reset_low(8, 1);
+      end
+    join
+    ring_write(2, 8'ha7);
+    check_register(0);
+    check_register(2);
+    check_status();
+    ring_write(0, kept);
 
     // both resets together with an apply waiting; the next firings must not load it
     line(400, 400, 0);
@@ -1220,7 +1350,7 @@ module tb_rxcorr;
             single(0, 0);
             wait_ns(period_q);
             if (request_live)
-              fail("bench: the firing did not load the apply");
+              report_error("bench: the firing did not load the apply");
             parity ^= 1;
           end
           case (kind)
@@ -1250,8 +1380,21 @@ module tb_rxcorr;
     bit [7:0] bytes [$];
     bit [7:0] seen [$];
     bit [7:0] value;
+    int       loads_before;
+
+    // A firing loads the start-up apply first, or every write below would be refused.
+    close_lines();
+    check_register('hc0);
     read_set();
     check_register('hc2);
+
+    // high byte first, so each low-byte write must leave bit 8 alone
+    for (int e = 0; e < 64; e++) begin
+      value = 8'(37 * e + 11);
+      ring_write(2 * e + 1, {7'd0, ~value[0]});
+      ring_write(2 * e, value);
+    end
+    read_set();
 
     // field widths, reserved addresses, frames for other slices
     ring_write(3, 8'hff);
@@ -1293,6 +1436,34 @@ module tb_rxcorr;
     line(400, 400);
     finish_line();
 
+    // header taken a few clk_q cycles before an A firing: that firing loads it
+    write_small_set(standard_set(2));
+    next_slot();
+    loads_before = loads;
+    apply_before_fire(next_fire, scene(0, 0));
+    plan_fire(next_fire + 400, scene(1, 0));
+    next_fire += 800;
+    wait_sample(next_fire - 399);
+    if (loads != loads_before + 1)
+      report_error("bench: the A firing did not load the apply");
+    check_register('hc0);
+    finish_line();
+    check_status();
+
+    // header taken a few clk_q cycles after an A firing: the B firing loads it
+    write_small_set(standard_set(3));
+    next_slot();
+    apply_after_fire(next_fire, scene(0, 0));
+    check_register('hc0);
+    plan_fire(next_fire + 400, scene(1, 0));
+    next_fire += 800;
+    wait_sample(next_fire - 399);
+    finish_line();
+    check_status();
+    if (!model.apply_on_second)
+      report_error("bench: the B firing did not load the apply");
+    check_register('hc0);
+
     // an apply during a line loads at the next firing only
     write_set(standard_set(1));
     line(400, 400, 0);
@@ -1309,20 +1480,7 @@ module tb_rxcorr;
     finish_line();
     check_status();
     if (model.active.weights != standard_set(1).weights)
-      fail("bench: the apply did not load");
-
-    // an apply inside the least apply-to-fire time: the B firing loads it
-    write_set(standard_set(3));
-    apply_just_before(next_fire, scene(0, 0));
-    check_register('hc0);
-    plan_fire(next_fire + 400, scene(1, 0));
-    next_fire += 800;
-    wait_sample(next_fire - 399);
-    finish_line();
-    check_status();
-    if (!model.apply_on_second)
-      fail("bench: the B firing did not load the apply");
-    check_register('hc0);
+      report_error("bench: the apply did not load");
   endtask
 
   task automatic test_delays();
@@ -1351,7 +1509,7 @@ module tb_rxcorr;
     line(400, 400, 0, 600);
     finish_line();
     if (saturated_words == 0 || full_scale_words == 0)
-      fail($sformatf("no saturated envelope: %0d saturated, %0d at 65535", saturated_words,
+      report_error($sformatf("no saturated envelope: %0d saturated, %0d at 65535", saturated_words,
                      full_scale_words));
     settings.shift = 7;
     write_set(settings);
@@ -1392,7 +1550,9 @@ module tb_rxcorr;
     write_refused = 0;
     ring_live = 0;
     ring_reset_cycle = 0;
-    ring_live_cycle = 0;
+    ring_release_cycle = 1 << 30;
+    ring_run_cut = 0;
+    ring_run_unsure = 0;
     loads = 0;
     words_checked = 0;
     saturated_words = 0;
@@ -1426,7 +1586,13 @@ module tb_rxcorr;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     note($sformatf("test %s, clk_f period %0.6f ns", test_name, period_f));
-    start_run(5);
+    sync_offset = 5;
+    void'($value$plusargs("sync_offset=%d", sync_offset));
+    if (sync_offset < 4) begin
+      report_error($sformatf("sync_offset %0d is below the least 4 cycles", sync_offset));
+      finish_run();
+    end
+    start_run(sync_offset);
     case (test_name)
       "workload": test_workload();
       "divider": test_divider();
@@ -1437,7 +1603,7 @@ module tb_rxcorr;
       "apply": test_apply();
       "delays": test_delays();
       "saturation": test_saturation();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: report_error($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d envelope words checked, %0d applies loaded", words_checked, loads));
     finish_run();

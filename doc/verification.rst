@@ -1,0 +1,215 @@
+rxcorr verification
+===================
+
+The slice is verified at its ports by one testbench, ``tb_rxcorr``, against a
+bit-accurate reference model. The bench was written from the interface
+specification and the slice plan alone, and it reads nothing inside the
+design. It runs in Verilator as the sign-off command builds it, and in the
+simulator through ``make sim``.
+
+Structure
+---------
+
+The bench is three files:
+
+- ``model/rxcorr_model.sv`` holds the reference model, a class that is
+  stepped once per clk_q cycle with the port values and returns the expected
+  envelope words in stream order.
+- ``tb/rxcorr_stimulus_pkg.sv`` makes the ADC data. Each beam gets a
+  Golay-coded echo at the carrier, matched to the weights in force and
+  arriving at each channel early by that channel's integer delay, on top of
+  noise of +/-3 LSB.
+- ``tb/tb_rxcorr.sv`` drives the clocks, resets, ring and ADC, keeps a model
+  of the staging registers and flags, and checks every output.
+
+clk_f runs at the period given by ``+period_ns`` and clk_ring at 10 ns, with
+a start offset of 3.217 ns that no multiple of the clk_f period meets. The
+bench knows the clk_q phase from the ``div_sync`` that it issued. ADC words,
+``fire_start`` and ``fire_second`` are driven on the falling clk_f edge after
+a clk_q rising edge and held for the clk_q cycle. Envelope outputs are sampled
+on the falling edge before the next clk_q rising edge. Ring bytes are driven
+1 ns after a clk_ring rising edge and read back 4 ns later.
+
+Every clk_q cycle the model gets the same port values as the slice. It keeps
+the accepted-sample count, the fire and strobe rules, the firing state, the
+line buffers and the whole data path as integers, following the plan's
+equations. Each ``env_valid`` pops one expected word, and beam,
+``env_first`` and data must all match. An expected word that has not come out
+2,048 clk_f cycles after the sample that produced it is reported missing. An
+``env_valid`` with nothing expected is an error.
+
+Runs
+----
+
+Every run starts the same way. Both resets are asserted, the ring is
+released, ``BEAMS`` is read from register 0xC2 and ``core_in_reset`` from
+0xC1. The ring reset is then asserted again for 40 ring cycles, and within it
+the core is released by a ``div_sync`` ``+sync_offset`` clk_f cycles after
+``rst_n`` rises (5 by default). The apply toggles are unknown until clk_q
+runs, and this overlap lets the core side settle them, which a four-state
+simulation needs. The standard settings are then written and applied, and
+256 samples of warm-up follow. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``
+and stops after 20 errors or a 2 ms watchdog.
+
++----------------+------------------------------------------------------------+
+| Run            | Covers                                                     |
++================+============================================================+
+| ``workload``   | three full lines (1,024-sample intervals), latency and     |
+|                | envelope rate                                              |
++----------------+------------------------------------------------------------+
+| ``divider``    | ``div_sync`` in each divider state at offsets of 4 and 37  |
+|                | cycles, a repeated ``div_sync`` in reset, ``div_sync``     |
+|                | while running in and out of phase (``sync_slip``), equal   |
+|                | latency after every restart                                |
++----------------+------------------------------------------------------------+
+| ``intervals``  | intervals of 1,024 to 1,027 samples, shortened windows     |
+|                | with odd and even intervals (701, 777, 1,023), gaps in     |
+|                | ``adc_valid`` of 1 to 3 slots, and a gap just before a     |
+|                | firing after an odd and an even window                     |
++----------------+------------------------------------------------------------+
+| ``conflicts``  | orphan B firing, ``fire_start`` without ``adc_valid``,     |
+|                | ``fire_start`` 63 and 64 samples after the last, an A      |
+|                | firing replacing an A firing, an early ``adc_valid``, and  |
+|                | the flags cleared by a core reset                          |
++----------------+------------------------------------------------------------+
+| ``resets``     | core reset in mid-line at least lengths, a sample and B    |
+|                | firing in the first clk_q cycle after release, ring reset  |
+|                | in a line and in a write frame, a write in the first ring  |
+|                | cycle after release, a frame cut by the ring reset, both   |
+|                | resets with an apply waiting                               |
++----------------+------------------------------------------------------------+
+| ``handshake``  | core, ring and both resets as an apply is taken, while it  |
+|                | waits and as a firing loads it, after an even and an odd   |
+|                | number of applies                                          |
++----------------+------------------------------------------------------------+
+| ``apply``      | register widths, reserved addresses, bit 8 kept by a       |
+|                | low-byte write, frames for other slices, broadcast, short  |
+|                | and long frames, apply before and after a firing,          |
+|                | ``apply_pending``, ``write_refused``, ``apply_on_second``  |
++----------------+------------------------------------------------------------+
+| ``delays``     | delay extremes: 0, 507, 508 to 511 (127 taken as 126),     |
+|                | mixed fractions and a spread of integer delays             |
++----------------+------------------------------------------------------------+
+| ``saturation`` | accumulator shift 0 with strong echoes (saturated words    |
+|                | and 65535 required) and shift 7                            |
++----------------+------------------------------------------------------------+
+
+All nine runs take about 5 s together in Verilator.
+
+Latency and rate
+----------------
+
+Beam 0 of every timed line carries one echo 40 samples after sample zero of
+the B firing. Its channels are delayed by the beam delays, so the first
+sample of the echo at the ADC comes ``lead`` samples earlier, where lead is
+the largest integer delay of the beam. The bench finds the largest envelope
+of beam 0 within 8 depths of depth 55 and takes the clk_q cycle that launched
+it. The figure is
+
+    excess = (peak cycle - launch cycle of the echo's first sample)
+             - 1024 - 16 * lead
+
+in clk_f cycles. It must be at most 400 and equal on every timed line of a
+run, and the run prints it as ``FIGURE excess_latency_f``. The RTL gives 184.
+Running the bench with two values of ``+sync_offset`` must print the same
+figures, which is how the netlist simulation compares reset offsets.
+
+The rate is the number of words of a line over the clk_q cycles from its
+first word to its last, in percent. Each full line must give exactly
+512 x BEAMS words. The workload run prints the lowest rate as
+``FIGURE envelope_rate_pct`` (100 at eight beams).
+
+Specification decisions
+-----------------------
+
+The bench relies on these readings of the interface specification:
+
+- The core leaves reset 30 clk_f cycles after the edge that registers an
+  accepted ``div_sync``, and clk_q rises two clk_f cycles after that edge.
+  An ``adc_valid`` in the first clk_q cycle after the release is accepted.
+- Sample index n counts accepted samples only. The last kept depth of a
+  window that ends at an odd interval loses beams 4 to 7 whether or not a
+  gap in ``adc_valid`` comes before the later firing.
+- An A word that a shortened A firing never wrote is unknown to the bench.
+  The B firing's envelope for it is checked for beam and ``env_first`` only.
+- The apply loads at a firing when the ring took the header more than one
+  clk_q period before the edge that samples ``fire_start``, and at the next
+  firing when it took it more than one clk_q period after. The bench never
+  plans a firing inside that window and reports a bench error if one falls
+  there.
+- ``apply_pending`` is not judged in the first three ring cycles after the
+  header, nor in the eight ring cycles after the loading edge.
+- A core flag is read 60 ns after the event that sets it.
+- The ring takes bytes normally on the first and second clk_ring edges after
+  ``ring_rst_n`` falls and is in reset from the third. It leaves reset on
+  the second edge after ``ring_rst_n`` rises, and the first byte it takes is
+  the one sampled on the third. ``ring_out_valid`` is not judged on the first
+  two edges after the fall, nor for a frame that starts exactly on the
+  release edge.
+- A run of valid bytes that meets the ring reset is dropped to its end, so
+  ``ring_out_valid`` must stay low for it after the release.
+- After a ring reset that cancels a pending apply, the load outcome of a
+  firing within 300 ns is not judged.
+- After a core reset, words of the dropped line that come out in the first
+  24 clk_f cycles are still accepted.
+
+Results
+-------
+
+Eight of the nine runs pass. ``intervals`` fails in its last case, which
+puts one idle sample slot just before the B firing of a line whose A window is
+601 samples. Beams 4 to 7 of depth 300 then come out from the A firing's own
+data, so the design wrote them, while the same window without the gap drops
+them. We read the specification as dropping them in both cases (sample index n
+counts accepted samples, and a gap changes nothing but the timing), so the run
+stays failing until the design or the specification changes. The log shows::
+
+    132739.3 ns ERROR line 5 depth 300 beam 4: expected beam 4 first 0 data 6, seen beam 4 first 0 data 2
+
+The other eight runs also pass in the four-state simulator.
+
+The mutant figures were taken with that one case left out, since the check
+needs every run to pass. They are 29 of 30 general mutants and 19 of 20
+control mutants caught. Two survive:
+
++--------+------------------------------------------+-----------------------------------+
+| Number | Mutant                                   | Why it survives                   |
++========+==========================================+===================================+
+| 24     | clk_q bypass delay chain stuck at 1      | only seen with ``test_mode`` high,|
+|        |                                          | which the bench never drives      |
++--------+------------------------------------------+-----------------------------------+
+| 95     | decimator's sequence bit loaded one      | changes only beam 7 of the sample |
+|        | clk_f cycle late                         | just before a new sample zero,    |
+|        |                                          | which is never kept or is dropped |
++--------+------------------------------------------+-----------------------------------+
+
+Sign-off's coverage check, run the same way, gives 593 of 595 RTL lines
+(99.7%) and 230 of 232 branches (99.1%). Two points are not reached: the
+integer-delay clamp in the beamformer, which never sees 127 because the
+settings already clamp it when they load, and one counter branch in the
+decimator.
+
+Not covered
+-----------
+
+- ``test_mode``, ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is
+  not checked. Shift mode is left to the scan check on the netlist.
+- ``BEAMS`` is read back but never set below 8, because the bench may not
+  override parameters. The idle slots of missing beams are untested.
+- Only one slice is simulated. Hop counts and broadcasts are checked on the
+  byte that leaves the slice, not through a ring of 16.
+- The clk_ring phase against clk_f is fixed by one offset. Metastable
+  outcomes of the synchronizers are never produced, and the windows in which
+  the specification allows either outcome are not exercised.
+- The byte sampled on the ring's release edge is never judged as a frame
+  start.
+- The envelope data of words from depths that a shortened A firing did not
+  write is not compared.
+- Only beam 0's echo is timed. The other beams carry echoes that are checked
+  word for word but not timed.
+- The largest FIR and beamformer magnitudes are not driven. The saturation
+  run reaches the accumulator's saturation but not full-scale ADC words on all
+  channels at once.
+- ``adc_valid`` gaps are at most three slots, and the ADC is never stopped
+  for longer than a line.
+- The clocks run at one period. Only the period that sign-off adds is used.
