@@ -167,7 +167,7 @@ signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds
 	exit $$status
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Every run of the bench in the simulator, with the period that sign-off adds.
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')

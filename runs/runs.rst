@@ -23,3 +23,6 @@ taps included. Each run has a record of its own, titled by its number.
 |     |                   |         |             |           | SS,     |           |          |     |
 |     |                   |         |             |           | +7.9 FF |           |          |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 05  | 1a284e1           | sign-   | pass        |           | pass    |           | LVS open | 54% |
+|     |                   | off     | (sign-off)  |           |         |           | (GDS)    |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
