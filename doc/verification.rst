@@ -213,3 +213,14 @@ Not covered
 - ``adc_valid`` gaps are at most three slots, and the ADC is never stopped
   for longer than a line.
 - The clocks run at one period. Only the period that sign-off adds is used.
+- No ``fire_start`` is driven in the few clk_q cycles after a ring reset
+  while the core still sees the old request, so a load of staging in that
+  window is not observed; the handshake run resets the ring with an apply
+  waiting and as a firing loads it.
+- Two mutants survive: the clk_q bypass delay chain, which only
+  ``test_mode`` reaches, and the decimator's pair register loading the
+  sequence bit a cycle late, which changes only beam 7 of the sample before a
+  new sample zero and is believed invisible at the ports.
+- The interval between ``adc_valid`` strobes of five to seven clk_q cycles
+  just before an odd-interval firing, where the specification leaves open
+  which held beams are kept, is never driven.
