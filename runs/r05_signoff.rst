@@ -41,7 +41,10 @@ The GDS merge read the DEF with the technology LEF alone, so the reader knew
 no cell sizes and put every flipped row one cell height low (FILLER_101_10,
 DEF (1.620, 28.350) FS, was at y 28.350 with its mirror instead of 28.620).
 The merge now reads the cell and macro LEFs, and the same filler lands at
-28.620. LVS was not rerun on the corrected GDS.
+28.620. A later run of the layout checks on the corrected GDS passed LVS (7
+of 8 items, the eighth being the stale pending row); the kit has no LVS deck,
+so the GDS's metal and vias were traced to the cells' pins and no device was
+extracted.
 
 The coverage failure was the model's rule for an odd-interval firing after an
 ``adc_valid`` gap; the specification now settles the case and all nine runs
