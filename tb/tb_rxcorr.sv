@@ -113,6 +113,7 @@ module tb_rxcorr;
 
   // RESULTS
   string test_name;
+  bit    run_started = 0;
   int    sync_offset;
   int    errors;
   int    latency_count;
@@ -1592,21 +1593,91 @@ module tb_rxcorr;
       report_error($sformatf("sync_offset %0d is below the least 4 cycles", sync_offset));
       finish_run();
     end
+    if (!(test_name inside {"workload", "divider", "intervals", "conflicts", "resets", "handshake", "apply", "delays", "saturation"})) begin
+      report_error($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
     start_run(sync_offset);
-    case (test_name)
-      "workload": test_workload();
-      "divider": test_divider();
-      "intervals": test_intervals();
-      "conflicts": test_conflicts();
-      "resets": test_resets();
-      "handshake": test_handshake();
-      "apply": test_apply();
-      "delays": test_delays();
-      "saturation": test_saturation();
-      default: report_error($sformatf("unknown test %s", test_name));
-    endcase
+    run_started = 1;
+  end
+
+  // Each test runs in a process of its own, which keeps the code that the
+  // simulator generates for one process small enough to compile quickly.
+  task automatic end_test();
     note($sformatf("%0d envelope words checked, %0d applies loaded", words_checked, loads));
     finish_run();
+  endtask
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      test_workload();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "divider") begin
+      test_divider();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "intervals") begin
+      test_intervals();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "conflicts") begin
+      test_conflicts();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resets") begin
+      test_resets();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "handshake") begin
+      test_handshake();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "apply") begin
+      test_apply();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "delays") begin
+      test_delays();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "saturation") begin
+      test_saturation();
+      end_test();
+    end
   end
 
 endmodule
