@@ -72,8 +72,10 @@ After the build we measure the mean register latency of clk_f, clk_h and
 clk_q at the slow corner and pad the early trees at their roots with BUFx2
 SLVT cells until each reaches the latest one, within half a pad (about
 7 ps). clk_f takes its pads between the root buffer and its trunk, so the
-divider stays ahead of them. clk_ring is asynchronous in the functional mode
-and is not padded for it.
+divider stays ahead of them. clk_ring is asynchronous in the functional mode,
+but it is built to the same latency from its own port, so that the ring ports
+see the insertion of the core's ports. Its pads are RVT BUFx2 cells ahead of
+the mux's functional input, where shift mode does not pass.
 
 In shift mode each divided clock and clk_ring come from clk_f through their
 delay chain and the mux's test input. We balance that mode without touching

@@ -228,6 +228,15 @@ foreach {clock mux} {clk_h u_mux_h clk_q u_mux_q} {
   dict set pads $clock [pad_clock $clock $loads $target $pad_cell ${clock}_pad [list [to_um $x] [to_um $y]]]
 }
 
+# clk_ring is built to the clk_f latency too, counted from its own port, so
+# that the ring ports see the same insertion as the core's. Its pads stand
+# ahead of the mux's functional input and leave shift mode to the chain
+# below. The slower RVT buffer keeps the count down.
+set ring_mux [$block findInst u_clocks.u_mux_r.u_mux]
+lassign [box_centre [$ring_mux getBBox]] x y
+dict set pads clk_ring [pad_clock clk_ring [get_pins u_clocks.u_mux_r.u_mux/A1] $target BUFx2_ASAP7_75t_R \
+  clk_ring_pad [list [to_um $x] [to_um $y]]]
+
 # SHIFT MODE
 # With test_mode high each divided clock and clk_ring take clk_f through their
 # delay chain and the mux's other input. The shift latency of a tree is its
