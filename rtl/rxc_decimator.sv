@@ -4,6 +4,7 @@ module rxc_decimator (
   input  logic        clk_h,
   input  logic        rst_f,
   input  logic        rst_h,
+  input  logic        test_mode,  // assertions only
   input  logic [1:0]  phase_f,
   input  logic        cor_valid,
   input  logic [3:0]  cor_slot,
@@ -213,7 +214,8 @@ module rxc_decimator (
 
   // Checks of the crossing. phase_f is a clk_f register, and a clk_h process can see it
   // before or after the shared edge depending on the simulator's event order; phase_f[1]
-  // equals phase_f[0] at a clk_q edge in both cases (3 before it, 0 after).
+  // equals phase_f[0] at a clk_q edge in both cases (3 before it, 0 after). In test mode
+  // every clock is clk_f, so the checks are off there.
   logic        output_loaded;
   logic [15:0] checking_h;
 
@@ -228,7 +230,7 @@ module rxc_decimator (
   end
 
   always_ff @(posedge clk_h) begin
-    if (checking_h == CHECK_KEY && !rst_h) begin
+    if (checking_h == CHECK_KEY && !rst_h && !test_mode) begin
       assert (phase_h == (phase_f[1] == phase_f[0])) else $error("output register loaded off a clk_q edge");
       assert (!(phase_h && output_loaded)) else $error("output register loaded on consecutive clk_h edges");
     end

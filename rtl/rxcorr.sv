@@ -205,6 +205,7 @@ module rxcorr #(
     .clk_h      (clk_h),
     .rst_f      (rst_f),
     .rst_h      (rst_h),
+    .test_mode  (test_mode),
     .phase_f    (phase_f),
     .cor_valid  (cor_valid),
     .cor_slot   (cor_slot),
