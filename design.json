@@ -86,7 +86,8 @@
       "+test=handshake",
       "+test=apply",
       "+test=delays",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=testmode"
     ]
   },
   "spec": "doc/plan.rst",

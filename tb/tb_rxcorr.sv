@@ -22,6 +22,8 @@ module tb_rxcorr;
   real     low_f;
   logic    clk_f;
   logic    clk_ring;
+  logic    test_mode;
+  logic    ring_clock;                          // the clock that the slice's ring runs on
   longint  cycle;
   realtime edge_time;
   int      ring_cycle;
@@ -29,6 +31,9 @@ module tb_rxcorr;
   initial begin
     period_f = 0.888889;
     void'($value$plusargs("period_ns=%f", period_f));
+    // Test mode keeps the shift clock's 10 ns whatever +period_ns says.
+    if ($test$plusargs("test=testmode"))
+      period_f = 10.0;
     high_f = real'($rtoi(period_f * 500.0 + 0.5)) / 1000.0;
     low_f = real'($rtoi(period_f * 1000.0 + 0.5)) / 1000.0 - high_f;
     period_f = high_f + low_f;
@@ -40,11 +45,12 @@ module tb_rxcorr;
     end
   end
 
-  // The ring clock starts at an offset that no multiple of the clk_f period meets.
+  // The ring clock starts at an offset that no multiple of the clk_f period meets. In test mode
+  // the ring runs on clk_f and the port is held low, so a ring still clocked from it would stop.
   initial begin
     clk_ring = 0;
     #(RING_OFFSET);
-    forever begin
+    while (!test_mode) begin
       clk_ring = 1;
       #(RING_PERIOD / 2.0);
       clk_ring = 0;
@@ -63,13 +69,14 @@ module tb_rxcorr;
     edge_time = $realtime;
   end
 
-  always @(posedge clk_ring)
+  assign ring_clock = test_mode ? clk_f : clk_ring;
+
+  always @(posedge ring_clock)
     ring_cycle = ring_cycle + 1;
 
   // DEVICE UNDER TEST
   logic        div_sync;
   logic        rst_n;
-  logic        test_mode;
   logic        scan_en;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
@@ -137,12 +144,14 @@ module tb_rxcorr;
       return;
     finishing = 1;
 
-    // Counted here rather than through report_error, which calls this function.
-    if (latency_count == 0) begin
+    // Counted here rather than through report_error, which calls this function. Test mode gives
+    // no envelope stream, so it has no latency to measure.
+    if (latency_count != 0)
+      $display("FIGURE excess_latency_f %0d", latency_value);
+    else if (!test_mode) begin
       errors++;
       note("ERROR no latency was measured");
-    end else
-      $display("FIGURE excess_latency_f %0d", latency_value);
+    end
     if (rate_min >= 0)
       $display("FIGURE envelope_rate_pct %0d", rate_min);
     if (errors == 0)
@@ -524,7 +533,7 @@ module tb_rxcorr;
   endfunction
 
   // Random start states are not judged: nothing is checked before the first ring clock edge.
-  always @(negedge clk_ring)
+  always @(negedge ring_clock)
     if ($realtime > RING_OFFSET)
       ring_monitor();
 
@@ -533,7 +542,7 @@ module tb_rxcorr;
   task automatic ring_frame(input bit [7:0] bytes [$], output bit [7:0] seen [$]);
     seen.delete();
     for (int i = 0; i <= bytes.size(); i++) begin
-      @(posedge clk_ring);
+      @(posedge ring_clock);
       #1;
       if (i < bytes.size()) begin
         ring_in_valid = 1;
@@ -556,12 +565,12 @@ module tb_rxcorr;
   // Bytes in consecutive cycles, then one idle cycle; only the monitor judges what comes out.
   task automatic ring_stream(bit [7:0] bytes [$]);
     foreach (bytes[i]) begin
-      @(posedge clk_ring);
+      @(posedge ring_clock);
       #1;
       ring_in_valid = 1;
       ring_in_data = bytes[i];
     end
-    @(posedge clk_ring);
+    @(posedge ring_clock);
     #1;
     ring_in_valid = 0;
     ring_in_data = next_junk();
@@ -897,11 +906,11 @@ module tb_rxcorr;
 
   task automatic ring_reset_low(int low_cycles, bit now = 0, bit with_core = 0);
     if (!now) begin
-      @(posedge clk_ring);
+      @(posedge ring_clock);
       #1;
     end
     ring_reset_assert(with_core);
-    repeat (low_cycles) @(posedge clk_ring);
+    repeat (low_cycles) @(posedge ring_clock);
     #1;
     ring_reset_release();
   endtask
@@ -923,7 +932,7 @@ module tb_rxcorr;
   task automatic ring_reset_release();
     ring_rst_n = 1;
     ring_release_cycle = ring_cycle + 2;
-    @(posedge clk_ring);
+    @(posedge ring_clock);
     ring_live = 1;
   endtask
 
@@ -950,13 +959,13 @@ module tb_rxcorr;
     fire_second = 0;
     ring_in_valid = 0;
     ring_in_data = 0;
-    repeat (12) @(posedge clk_ring);
+    repeat (12) @(posedge ring_clock);
     #1;
     ring_rst_n = 1;
     ring_release_cycle = ring_cycle + 2;
-    @(posedge clk_ring);
+    @(posedge ring_clock);
     ring_live = 1;
-    repeat (3) @(posedge clk_ring);
+    repeat (3) @(posedge ring_clock);
     ring_read('hc2, value);
     beams = int'(value);
     note($sformatf("BEAMS %0d", beams));
@@ -970,7 +979,7 @@ module tb_rxcorr;
     // The apply toggles are unknown until clk_q runs, so the ring reset is held again
     // across the core's release and the core side settles them to 0. No fork here: the
     // simulator's split of this long initial block loses a fork's join state.
-    @(posedge clk_ring);
+    @(posedge ring_clock);
     #1;
     ring_reset_assert(0);
     core_reset_low(8);
@@ -979,7 +988,7 @@ module tb_rxcorr;
     quiet_until = WARMUP;
     wait_release();
     wait_ns(RESET_SETTLE);
-    @(posedge clk_ring);
+    @(posedge ring_clock);
     #1;
     ring_reset_release();
     write_set(standard_set(0));
@@ -1014,7 +1023,7 @@ module tb_rxcorr;
     realtime sampled;
     found = 0;
     while (!found) begin
-      @(posedge clk_ring);
+      @(posedge ring_clock);
       #1;
       take = $realtime + RING_PERIOD - 1.0;
       launch = adc_next;
@@ -1044,7 +1053,7 @@ module tb_rxcorr;
     wait_sample(index + 1);
     sampled = time_of(launch_cycle[index] + 4);
     forever begin
-      @(posedge clk_ring);
+      @(posedge ring_clock);
       #1;
       take = $realtime + RING_PERIOD - 1.0;
       if (take > sampled + 2.0 * period_q)
@@ -1060,7 +1069,7 @@ module tb_rxcorr;
     ring_in_valid = 1;
     ring_in_data = 8'h40;
     apply_taken($realtime, 8'h40);
-    @(posedge clk_ring);
+    @(posedge ring_clock);
     #1;
     ring_in_valid = 0;
     #3;
@@ -1249,12 +1258,12 @@ module tb_rxcorr;
         ring_frame(bytes, seen);
       end
       begin
-        repeat (2) @(posedge clk_ring);
+        repeat (2) @(posedge ring_clock);
         #1;
         ring_reset_low(8, 1);
       end
       begin
-        repeat (5) @(posedge clk_ring);
+        repeat (5) @(posedge ring_clock);
         bytes = '{8'h00, 8'h07, 8'h00};
         ring_frame(bytes, seen);
       end
@@ -1278,7 +1287,7 @@ module tb_rxcorr;
     fork
       ring_stream(bytes);
       begin
-        repeat (5) @(posedge clk_ring);
+        repeat (5) @(posedge ring_clock);
         #1;
         ring_reset_low(8, 1);
       end
@@ -1334,12 +1343,12 @@ module tb_rxcorr;
                          step == 0 ? "as the apply is taken" : step == 1 ? "with the apply waiting"
                          : "as a firing loads it"));
           if (step == 0) begin
-            @(posedge clk_ring);
+            @(posedge ring_clock);
             #1;
             ring_in_valid = 1;
             ring_in_data = 8'h40;
             apply_taken($realtime, 8'h40);
-            @(posedge clk_ring);
+            @(posedge ring_clock);
             #1;
             ring_in_valid = 0;
           end else if (step == 1) begin
@@ -1520,6 +1529,128 @@ module tb_rxcorr;
     check_status();
   endtask
 
+  // TEST MODE
+  // Every clock is clk_f here, so ring bytes and ADC ports are taken on each clk_f edge.
+  task automatic check_flags(bit [7:0] expected, string when);
+    bit [7:0] value;
+    wait_ns(60.0);
+    ring_read('hc1, value);
+    if (value != expected)
+      report_error($sformatf("register C1 read %02h %s, expected %02h", value, when, expected));
+  endtask
+
+  // ADC ports for one clk_f cycle; returns the edge that samples them.
+  task automatic strobe_f(bit valid, bit fire, output longint sampled);
+    @(negedge clk_f);
+    adc_valid = valid;
+    adc_data = {next_junk(), next_junk(), next_junk()};
+    fire_start = fire;
+    fire_second = fire ? 1'b0 : 1'(next_junk());
+    sampled = cycle + 1;
+    @(negedge clk_f);
+    adc_valid = 0;
+    fire_start = 0;
+  endtask
+
+  // Strobes four and five cycles apart, which meet every divider phase, then an A firing on the
+  // first strobe from the given one on whose edge is neither a clk_h nor a clk_q edge of the
+  // divider. A clock left on the divider would miss that firing.
+  task automatic fire_f(int strobes, output longint sampled);
+    int  index;
+    bit  fire;
+    index = 0;
+    fire = 0;
+    while (!fire) begin
+      repeat (2 + index % 2) @(negedge clk_f);
+      fire = index >= strobes && phase_of(cycle + 2) % 2 == 1;
+      strobe_f(1, fire, sampled);
+      index++;
+    end
+  endtask
+
+  // Releases the core with div_sync, which test mode needs too, and checks core_in_reset on
+  // both sides of it.
+  task automatic release_core_f();
+    longint registered;
+    check_flags(8'h20, "before div_sync");
+    @(negedge clk_f);
+    div_sync = 1;
+    registered = cycle + 1;
+    @(negedge clk_f);
+    div_sync = 0;
+    q_ref = registered + 2;
+    repeat (32) @(negedge clk_f);
+    check_flags(8'h00, "after the release");
+    core_running = 1;
+  endtask
+
+  // Only A firings are sent, so no envelope may come out.
+  always @(negedge clk_f)
+    if (test_mode && core_running && env_valid !== 1'b0)
+      report_error($sformatf("env_valid %b in test mode", env_valid));
+
+  task automatic test_testmode();
+    bit [7:0] value;
+    longint   sampled;
+
+    // ring released first, both resets low since power-up
+    repeat (12) @(posedge ring_clock);
+    #1;
+    ring_reset_release();
+    repeat (3) @(posedge ring_clock);
+    ring_read('hc2, value);
+    beams = int'(value);
+    note($sformatf("BEAMS %0d", beams));
+    if (beams < 6 || beams > 8) begin
+      report_error($sformatf("register C2 reads %0d beams", beams));
+      beams = 8;
+    end
+    check_register('hc0);
+    check_register('hc1);
+    core_reset_low(8);
+    release_core_f();
+
+    // staging set written and read back
+    write_set(standard_set(1));
+    read_set();
+
+    // an apply stays pending, and refuses writes, until a firing loads it
+    ring_apply();
+    check_register('hc0);
+    ring_write(4, ~staging.delay[2][7:0]);
+    check_register(4);
+    wait_ns(100.0 * RING_PERIOD);
+    check_register('hc0);
+
+    // The core acknowledges on the edge that samples the firing, and the toggle comes back
+    // through two registers, so eight cycles bound the clearing of apply_pending.
+    fire_f(8, sampled);
+    request_live = 0;
+    loads++;
+    pending_clear_time = time_of(sampled) + 8.0 * RING_PERIOD;
+    wait_ns(pending_clear_time - $realtime);
+    check_register('hc0);
+    check_flags(8'h00, "after the firing");
+    ring_write(4, ~staging.delay[2][7:0]);
+    check_register(4);
+
+    // a strobe two clk_q cycles after an accepted one, then fire_start without adc_valid
+    repeat (4) @(negedge clk_f);
+    strobe_f(1, 0, sampled);
+    strobe_f(1, 0, sampled);
+    check_flags(8'h02, "after an early strobe");
+    strobe_f(0, 1, sampled);
+    check_flags(8'h03, "after fire_start without adc_valid");
+
+    // a core reset clears the core flags and keeps the ring's
+    core_reset_low(4);
+    repeat (4) @(negedge clk_f);
+    release_core_f();
+    check_register('hc0);
+    check_register('hc2);
+    check_register(4);
+  endtask
+
   initial begin
     errors = 0;
     latency_count = 0;
@@ -1568,7 +1699,9 @@ module tb_rxcorr;
       staging_known[i] = 0;
     foreach (ring_in_valid_seen[i])
       ring_in_valid_seen[i] = 0;
-    test_mode = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    test_mode = test_name == "testmode";
     scan_en = 0;
     scan_in = 0;
     rst_n = 0;
@@ -1584,8 +1717,6 @@ module tb_rxcorr;
     source.noise = 3;
     ring_trace = $test$plusargs("trace_ring");
     fire_trace = $test$plusargs("trace_fire");
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
     note($sformatf("test %s, clk_f period %0.6f ns", test_name, period_f));
     sync_offset = 5;
     void'($value$plusargs("sync_offset=%d", sync_offset));
@@ -1593,11 +1724,13 @@ module tb_rxcorr;
       report_error($sformatf("sync_offset %0d is below the least 4 cycles", sync_offset));
       finish_run();
     end
-    if (!(test_name inside {"workload", "divider", "intervals", "conflicts", "resets", "handshake", "apply", "delays", "saturation"})) begin
+    if (!(test_name inside {"workload", "divider", "intervals", "conflicts", "resets", "handshake", "apply", "delays", "saturation",
+                          "testmode"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
-    start_run(sync_offset);
+    if (!test_mode)
+      start_run(sync_offset);
     run_started = 1;
   end
 
@@ -1676,6 +1809,14 @@ module tb_rxcorr;
     wait (run_started);
     if (test_name == "saturation") begin
       test_saturation();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "testmode") begin
+      test_testmode();
       end_test();
     end
   end
