@@ -41,15 +41,15 @@ equations. Each ``env_valid`` pops one expected word, and beam,
 Runs
 ----
 
-Every run starts the same way. Both resets are asserted, the ring is
-released, ``BEAMS`` is read from register 0xC2 and ``core_in_reset`` from
-0xC1. The ring reset is then asserted again for 40 ring cycles, and within it
-the core is released by a ``div_sync`` ``+sync_offset`` clk_f cycles after
-``rst_n`` rises (5 by default). The apply toggles are unknown until clk_q
-runs, and this overlap lets the core side settle them, which a four-state
-simulation needs. The standard settings are then written and applied, and
-256 samples of warm-up follow. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``
-and stops after 20 errors or a 2 ms watchdog.
+Every run but ``testmode`` starts the same way. Both resets are asserted, the
+ring is released, ``BEAMS`` is read from register 0xC2 and ``core_in_reset``
+from 0xC1. The ring reset is then asserted again for 40 ring cycles, and
+within it the core is released by a ``div_sync`` ``+sync_offset`` clk_f cycles
+after ``rst_n`` rises (5 by default). The apply toggles are unknown until
+clk_q runs, and this overlap lets the core side settle them, which a
+four-state simulation needs. The standard settings are then written and
+applied, and 256 samples of warm-up follow. Each run ends with ``BENCH PASS``
+or ``BENCH FAIL`` and stops after 20 errors or a 2 ms watchdog.
 
 +----------------+------------------------------------------------------------+
 | Run            | Covers                                                     |
@@ -93,8 +93,21 @@ and stops after 20 errors or a 2 ms watchdog.
 | ``saturation`` | accumulator shift 0 with strong echoes (saturated words    |
 |                | and 65535 required) and shift 7                            |
 +----------------+------------------------------------------------------------+
+| ``testmode``   | ``test_mode`` high with clk_f at 10 ns, ring writes, reads |
+|                | and an apply on clk_f, ``apply_pending`` cleared by a      |
+|                | firing off the divider's edges, ``strobe_error`` and       |
+|                | ``fire_error``, ``core_in_reset`` around ``div_sync``      |
++----------------+------------------------------------------------------------+
 
-All nine runs take about 5 s together in Verilator.
+The ``testmode`` run has a start of its own. It holds ``test_mode`` high
+from power-up and runs clk_f at the shift clock's 10 ns, whatever
+``+period_ns`` says. The bench then sends ring frames on clk_f and holds the
+clk_ring port low, so a ring still clocked from the port would stop. The
+firing that loads the apply falls on an edge where the divider gives neither a
+clk_h nor a clk_q edge, and ``apply_pending`` must read 0 eight cycles after
+it. The envelope is not defined in this mode, so clk_h is not observed.
+
+All ten runs take about 5 s together in Verilator.
 
 Latency and rate
 ----------------
@@ -156,44 +169,38 @@ The bench relies on these readings of the interface specification:
 Results
 -------
 
-Eight of the nine runs pass. ``intervals`` fails in its last case, which
-puts one idle sample slot just before the B firing of a line whose A window is
-601 samples. Beams 4 to 7 of depth 300 then come out from the A firing's own
-data, so the design wrote them, while the same window without the gap drops
-them. We read the specification as dropping them in both cases (sample index n
-counts accepted samples, and a gap changes nothing but the timing), so the run
-stays failing until the design or the specification changes. The log shows::
+All ten runs pass in Verilator and in the four-state simulator, and on the
+synthesized and final netlists from three random starts and from all ones.
+The figures below are from sign-off's bench, mutant and coverage checks on
+commit dab1dc1.
 
-    132739.3 ns ERROR line 5 depth 300 beam 4: expected beam 4 first 0 data 6, seen beam 4 first 0 data 2
-
-The other eight runs also pass in the four-state simulator.
-
-The mutant figures were taken with that one case left out, since the check
-needs every run to pass. They are 29 of 30 general mutants and 19 of 20
-control mutants caught. Two survive:
+Mutants: 30 of 30 general mutants and 19 of 20 control mutants are caught.
+The ``testmode`` run catches the clk_q bypass chain held at 1, which
+survived before it was written. One survives:
 
 +--------+------------------------------------------+-----------------------------------+
 | Number | Mutant                                   | Why it survives                   |
 +========+==========================================+===================================+
-| 24     | clk_q bypass delay chain stuck at 1      | only seen with ``test_mode`` high,|
-|        |                                          | which the bench never drives      |
-+--------+------------------------------------------+-----------------------------------+
 | 95     | decimator's sequence bit loaded one      | changes only beam 7 of the sample |
 |        | clk_f cycle late                         | just before a new sample zero,    |
 |        |                                          | which is never kept or is dropped |
 +--------+------------------------------------------+-----------------------------------+
 
-Sign-off's coverage check, run the same way, gives 593 of 595 RTL lines
-(99.7%) and 230 of 232 branches (99.1%). Two points are not reached: the
-integer-delay clamp in the beamformer, which never sees 127 because the
-settings already clamp it when they load, and one counter branch in the
-decimator.
+Coverage: 593 of 595 RTL lines (99.7%) and 230 of 232 branches (99.1%). Two
+points are not reached: the integer-delay clamp in the beamformer, which
+never sees 127 because the settings already clamp it when they load, and one
+counter branch in the decimator.
+
+An earlier version of the ``intervals`` run failed on a window of 601 samples
+with one idle slot before the B firing. The specification now settles that
+case (a whole idle slot lets the held beams out), and the run checks it.
 
 Not covered
 -----------
 
-- ``test_mode``, ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is
-  not checked. Shift mode is left to the scan check on the netlist.
+- ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is not checked.
+  Shift mode is left to the scan check on the netlist. ``test_mode`` is high
+  only in the ``testmode`` run, which cannot see clk_h at the ports.
 - ``BEAMS`` is read back but never set below 8, because the bench may not
   override parameters. The idle slots of missing beams are untested.
 - Only one slice is simulated. Hop counts and broadcasts are checked on the
@@ -217,10 +224,11 @@ Not covered
   while the core still sees the old request, so a load of staging in that
   window is not observed; the handshake run resets the ring with an apply
   waiting and as a firing loads it.
-- Two mutants survive: the clk_q bypass delay chain, which only
-  ``test_mode`` reaches, and the decimator's pair register loading the
-  sequence bit a cycle late, which changes only beam 7 of the sample before a
-  new sample zero and is believed invisible at the ports.
+- One mutant survives: the decimator's pair register loading the sequence
+  bit a cycle late, which changes only beam 7 of the sample before a new
+  sample zero and is believed invisible at the ports.
+- A clk_h bypass that does not follow clk_f in test mode is not visible at
+  the ports, since the envelope is not defined there.
 - The interval between ``adc_valid`` strobes of five to seven clk_q cycles
   just before an odd-interval firing, where the specification leaves open
   which held beams are kept, is never driven.
