@@ -142,14 +142,25 @@ Power grid
 Layer        Width (um)   Spacing    Pitch      Placement
 ============ ============ ========== ========== ==========================================
 M1, M2       0.018        rows       0.54       rails along the rows
-M5           0.12         0.072      5.4        across the macros' M4 supply pins
+M5           0.12         0.072      5.4        across the core
+M5 (macros)  0.12         0.072      1.08       over each macro and its halo
 M6           0.288        0.096      5.4        pairs, VSS first
 M8           1.6          3.8        10.8       in the gaps between the M6 pairs
-M9           1.6          3.776      10.752     centred on M7 tracks with k mod 3 = 0
+M9           1.6          1.088      5.376      centred on M7 tracks with k mod 3 = 0
 ============ ============ ========== ========== ==========================================
 
-- The M5 straps cross the macros and join their M4 supply pins through the
-  macro grid.
+- Each macro has M5 straps of its own at a fifth of the core pitch, joined
+  to its M4 supply rails and to the M6 straps above. The drop analysis draws
+  a macro's current from the middle of its rails, and with the core straps
+  alone the smallest macro (6.08 um wide) met one strap column and dropped
+  5.1% (run 06). Where a strap only grazes the end of a rail, the grid
+  generator leaves that via out and lists it in the floorplan's failed-via
+  report (83 at the two 16.72 um macros). The same report lists 21 stacks, 12
+  rail vias and 6 macro vias at the macro halos that the macro straps
+  displace.
+- The M9 pitch of 5.376 um gives each M6 strap twice the stacks of the
+  first grid. At 10.752 um the stacks beside the smallest macro carried
+  2 mA each and the drop was 3.5% (run 07); it is 2.3% now (run 08).
 - M6 joins M9 by via stacks where the straps cross. Each stack has one column
   of cuts, so its M7 pad is one track wide (0.032 um) and sits on an unreserved
   track. The neighbouring reserved track then keeps the least M7 spacing of

@@ -38,6 +38,12 @@ add_pdn_connect -grid core -layers {M6 M9} -max_columns 1 -ongrid M7 -min_width_
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACROS
-# The M5 straps of the core grid cross the macros' M4 supply pins.
+# Each macro takes its current through thin M4 rails. Core straps 5.4 um
+# apart met the smallest macros at one column of two cuts to M6, which
+# dropped 5% at the typical corner, so every macro gets straps of its own,
+# of the core straps' width and a fifth of their pitch.
+lassign $flow(m5_strap) width spacing pitch offset
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo [list $flow(macro_halo) $flow(macro_halo_y)]
+add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch [expr {$pitch / 5}] -offset $offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

@@ -35,7 +35,7 @@ set flow(tap_reach)          30.0   ;# farthest a cell may be from a tap along i
 set flow(m5_strap)           {0.12 0.072 5.4 0.3}     ;# width spacing pitch offset
 set flow(m6_strap)           {0.288 0.096 5.4 0.513}
 set flow(m8_strap)           {1.6 3.8 10.8}           ;# width spacing pitch
-set flow(m9_strap)           {1.6 3.776 10.752}       ;# width spacing pitch, offset from the M7 grid
+set flow(m9_strap)           {1.6 1.088 5.376}        ;# width spacing pitch, offset from the M7 grid
 set flow(m8_rc)              8.4e-3
 set flow(m9_rc)              8.9e-3
 
