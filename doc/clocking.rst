@@ -119,22 +119,23 @@ slack at the end.
 Measured figures
 ----------------
 
-The figures below are from the routed and extracted layout, with one parasitic
-extraction for both corners (the kit's rules have a single model). Latency is
-the mean of early and late arrival at each register's clock pin, counted from
-the clk_f port (clk_ring from its own port), without derates.
+The figures below are from run 08, the committed flow rebuilt with 4 threads
+from a clean folder. They come from the routed and extracted layout, with one
+parasitic extraction for both corners (the kit's rules have a single model).
+Latency is the mean of early and late arrival at each register's clock pin,
+counted from the clk_f port (clk_ring from its own port), without derates.
 
 ============ ====== ========= ========= ========= ========
 Clock        Corner Min (ps)  Mean (ps) Max (ps)  Spread
 ============ ====== ========= ========= ========= ========
-clk_f        slow   302.5     305.6     311.5     9.0
-clk_f        fast   189.8     193.7     198.9     9.1
-clk_h        slow   297.6     301.5     304.7     7.1
-clk_h        fast   185.3     187.7     190.4     5.1
-clk_q        slow   294.4     302.4     308.4     14.0
-clk_q        fast   188.3     192.8     197.6     9.2
-clk_ring     slow   172.1     174.1     176.0     3.9
-clk_ring     fast   114.4     116.8     118.9     4.5
+clk_f        slow   284.4     288.2     291.9     7.6
+clk_f        fast   177.1     181.7     185.7     8.6
+clk_h        slow   300.3     302.1     304.4     4.1
+clk_h        fast   190.5     193.1     195.2     4.7
+clk_q        slow   288.3     293.0     298.6     10.2
+clk_q        fast   180.9     185.9     188.7     7.8
+clk_ring     slow   312.4     313.9     315.3     3.0
+clk_ring     fast   185.0     187.0     188.4     3.4
 ============ ====== ========= ========= ========= ========
 
 The crossing figure is the widest gap between any register of one clock and
@@ -143,14 +144,18 @@ any of the other, either way round, so it bounds every crossing between them.
 ============= ========== ==========
 Clocks        Slow (ps)  Fast (ps)
 ============= ========== ==========
-clk_f, clk_h  13.9       13.6
-clk_f, clk_q  17.1       10.6
-clk_h, clk_q  10.9       12.3
+clk_f, clk_h  20.0       18.1
+clk_f, clk_q  14.2       11.6
+clk_h, clk_q  16.1       14.3
 ============= ========== ==========
 
-In shift mode all 11,680 registers are on clk_f. Their latency runs from
-293.3 to 311.5 ps at the slow corner (18.1 ps) and from 187.4 to 199.1 ps at
-the fast corner (11.7 ps).
+In shift mode all 11,681 scan registers are on clk_f. Their latency runs from
+284.4 to 300.8 ps at the slow corner (16.4 ps) and from 177.1 to 195.3 ps at
+the fast corner (18.2 ps).
+
+The project's clock check reads the same layout with the SDC's derates and
+reports the latest arrival at 299.2 ps (clk_f), 313.6 ps (clk_h), 309.6 ps
+(clk_q) and 323.3 ps (clk_ring) at SS, against the limits of 350 and 420 ps.
 
 The timer's own skew report (report_clock_skew) shows more on clk_f and clk_q,
 for two structural reasons. The divider registers are clk_f sinks at the root
@@ -162,29 +167,27 @@ about 190 ps. Neither is skew between registers.
 ================= ========== ==========
 Scene             Setup (ps) Hold (ps)
 ================= ========== ==========
-func, slow        +47.8      +34.1
-func, fast        +360.1     +8.1
-shift, slow       +5553.9    +34.1
-shift, fast       +6115.9    +8.1
+func, slow        +47.5      +37.2
+func, fast        +350.9     +7.9
+shift, slow       +5432.2    +27.8
+shift, fast       +6051.5    +6.9
 ================= ========== ==========
-
-The sign-off run's own timing checks (slack, clocks, electrical) pass on the
-same layout, with setup +56.8 ps at SS, hold +6.2 ps at FF, 30.8 ps of clock
-slew at TT and 10.3 ps of port skew. Its clock skew figure (289 ps) counts the
-divider and clock gate pins, as explained above.
 
 =========================== =================================
 Item                        Result
 =========================== =================================
-Global route overflow       0 (5 edges before the last passes)
+Global route overflow       0
 Router check                0 violations
 Antenna check               0 (the kit states no rules)
 Reserved M7 tracks used     none
-Clock tree cells            533
-Hold buffers                2,705
+Clock tree cells            394
+Hold buffers                2,683
 Utilization                 54 %
 =========================== =================================
 
-With 8 threads the stages took 87 s for the tree and its repair, 44 s for
-routing (13 s global, 21 s repair, 9 s detailed), 39 s to finish, 7 s for
-each timing view, 13 s for the GDS and 9 s for the picture.
+Hold at the fast corner is the thinnest margin. At global route it read
+-1.3 ps before the repair and +15.0 ps after it; the extracted layout then
+loses about 7 ps.
+
+With 4 threads the tree and its repair took 144 s, routing 68 s (16 s global,
+37 s repair, 15 s detailed) and the finish 49 s.

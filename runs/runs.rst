@@ -26,3 +26,19 @@ taps included. Each run has a record of its own, titled by its number.
 | 05  | 1a284e1           | sign-   | pass        |           | pass    |           | LVS open | 54% |
 |     |                   | off     | (sign-off)  |           |         |           | (GDS)    |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 06  | 1a284e1           | checks  | +55.7       | 0         | +36.2   | 0         | 0 of 69  | 54% |
+|     | (run 04 layout)   | by      |             |           | SS,     |           | windows; |     |
+|     |                   | group   |             |           | +7.9 FF |           | IR 5.1%  |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 07  | 86b406d           | trial:  | +49.9       | 0         | +36.5   | 0         | 0; IR    | 54% |
+|     |                   | ir, drc |             |           | SS,     |           | 3.5%     |     |
+|     |                   |         |             |           | +8.9 FF |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 08  | 86b406d           | final   | +47.5       | 0         | +37.2   | 0         | 0 router;| 54% |
+|     | (flow 35f83c0)    |         |             |           | SS,     |           | IR 2.3%  |     |
+|     |                   |         |             |           | +7.9 FF |           | (trial)  |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 09  | 86b406d           | sign-   | +58.7       | 0         | +6.3 FF | 0         | 0 beyond | 54% |
+|     | (run 08 layout)   | off:    | (sign-off)  |           | (sign-  |           | stock;   |     |
+|     |                   | PASS    |             |           | off)    |           | IR 2.3%  |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+

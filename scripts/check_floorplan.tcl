@@ -427,7 +427,7 @@ if {"utilization" in $only} {
   } else {
     read_def $floorplan_def
     lassign [utilization] planned with_taps cells macros core
-    set message [format "%.2f%% at the floorplan with scan registers (cells %.1f um2, macros %.1f um2, core %.1f um2), %.2f%% with taps" \
+    set message [format "%.2f%% at the floorplan with scan registers (cells %.1f um2, macros %.1f um2, core %.1f um2), %.2f%% with taps and fill" \
       [expr {100 * $planned}] $cells $macros $core [expr {100 * $with_taps}]]
     if {abs($planned - $flow(utilization)) > 0.005} {
       fail utilization "$message, target [expr {100 * $flow(utilization)}]%"
@@ -455,7 +455,7 @@ foreach net $def(nets) {
 
 if {"utilization" in $only} {
   lassign [utilization] placed with_taps
-  set message [format "%.2f%% after placement and repair, %.2f%% with taps" [expr {100 * $placed}] [expr {100 * $with_taps}]]
+  set message [format "%.2f%% after placement and repair, %.2f%% with taps and fill" [expr {100 * $placed}] [expr {100 * $with_taps}]]
   if {$placed > $flow(max_placed_util)} {
     fail utilization "$message, above the ceiling of [expr {100 * $flow(max_placed_util)}]%"
   } else {
