@@ -42,3 +42,7 @@ taps included. Each run has a record of its own, titled by its number.
 |     | (run 08 layout)   | off:    | (sign-off)  |           | (sign-  |           | stock;   |     |
 |     |                   | PASS    |             |           | off)    |           | IR 2.3%  |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 10  | 86b406d           | trial:  | +48.6       | 0         | +48.9   | 0         | 0 router | 55% |
+|     |                   | final,  |             |           | SS,     |           |          |     |
+|     |                   | not kept|             |           | +14.2 FF|           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
