@@ -21,12 +21,12 @@ fixed. The width is rounded to the 0.054 um site and the height to the
 ============================================= ==================
 Quantity                                      Value
 ============================================= ==================
-Cell area with scan registers                 7,304.1 um2
+Cell area with scan registers                 7,330.4 um2
 Macro area                                    9,263.1 um2
-Core, width by height                         145.746 x 218.700 um
-Core area                                     31,874.7 um2
-Utilization as planned                        51.98 %
-Die, with a 1.08 um margin on every side      147.906 x 220.860 um
+Core, width by height                         145.854 x 218.700 um
+Core area                                     31,898.3 um2
+Utilization as planned                        52.02 %
+Die, with a 1.08 um margin on every side      148.014 x 220.860 um
 ============================================= ==================
 
 The line buffers are 166.6 um tall. With their 0.54 um halos and two rows
