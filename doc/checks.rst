@@ -161,26 +161,33 @@ Bad input ``latency_offsets``: two bench logs with figures of 184 and 188.
 Results
 -------
 
-On the final layout (netlist, DEF and SPEF after routing):
+On the final layout of run 08 (netlist, DEF and SPEF after routing):
 
 +------------+--------+------------------------------------------------------+
 | Check      | Result | Detail                                               |
 +============+========+======================================================+
-| scan       | pass   | 8 chains of 1,460 flops, none inverting              |
+| scan       | pass   | 7 chains of 1,460 flops and one of 1,461, with one   |
+|            |        | inverting flop on the last; 96 to 97 bits checked a  |
+|            |        | chain, none wrong                                    |
 +------------+--------+------------------------------------------------------+
-| reset      | fail   | ``env_beam`` unknown in every cycle of the window    |
+| reset      | pass   | no control output unknown after the reset            |
 +------------+--------+------------------------------------------------------+
-| clocks     | pass   | SS: insertion 280, 279 and 295 ps (``clk_f``,        |
-|            |        | ``clk_h``, ``clk_q``), skew at most 13 ps, crossing  |
-|            |        | skew at most 21 ps; FF: insertion at most 188 ps     |
+| clocks     | pass   | SS: latest arrival 299, 314, 310 and 323 ps          |
+|            |        | (``clk_f``, ``clk_h``, ``clk_q``, ``clk_ring``),     |
+|            |        | skew at most 13.7 ps, crossing skew at most 19.9 ps; |
+|            |        | FF: crossing skew at most 16.7 ps; shift: at most    |
+|            |        | 15.7 ps                                              |
 +------------+--------+------------------------------------------------------+
-| layout     | pass   | SLVT 2.6%, utilization 51.98% at the floorplan and   |
-|            |        | 53.53% after routing                                 |
+| layout     | pass   | SLVT 2.3%, utilization 52.02% at the floorplan and   |
+|            |        | 53.46% after routing, 161 pins on their sides, 6,273 |
+|            |        | M7 shapes clear of the reserved tracks               |
 +------------+--------+------------------------------------------------------+
 | latency    | pass   | 184 cycles in both runs and in each of their lines   |
 +------------+--------+------------------------------------------------------+
-| cases      | pass   | each of the five bad inputs refused                  |
+| cases      | pass   | each of the five bad inputs refused, and the         |
+|            |        | floorplan check's moved pin                          |
 +------------+--------+------------------------------------------------------+
 
-The ``env_beam`` register and the beam pipeline ahead of it have no reset,
-so the output stays unknown until the first envelope has passed.
+The ``env_beam`` register once had no reset, and this check found it unknown
+in every cycle of its window on an earlier layout. It now resets with the
+rest of the output stage (commit 74db2e4).
