@@ -320,6 +320,13 @@ that shift mode keeps the functional balance. clk_ring passes the same mux. The
 generated clocks are declared at the mux outputs with edges {1 3 5} for clk_h
 and {1 5 9} for clk_q.
 
+With ``test_mode`` high every clock is clk_f, the clk_ring port is not used
+and the ring runs on clk_f. The core still leaves reset only after a
+``div_sync``. Ring writes, reads, the apply handshake and the status flags
+work as in the functional mode, so an apply clears within a few clk_f cycles
+of the firing that loads it. The envelope and the latency are not defined in
+this mode, and the crossing checks below hold in the functional mode only.
+
 Crossings between clk_f, clk_h and clk_q
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
