@@ -55,3 +55,11 @@ Notes the run printed and that stand as they are:
   chains are left to the project's scan check.
 - One set of RC rules serves the slow and the fast corner.
 - The DRC deck ran on a draw of 69 windows; ``--seed`` draws others.
+
+DRC draws
+---------
+
+After the run, the DRC check ran four more times on the same GDS with other
+window draws (``--only drc --seed N``, N = 2 to 5), 69 windows each. All
+four passed with no marker beyond the stock rules (29,645 to 30,415 markers
+in stock rules).
