@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling, twice the planned 50,000
+cells = 80000                  # ceiling, twice the 39,968 of the first synthesis at BEAMS = 8
 
 [limits]
 ir_drop_pct = 3
@@ -98,7 +98,14 @@ load_ff = 10.0
 # BENCH GOALS
 [[goal]]
 figure = "bench_envelope_rate_pct"
-min = 75
+min = 100                      # BEAMS = 8: eight beams per eight clk_q cycles
+
+# OUTLINE
+# 3:2 core at 52% utilization with scan, from the frozen RTL's cell area
+[[goal]]
+figure = "die_area_um2"
+min = 32680
+max = 32700
 
 [[goal]]
 figure = "bench_max_excess_latency_f"
