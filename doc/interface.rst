@@ -221,11 +221,32 @@ accepted ``fire_start``.
    set and flips its acknowledge toggle. The new set applies from sample zero
    of that firing in every unit: each unit copies its part of the active set
    when the firing's tag reaches it.
+   The acknowledge toggle flips on the second clk_q rising edge after the
+   one that samples the loading ``fire_start`` (the acknowledge edge).
 4. While ``apply_pending`` is high, a write frame for this slice is refused,
    sets ``write_refused`` and changes nothing, because the core may copy the
    staging set at any clk_q edge.
 5. An apply that is loaded by a B firing sets ``apply_on_second``, since the
    line's two firings then used different sets.
+
+``apply_pending`` clears through the ring side's two-register synchronizer.
+A read of 0xC0 takes the flag as it stands just before the clk_ring edge that
+takes the read's third byte. Counted in clk_ring rising edges after the
+acknowledge edge, that edge reads:
+
++------------------------------+----------------------------+
+| Edge taking the third byte   | ``apply_pending`` reads    |
++==============================+============================+
+| first or second              | 1                          |
++------------------------------+----------------------------+
+| third                        | 1 or 0                     |
++------------------------------+----------------------------+
+| fourth and later             | 0                          |
++------------------------------+----------------------------+
+
+The flag is therefore 0 at most 2 clk_q and 4 clk_ring periods after the edge
+that samples ``fire_start`` (47.1 ns in functional mode). In test mode, where
+clk_q and the ring run on clk_f, the same edge counts apply to clk_f.
 
 The least time from the apply header entering the first slice of the ring to
 the next ``fire_start`` is 220 ns: 16 stages of 10 ns, two cycles of decode,
@@ -296,6 +317,10 @@ Resets
   an accepted ``div_sync``, on a clk_q rising edge. Until then ``adc_valid`` and
   ``fire_start`` are ignored and ``env_valid`` is low. In the first clk_q
   cycle after the release an ``adc_valid`` is accepted.
+- In test mode the divider is bypassed and every domain runs on clk_f. The
+  release point is counted the same way: ``div_sync`` is still needed, and
+  the core leaves reset on the 30th clk_f rising edge after the one that
+  registers it. An ``adc_valid`` sampled on the next clk_f edge is accepted.
 - ``ring_rst_n`` passes a two-register synchronizer, so the ring leaves reset
   on the second clk_ring rising edge after ``ring_rst_n`` rises. While the
   ring is in reset, ``ring_out_valid`` is low and ring bytes are neither taken
@@ -307,9 +332,13 @@ Resets
   both resets are asserted together, the core side sees the ring reset through
   its own synchronizer, sets its toggle to 0, and the ring side follows, so
   the pair settles within the least ring reset length.
-- The ring reset leaves the staging registers alone, so a ``fire_start`` just
-  after it, while the core still sees the old request, copies the complete
-  staged set. A staging write can only come after the ring reset ends, by
-  which time the core's synchronizer holds the cancelled request.
+- The ring reset leaves the staging registers alone. The ring side takes
+  back its request on the third clk_ring edge after ``ring_rst_n`` falls, and
+  the core's two-register synchronizer holds the cancelled request from the
+  third clk_q edge after that. A ``fire_start`` sampled before then, with an
+  apply pending, either loads the whole staged set or loads nothing and keeps
+  the previous set; it never loads part of it. From then on it loads
+  nothing. A staging write can only come after the ring reset ends, by which
+  time the core holds the cancelled request.
 - A core reset in mid-line drops the line: no output comes from firings begun
   before it, and the first B firing after it is an orphan.

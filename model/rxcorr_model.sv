@@ -12,6 +12,15 @@ package rxcorr_model_pkg;
   localparam int ENVELOPE_MAX = 65535;
   localparam int NO_FIRE = -1;
 
+  // HANDSHAKE AND RELEASE TIMING
+  // Edge counts of the interface specification, for the bench to time its checks.
+  localparam int RELEASE_F_EDGES = 30;           // core release, clk_f edges after the one registering div_sync
+  localparam int ACK_Q_EDGES = 2;                // acknowledge edge, clk_q edges after the one sampling fire_start
+  localparam int PENDING_HELD_RING_EDGES = 2;    // apply_pending reads 1 up to this clk_ring edge after the acknowledge edge
+  localparam int PENDING_CLEAR_RING_EDGES = 4;   // and reads 0 from this one on
+  localparam int CANCEL_RING_EDGES = 3;          // ring side takes back its request, clk_ring edges after ring_rst_n falls
+  localparam int CANCEL_Q_EDGES = 3;             // core holds the cancelled request, clk_q edges after that
+
   // SETTINGS AND ENVELOPE WORDS
   typedef struct {
     bit [8:0] delay [64];
