@@ -190,9 +190,11 @@ sim:
 
 ci: bench place equivalence early layout-checks check-floorplan check-floorplan-case
 
-# The floorplan check must refuse a pin on the wrong side.
-check-floorplan-case:
+# The floorplan check must refuse a pin on the wrong side and an outline
+# that is not the frozen one.
+check-floorplan-case: $(BUILD)/3_place.odb
 	sh tests/cases/floorplan_pins/run.sh
+	BUILD=$(BUILD) sh tests/cases/floorplan_outline/run.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -135,11 +135,15 @@ Layout figures
 The standard cells of the final DEF are counted by threshold flavour, with
 taps, fillers, decaps and macros left out, and SLVT may be at most 35% of
 them. The floorplan check of the placement then runs on the final DEF for
-utilization (the slice plan, section Floorplan), pin sides and the M7
-reservation. It reports utilization at the floorplan with the scan
-registers and after routing.
+the frozen outline, utilization (the slice plan, section Floorplan), pin
+sides and the M7 reservation. It fails when the die or core differs from the
+frozen outline, or when the utilization at the floorplan, with the scan
+registers, leaves 52 +/- 1 %, and it also reports utilization after routing.
 
 Bad input ``layout_slvt_share``: a DEF with four SLVT cells among ten.
+Bad input ``floorplan_outline``: the built floorplan with its die and one row
+10.8 um wider, which the check refuses for the outline and for a planned
+utilization of 48.4 %.
 
 Latency at two offsets
 ----------------------

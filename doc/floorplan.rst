@@ -5,18 +5,22 @@ The slice is a flat block of about 40,000 cells and ten macros, laid out as
 a rectangle 3 high by 2 wide. The floorplan follows the data flow from the
 ADC pins on the west edge to the envelope pins in the north-east corner. The
 scripts are flow/floorplan.tcl and flow/place.tcl, with their settings in
-flow/settings.tcl and the pin order in flow/pins.tcl. Every size below is
-worked out by the scripts from the netlist and the macros they find by
-master name, so none of it is typed in.
+flow/settings.tcl and the pin order in flow/pins.tcl. Macros, pins and keep-
+outs are placed by the scripts from the macros they find by master name.
+The outline alone is a fixed setting, since it was frozen with the RTL.
 
 Outline
 -------
 
-The core area is the cell area with scan plus the macro area, divided by
-the utilization target of 0.52. Each plain register is counted at the area of
-its scan twin, because the swap to scan registers comes after the outline is
-fixed. The width is rounded to the 0.054 um site and the height to the
-0.27 um row.
+The outline was derived once, from the netlist of the frozen RTL, and is now
+fixed in the settings (``core_size``), so that a later netlist change or an
+ECO moves neither the pins nor the grid. The derivation was as follows. The
+core area is the cell area with scan plus the macro area, divided by the
+utilization target of 0.52. Each plain register counts at the area of its
+scan twin, because the swap to scan registers comes after the outline is
+fixed. The width is the square root of the area over the aspect ratio of 1.5,
+rounded to the 0.054 um site, and the height is the area over the width,
+rounded to the 0.27 um row.
 
 ============================================= ==================
 Quantity                                      Value
@@ -27,12 +31,18 @@ Core, width by height                         145.854 x 218.700 um
 Core area                                     31,898.3 um2
 Utilization as planned                        52.02 %
 Die, with a 1.08 um margin on every side      148.014 x 220.860 um
+Die area                                      32,690 um2
 ============================================= ==================
+
+The floorplan report gives the planned utilization of the netlist it was
+given, and the floorplan check fails when the die or core differs from the
+frozen one or the planned utilization leaves 52 +/- 1 %. The band allows
+about 320 um2 of cell area either way before the outline would have to be
+derived again.
 
 The line buffers are 166.6 um tall. With their 0.54 um halos and two rows
 they need 168.2 um of core height, which the 218.7 um core leaves with room
-above them for the output stage. The script stops with an error when a
-smaller netlist would give a core too short for them.
+above them for the output stage.
 
 Macros
 ------
@@ -46,16 +56,16 @@ its pins on the east.
 ===================================== ==================== ====== ========= =========
 Instance                              Master               Orient x (um)    y (um)
 ===================================== ==================== ====== ========= =========
-u_acc.u_line0.u_macro                 fakeram7_2048x39     MY      92.124     1.104
-u_acc.u_line1.u_macro                 fakeram7_2048x39     R0     126.468     1.104
-u_bf.g_store[0].u_store.u_macro       fakeregfile_128x64   MY      33.102   147.312
-u_bf.g_store[1].u_store.u_macro       fakeregfile_128x64   MY      33.102   111.552
-u_bf.g_store[2].u_store.u_macro       fakeregfile_128x64   MY      33.102    75.792
-u_bf.g_store[3].u_store.u_macro       fakeregfile_128x64   MY      33.102    40.032
-u_cor.u_stage3.g_delay4.u_ram.u_macro fakeram7_128x64      MY      50.706   121.728
-u_cor.u_stage4.g_delay8.u_ram.u_macro fakeram_256x64       MY      50.706    77.568
-u_cor.u_stage1.g_delay1.u_ram.u_macro fakeram_32x46        R0      77.166   119.952
-u_cor.u_stage2.g_delay2.u_ram.u_macro fakeregfile_64x64    R0      77.166    89.760
+u_acc.u_line0.u_macro                 fakeram7_2048x39     MY      92.232     1.104
+u_acc.u_line1.u_macro                 fakeram7_2048x39     R0     126.576     1.104
+u_bf.g_store[0].u_store.u_macro       fakeregfile_128x64   MY      33.156   147.312
+u_bf.g_store[1].u_store.u_macro       fakeregfile_128x64   MY      33.156   111.552
+u_bf.g_store[2].u_store.u_macro       fakeregfile_128x64   MY      33.156    75.792
+u_bf.g_store[3].u_store.u_macro       fakeregfile_128x64   MY      33.156    40.032
+u_cor.u_stage3.g_delay4.u_ram.u_macro fakeram7_128x64      MY      50.814   121.728
+u_cor.u_stage4.g_delay8.u_ram.u_macro fakeram_256x64       MY      50.814    77.568
+u_cor.u_stage1.g_delay1.u_ram.u_macro fakeram_32x46        R0      77.220   119.952
+u_cor.u_stage2.g_delay2.u_ram.u_macro fakeregfile_64x64    R0      77.220    89.760
 ===================================== ==================== ====== ========= =========
 
 - The line buffers stand on the south edge, the eastern one flush with the

@@ -16,9 +16,9 @@ set tech [$db getTech]
 set site_width 0.054
 set row_height 0.27
 
-# CORE SIZE
-# Cell area counts each plain register at the area of its scan twin, since
-# the swap below comes after the outline is fixed.
+# CELL AREA
+# Each plain register counts at the area of its scan twin, since the swap
+# below comes after the outline is fixed.
 set dividers [clock_source_registers]
 set divider_names [lmap inst $dividers {$inst getName}]
 set cell_area 0.0
@@ -38,9 +38,12 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-set core_area [expr {($cell_area + $macro_area) / $flow(utilization)}]
-set core_width [expr {round(sqrt($core_area / $flow(aspect)) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+# OUTLINE
+lassign $flow(core_size) core_width core_height
+set planned [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($planned - $flow(utilization)) > $flow(utilization_band)} {
+  puts "warning: planned utilization [format %.2f [expr {100 * $planned}]]% is outside [expr {100 * $flow(utilization)}] +/- [expr {100 * $flow(utilization_band)}]%"
+}
 
 set line_buffer [$db findMaster fakeram7_2048x39]
 set least_height [expr {[to_um [$line_buffer getHeight]] + 2 * $flow(macro_halo_y) + 2 * $row_height}]

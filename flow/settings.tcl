@@ -1,7 +1,9 @@
 # SIZING
-set flow(utilization)        0.52   ;# cells with scan and macros over the core, at global placement
-set flow(aspect)             1.5    ;# core height over width
+# The outline was frozen with the RTL; doc/floorplan.rst derives it.
+set flow(core_size)          {145.854 218.700}   ;# width height
 set flow(core_margin)        1.08   ;# die edge to core, four rows
+set flow(utilization)        0.52   ;# cells with scan and macros over the core, at global placement
+set flow(utilization_band)   0.01   ;# allowed distance from the planned utilization
 set flow(max_placed_util)    0.62   ;# ceiling after repair_design
 
 # MACROS

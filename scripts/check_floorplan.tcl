@@ -4,7 +4,7 @@ set flow_dir [file join $script_dir .. flow]
 source [file join $flow_dir settings.tcl]
 source [file join $flow_dir pins.tcl]
 
-set all_checks {utilization keepouts taps pins macros scan layers reservation}
+set all_checks {outline utilization keepouts taps pins macros scan layers reservation}
 set placed_def ""
 set floorplan_def ""
 set only $all_checks
@@ -429,10 +429,42 @@ if {"utilization" in $only} {
     lassign [utilization] planned with_taps cells macros core
     set message [format "%.2f%% at the floorplan with scan registers (cells %.1f um2, macros %.1f um2, core %.1f um2), %.2f%% with taps and fill" \
       [expr {100 * $planned}] $cells $macros $core [expr {100 * $with_taps}]]
-    if {abs($planned - $flow(utilization)) > 0.005} {
-      fail utilization "$message, target [expr {100 * $flow(utilization)}]%"
+    if {abs($planned - $flow(utilization)) > $flow(utilization_band)} {
+      fail utilization "$message, outside [expr {100 * $flow(utilization)}] +/- [expr {100 * $flow(utilization_band)}]%"
     } else {
       pass utilization $message
+    }
+  }
+}
+
+# OUTLINE
+# Die and core must be the frozen ones, whatever the netlist.
+if {"outline" in $only} {
+  if {$floorplan_def eq ""} {
+    fail outline "no floorplan DEF beside the placed one"
+  } else {
+    read_def $floorplan_def
+    lassign $flow(core_size) core_width core_height
+    set margin $flow(core_margin)
+    set want_die [list 0.0 0.0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+    set want_core [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+    set die [lmap value $def(die) {um $value}]
+    set core [lmap value $def(core) {um $value}]
+    set message [format "die %.3f x %.3f um, core %.3f x %.3f um at (%.3f %.3f)" \
+      [expr {[lindex $die 2] - [lindex $die 0]}] [expr {[lindex $die 3] - [lindex $die 1]}] \
+      [expr {[lindex $core 2] - [lindex $core 0]}] [expr {[lindex $core 3] - [lindex $core 1]}] \
+      [lindex $core 0] [lindex $core 1]]
+    set differs 0
+    foreach have [concat $die $core] want [concat $want_die $want_core] {
+      if {abs($have - $want) > 0.0005} {
+        set differs 1
+      }
+    }
+    if {$differs} {
+      fail outline [format "%s, not the frozen die %.3f x %.3f um with core %.3f x %.3f um" $message \
+        [lindex $want_die 2] [lindex $want_die 3] $core_width $core_height]
+    } else {
+      pass outline $message
     }
   }
 }

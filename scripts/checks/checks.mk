@@ -65,10 +65,10 @@ check-clocks:
 	python3 scripts/checks/clock_judge.py $(CLOCK_DIR) --sdc $(CHECK_SDC_func) $(CHECK_SDC_shift)
 
 # LAYOUT FIGURES
-# The floorplan script judges utilization, pin sides and the M7 reservation.
+# The floorplan script judges the outline, utilization, pin sides and the M7 reservation.
 check-layout:
 	python3 scripts/checks/cell_share.py $(CHECK_DEF); share=$$?; \
-	tclsh scripts/check_floorplan.tcl $(CHECK_DEF) -only utilization,pins,reservation; plan=$$?; \
+	tclsh scripts/check_floorplan.tcl $(CHECK_DEF) -only outline,utilization,pins,reservation; plan=$$?; \
 	test $$share -eq 0 && test $$plan -eq 0
 
 # LATENCY AT TWO RESET-TO-DIV_SYNC OFFSETS
