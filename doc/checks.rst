@@ -62,6 +62,11 @@ floorplan check holds them to the balance target.
 
 Bad input ``scan_gated_chain``: chain 6 is clocked through a clock gate
 whose test enable is tied low, so it never shifts.
+Bad input ``scan_clk_h_bypass``: the final netlist with the clk_h bypass
+mux's test branch tied to 1, so that clk_h stops in test mode. The four
+chains that hold clk_h registers (4 to 7) shift unknown bits and the check
+names them. A port simulation cannot see this fault, since the envelope is
+not defined in test mode.
 
 Four-state reset
 ----------------

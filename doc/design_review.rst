@@ -16,10 +16,10 @@ it. Bench runs are named by their ``+test=`` argument.
 |     | decimator to accumulator paths at 1,778 ps  |          | clocks declared with edges {1 3 5} and       | the reset offsets                   |
 |     | where silicon gives 889 ps.                 |          | {1 5 9}.                                     |                                     |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
-| R2  | div_sync after reset release cuts a clk_q   | serious  | The core stays in reset until a div_sync     | ``syncphase`` (div_sync at the four |
-|     | cycle; the divider is unknown until         |          | after rst_n rises and leaves it 30 clk_f     | divider states, two reset offsets,  |
-|     | div_sync and a clk_q reset synchronizer     |          | cycles later on a clk_q edge; a div_sync     | equal latency), ``errors``          |
-|     | never clocks.                               |          | while running never touches the divider.     | (sync_slip)                         |
+| R2  | div_sync after reset release cuts a clk_q   | serious  | The core stays in reset until a div_sync     | ``divider`` (div_sync in each       |
+|     | cycle; the divider is unknown until         |          | after rst_n rises and leaves it 30 clk_f     | divider state at offsets of 4 and   |
+|     | div_sync and a clk_q reset synchronizer     |          | cycles later on a clk_q edge; a div_sync     | 37, equal latency, sync_slip);      |
+|     | never clocks.                               |          | while running never touches the divider.     | netlist latency check               |
 |     |                                             |          | The divider runs through the reset, and      |                                     |
 |     |                                             |          | every domain sees eight known clk_q edges of |                                     |
 |     |                                             |          | reset before the release.                    |                                     |
@@ -38,7 +38,7 @@ it. Bench runs are named by their ``+test=`` argument.
 |     |                                             |          | and hold for its period; only those paths    | in every run                        |
 |     |                                             |          | carry a multicycle exception.                |                                     |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
-| R6  | A reset on one side of the apply handshake  | serious  | On its own reset each side takes the other   | ``resets`` (each reset alone in     |
+| R6  | A reset on one side of the apply handshake  | serious  | On its own reset each side takes the other   | ``handshake`` (each reset alone in  |
 |     | creates or half-applies a settings set.     |          | side's synchronized toggle.                  | each handshake phase after odd and  |
 |     |                                             |          |                                              | even applies)                       |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+

@@ -12,7 +12,7 @@ CHECK_CELLS := build/checks/cells
 CHECK_MACROS := $(sort $(wildcard tb/models/fake*.sv))
 CHECK_SDC_func := constraints/rxcorr_func.sdc
 CHECK_SDC_shift := constraints/rxcorr_shift.sdc
-CHECK_CASES := scan_gated_chain reset_unknown_valid clock_crossing_skew layout_slvt_share latency_offsets
+CHECK_CASES := scan_gated_chain scan_clk_h_bypass reset_unknown_valid clock_crossing_skew layout_slvt_share latency_offsets
 
 .PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-cases
 
