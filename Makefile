@@ -160,9 +160,12 @@ check-floorplan: $(BUILD)/3_place.odb
 	tclsh scripts/check_floorplan.tcl $(BUILD)/3_place.def -floorplan $(BUILD)/2_floorplan.def
 
 # The sign-off command, then the project's own checks, which run even when
-# the command fails so that one run shows every open item.
+# the command fails so that one run shows every open item. SIGNOFF_FLAGS
+# passes --record or --release to the command.
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks check-cases check-floorplan-case || status=1; \
 	exit $$status
 
