@@ -8,7 +8,10 @@ SIGNOFF_CONFIG := signoff/rxcorr.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/rxcorr_func.sdc
 SHIFT_SDC := constraints/rxcorr_shift.sdc
-FLOW_SCRIPTS := $(wildcard flow/*.tcl) flow/gds.py
+# The view scripts only read the final layout, so they are kept out of the
+# stage stamps.
+VIEW_SCRIPTS := flow/views.tcl flow/abstract.tcl
+FLOW_SCRIPTS := $(filter-out $(VIEW_SCRIPTS),$(wildcard flow/*.tcl)) flow/gds.py
 
 MACROS := fakeram7_2048x39 fakeregfile_128x64 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64 fakeram_32x46
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -109,19 +112,44 @@ picture: $(BUILD)/6_final.png
 $(BUILD)/rxcorr_%.lib: $(BUILD)/6_final.odb flow/views.tcl
 	VIEW_CORNER=$* $(call layout,flow/views.tcl,6_views_$*,$(BUILD)/6_final.odb)
 
-$(BUILD)/rxcorr.lef: $(BUILD)/rxcorr_slow.lib
+$(BUILD)/rxcorr.lef: $(BUILD)/6_final.odb flow/abstract.tcl flow/settings.tcl
+	$(call layout,flow/abstract.tcl,6_abstract,$(BUILD)/6_final.odb)
 
+$(BUILD)/rxcorr_lef.passed: $(BUILD)/rxcorr.lef scripts/check_floorplan.tcl flow/settings.tcl
+	tclsh scripts/check_floorplan.tcl $(BUILD)/6_final.def -only abstract -abstract $(BUILD)/rxcorr.lef
+	touch $@
+
+$(BUILD)/pin_order.tsv: $(BUILD)/6_final.odb scripts/pin_order.tcl flow/pins.tcl
+	tclsh scripts/pin_order.tcl $(BUILD)/6_final.def $@
+
+# HAND-OFF
+# Views copied under their own names; further views can be appended.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := $(BUILD)/rxcorr.lef $(BUILD)/rxcorr_slow.lib $(BUILD)/rxcorr_fast.lib \
+	$(BUILD)/pin_order.tsv $(FUNC_SDC) $(SHIFT_SDC)
 
-handoff: $(BUILD)/6_final.gds $(BUILD)/rxcorr_slow.lib $(BUILD)/rxcorr_fast.lib $(BUILD)/rxcorr.lef
+# The clock and latency checks take minutes, so the hand-off takes their
+# results as they stand and fails where they are missing, failing, or older
+# than the final layout.
+handoff: $(BUILD)/6_final.gds $(BUILD)/rxcorr_lef.passed $(HANDOFF_VIEWS)
+	@test -f $(CLOCK_DIR)/layout.txt \
+	  && test "$$(cat $(CLOCK_DIR)/layout.txt)" = "$(BUILD)/6_final.def $(BUILD)/6_final.spef" \
+	  && test $(CLOCK_DIR)/layout.txt -nt $(BUILD)/6_final.def && test $(CLOCK_DIR)/layout.txt -nt $(BUILD)/6_final.spef \
+	  || { echo "HANDOFF FAIL: no clock check on the current $(BUILD)/6_final.def, run make check-clocks"; exit 1; }
+	@grep -qxF $(BUILD)/6_final.v $(LATENCY_DIR)/bench.f \
+	  && test $(LATENCY_DIR)/workload.log -nt $(BUILD)/6_final.v && test $(LATENCY_DIR)/divider.log -nt $(BUILD)/6_final.v \
+	  || { echo "HANDOFF FAIL: no latency check on the current $(BUILD)/6_final.v, run make check-latency"; exit 1; }
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
+	mkdir -p $(HANDOFF)/latency
 	cp $(BUILD)/6_final.gds $(HANDOFF)/$(TOP).gds
-	cp $(BUILD)/rxcorr.lef $(BUILD)/rxcorr_slow.lib $(BUILD)/rxcorr_fast.lib $(HANDOFF)/
 	cp $(BUILD)/6_final.v $(HANDOFF)/$(TOP).v
 	cp $(BUILD)/6_final.spef $(HANDOFF)/$(TOP).spef
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/
-	cp doc/floorplan.rst $(HANDOFF)/pin_order.rst
+	cp $(HANDOFF_VIEWS) $(HANDOFF)/
+	python3 scripts/checks/clock_judge.py $(CLOCK_DIR) --sdc $(FUNC_SDC) $(SHIFT_SDC) --out $(HANDOFF)/crossings \
+	  > $(HANDOFF)/clock_report.txt || { cat $(HANDOFF)/clock_report.txt; exit 1; }
+	cp $(LATENCY_DIR)/workload.log $(LATENCY_DIR)/divider.log $(HANDOFF)/latency/
+	python3 scripts/checks/latency_judge.py $(HANDOFF)/latency/workload.log $(HANDOFF)/latency/divider.log \
+	  > $(HANDOFF)/latency_report.txt || { cat $(HANDOFF)/latency_report.txt; exit 1; }
 	ls -l $(HANDOFF)
 
 # EQUIVALENCE

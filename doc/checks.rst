@@ -131,6 +131,10 @@ with its arrivals is listed in ``build/checks/clocks/crossings_MODE_CORNER.tsv``
 The pairs are those that the timer enumerates, so a launching register
 behind more than 1,000 paths to one capture pin can be missed.
 
+After a pass the check writes the DEF and SPEF that it read into
+``build/checks/clocks/layout.txt``. The hand-off takes the clock report only
+when that file names the final layout and is newer than it.
+
 Bad input ``clock_crossing_skew``: a small set of arrivals in which one
 ``clk_f`` to ``clk_h`` pair differs by 90 ps at FF.
 

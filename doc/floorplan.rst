@@ -134,6 +134,12 @@ South   west to east      scan_in[0], scan_out[0], scan_in[1], scan_out[1],
 - The south pins run from 0.04 of the core width to 2 um short of the western
   line buffer, which puts clk_f at x = 54.5 um.
 
+The pin order of the hand-off is generated from the final DEF by
+scripts/pin_order.tcl. It lists every signal pin with its direction, edge,
+layer, centre and position along its edge, counted from 1 in the direction
+of the table above, and it fails when the order on an edge differs from
+flow/pins.tcl.
+
 Tracks and layers
 -----------------
 
@@ -183,6 +189,37 @@ M9           1.6          1.088      5.376      centred on M7 tracks with k mod 
   The block's supply pins are the M9 straps.
 - M8 and M9 get a sheet resistance of 0.0084 and 0.0089 ohm for drop
   analysis, which the kit leaves out.
+
+Abstract
+--------
+
+The top sees the slice through the abstract that flow/abstract.tcl writes
+from the final layout. The top runs its buses across the array on the
+reserved M7 tracks, so the abstract leaves those tracks open and obstructs
+the rest of M7.
+
+=========== ===========================================================
+Layer       Abstract
+=========== ===========================================================
+M1 to M6    one obstruction over the die
+M4, M5      the signal pins as placed
+M7          771 strips, 0.096 um wide and as tall as the die, one between
+            each pair of reserved tracks
+M8          one obstruction over the die
+M9          the supply pins, 27 VDD and 27 VSS straps, and no obstruction
+=========== ===========================================================
+
+Each strip covers the two unreserved tracks between a pair of reserved ones
+and stops 0.048 um from the reserved track centres, which is half a wire
+(0.016 um) and the least spacing (0.032 um). A top wire on a reserved track
+thus keeps the least spacing to the strips. The reservation check holds the
+slice's own M7 shapes, signal wires and stack pads alike, to the same
+distance, so all of them lie inside the strips. M9 is left free so that the
+top can lay its own straps over the supply pins.
+
+Note that the die width of 148.014 um is not a whole number of 0.192 um
+periods. Copies placed side by side keep their reserved tracks on the top's
+grid only at a pitch that is a multiple of 0.192 um, such as 148.032 um.
 
 Taps
 ----
@@ -261,9 +298,27 @@ and the flow settings, and exits with 1 when any of these is off target:
 - no router track on a reserved M7 track, and no M7 shape, supply or signal,
   within 0.032 um of one.
 
+Given an abstract (``-abstract``), the check reads it as well and requires:
+
+- a size equal to the die, and the signal pins of the DEF on the same layers
+  and shapes,
+- VDD and VSS with pins on M9,
+- no M7 obstruction or pin within 0.048 um of a reserved track centre,
+- every shape of the layout inside an obstruction or pin of its layer, which
+  is searched only on layers that are not obstructed over the whole die.
+
+Reading the final DEF takes about two minutes, most of the check's time.
+
 The check traces clocks on its own from the netlist in the DEF. A register
 belongs to the clock domain of the cell that drives its clock through
 buffers and clock gates, which flow/settings.tcl maps to the core and ring
 domains. tests/cases/floorplan_pins holds the placed pins twice, once as
 placed and once with adc_data[0] moved to the east edge, and its run.sh
 expects the check to pass on the first and to fail on the second.
+
+tests/cases/abstract_m7 holds a small block of 5.76 x 4.32 um with three
+abstracts. The good one passes. One obstructs M7 over the whole block and must
+be refused for that alone, and one is a row short, has VDD on M8 and leaves
+an M7 wire uncovered, and must be refused for all three.
+tests/cases/pin_order_swap gives the pin order script the placed pins with
+clk_f and clk_ring exchanged, which it must refuse.

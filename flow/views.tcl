@@ -14,8 +14,3 @@ read_spef $out_dir/6_final.spef
 
 # TIMING MODEL
 write_timing_model -corner $corner -library_name rxcorr_$corner $out_dir/rxcorr_$corner.lib
-
-# ABSTRACT
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/rxcorr.lef
-}

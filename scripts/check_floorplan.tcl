@@ -4,10 +4,12 @@ set flow_dir [file join $script_dir .. flow]
 source [file join $flow_dir settings.tcl]
 source [file join $flow_dir pins.tcl]
 
-set all_checks {outline utilization keepouts taps pins macros scan layers reservation}
+set layout_checks {outline utilization keepouts taps pins macros scan layers reservation}
+set all_checks [concat $layout_checks abstract]
 set placed_def ""
 set floorplan_def ""
-set only $all_checks
+set abstract_lef ""
+set only $layout_checks
 for {set i 0} {$i < [llength $argv]} {incr i} {
   set word [lindex $argv $i]
   switch -- $word {
@@ -17,14 +19,20 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
     -only {
       set only [split [lindex $argv [incr i]] ,]
     }
+    -abstract {
+      set abstract_lef [lindex $argv [incr i]]
+    }
     default {
       set placed_def $word
     }
   }
 }
 if {$placed_def eq ""} {
-  puts stderr "usage: check_floorplan.tcl PLACED.def \[-floorplan FLOORPLAN.def\] \[-only checks\]"
+  puts stderr "usage: check_floorplan.tcl PLACED.def \[-floorplan FLOORPLAN.def\] \[-abstract BLOCK.lef\] \[-only checks\]"
   exit 2
+}
+if {$abstract_lef ne "" && "abstract" ni $only} {
+  lappend only abstract
 }
 if {$floorplan_def eq "" && [file exists [file join [file dirname $placed_def] 2_floorplan.def]]} {
   set floorplan_def [file join [file dirname $placed_def] 2_floorplan.def]
@@ -67,7 +75,9 @@ proc read_lef {path} {
       set layer $layer_name
       continue
     }
-    if {$layer ne "" && [regexp {^WIDTH\s+([0-9.]+)} $line -> width]} {
+    # Only the layer's own WIDTH statement: the rows of a spacing table
+    # also begin with WIDTH.
+    if {$layer ne "" && [regexp {^WIDTH\s+([0-9.]+)\s*;} $line -> width]} {
       set layer_width($layer) $width
       continue
     }
@@ -318,7 +328,12 @@ proc read_def {path} {
           regexp {\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)} $text -> x y
           set use SIGNAL
           regexp {\+\s+USE\s+(\S+)} $text -> use
-          lappend def(pins) [list [unescape $name] [unescape $net] $layer $x $y $use]
+          set shape {}
+          if {[regexp {\+\s+LAYER\s+\S+\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)} $text -> px0 py0 px1 py1]
+              && $x ne ""} {
+            set shape [list [expr {$x + $px0}] [expr {$y + $py0}] [expr {$x + $px1}] [expr {$y + $py1}]]
+          }
+          lappend def(pins) [list [unescape $name] [unescape $net] $layer $x $y $use $shape]
         }
       }
       BLOCKAGES {
@@ -1156,6 +1171,225 @@ if {"reservation" in $only} {
     fail reservation "[llength $bad] faults: [join [lrange $bad 0 9] {; }]"
   } else {
     pass reservation "[dict size $tracks] M7 router tracks, every $flow(m7_period) tracks one left out; $checked M7 shapes clear of the reserved tracks"
+  }
+}
+
+# ABSTRACT
+# The block's own LEF: size, pin shapes by layer and obstructions by layer,
+# in DEF units.
+proc read_abstract {path} {
+  global abstract def
+  array unset abstract
+  set abstract(pins) {}
+  set file [open $path]
+  set macro ""
+  set pin ""
+  set in_obs 0
+  set layer ""
+  while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^MACRO\s+(\S+)} $line -> macro]} {
+      continue
+    }
+    if {$macro eq ""} {
+      continue
+    }
+    if {[regexp {^SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+      set abstract(size) [list [expr {round($width * $def(units))}] [expr {round($height * $def(units))}]]
+    } elseif {[regexp {^PIN\s+(\S+)} $line -> pin]} {
+      lappend abstract(pins) $pin
+      set abstract($pin,use) SIGNAL
+      set abstract($pin,shapes) {}
+    } elseif {[regexp {^OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {[regexp {^END\s+(\S+)} $line -> ended]} {
+      if {$ended eq $pin} {
+        set pin ""
+      } elseif {$ended eq $macro} {
+        set macro ""
+      }
+    } elseif {$line eq "END"} {
+      set in_obs 0
+    } elseif {$pin ne "" && [regexp {^USE\s+(\S+)\s*;} $line -> use]} {
+      set abstract($pin,use) $use
+    } elseif {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+      continue
+    } elseif {[regexp {^RECT\s+(?:MASK\s+\d+\s+)?(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      set box {}
+      foreach value [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]] {
+        lappend box [expr {round($value * $def(units))}]
+      }
+      if {$in_obs} {
+        lappend abstract(obs,$layer) $box
+      } elseif {$pin ne ""} {
+        lappend abstract($pin,shapes) [concat [list $layer] $box]
+      }
+    }
+  }
+  close $file
+}
+
+if {"abstract" in $only} {
+  set bad {}
+  if {$abstract_lef eq "" || ![file readable $abstract_lef]} {
+    lappend bad "no abstract to read, give -abstract BLOCK.lef"
+  } else {
+    read_abstract $abstract_lef
+    lassign $def(die) die_x0 die_y0 die_x1 die_y1
+    set die_size [list [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
+
+    # Size
+    if {![info exists abstract(size)]} {
+      lappend bad "the abstract has no SIZE"
+    } elseif {$abstract(size) ne $die_size} {
+      lappend bad "size [um [lindex $abstract(size) 0]] by [um [lindex $abstract(size) 1]] um differs from the die, [um [lindex $die_size 0]] by [um [lindex $die_size 1]] um"
+    }
+
+    # Supply pins on the top layer
+    set supply_layer [lindex $flow(power_layers) end]
+    set supply_counts {}
+    foreach {name use} {VDD POWER VSS GROUND} {
+      set count 0
+      if {$name in $abstract(pins)} {
+        foreach shape $abstract($name,shapes) {
+          if {[lindex $shape 0] eq $supply_layer} {
+            incr count
+          }
+        }
+      }
+      if {$count == 0} {
+        lappend bad "$name has no $supply_layer pin"
+      } elseif {$abstract($name,use) ne $use} {
+        lappend bad "$name is USE $abstract($name,use), not $use"
+      }
+      lappend supply_counts "$count $name"
+    }
+
+    # Signal pins as placed in the DEF
+    set signal_pins 0
+    foreach pin $def(pins) {
+      lassign $pin name net layer x y use shape
+      if {$use in {POWER GROUND}} {
+        continue
+      }
+      incr signal_pins
+      set in_def($name) 1
+      if {$name ni $abstract(pins)} {
+        lappend bad "$name is missing from the abstract"
+      } elseif {[concat [list $layer] $shape] ni $abstract($name,shapes)} {
+        lappend bad "$name differs from its DEF shape on $layer at [join [lmap value $shape {um $value}]]"
+      }
+    }
+    foreach name $abstract(pins) {
+      if {$name ni {VDD VSS} && ![info exists in_def($name)]} {
+        lappend bad "$name is not a pin of the DEF"
+      }
+    }
+
+    # Reserved M7 tracks clear
+    # An obstruction must keep the top's wire on a reserved track at the
+    # least spacing, as the slice's own shapes do.
+    set pitch [expr {round($flow(m7_pitch) * $def(units))}]
+    set period [expr {$pitch * $flow(m7_period)}]
+    set reserved_offset [expr {round($flow(m7_offset) * $def(units)) + $flow(m7_reserved) * $pitch}]
+    set keep [expr {round(($flow(m7_width) / 2 + $flow(m7_spacing)) * $def(units))}]
+    set last_track [expr {$reserved_offset + (($die_x1 - $reserved_offset) / $period) * $period}]
+    set m7_shapes {}
+    if {[info exists abstract(obs,M7)]} {
+      set m7_shapes $abstract(obs,M7)
+    }
+    foreach name $abstract(pins) {
+      foreach shape $abstract($name,shapes) {
+        if {[lindex $shape 0] eq "M7"} {
+          lappend m7_shapes [lrange $shape 1 end]
+        }
+      }
+    }
+    set covering 0
+    foreach box $m7_shapes {
+      lassign $box x0 y0 x1 y1
+      set first [expr {$reserved_offset + max(0, ($x0 - $keep - $reserved_offset) / $period + 1) * $period}]
+      if {$first - $keep >= $x1 || $first > $last_track} {
+        continue
+      }
+      set last [expr {min($last_track, $reserved_offset + (($x1 + $keep - 1 - $reserved_offset) / $period) * $period)}]
+      set tracks [expr {($last - $first) / $period + 1}]
+      incr covering
+      if {$covering <= 5} {
+        lappend bad "M7 obstruction at x [um $x0] to [um $x1] um covers $tracks reserved tracks, the first at x [um $first] um"
+      }
+    }
+    if {$covering > 5} {
+      lappend bad "[expr {$covering - 5}] more M7 obstructions on reserved tracks"
+    }
+
+    # Layout shapes under obstructions or pins
+    # A layer obstructed over the whole die needs no search. On the others
+    # each shape must lie inside one obstruction or pin shape of its layer,
+    # found through 1 um buckets in x.
+    set bucket $def(units)
+    set boxes_of [dict create]
+    foreach name [array names abstract obs,*] {
+      dict set boxes_of [string range $name 4 end] $abstract($name)
+    }
+    foreach name $abstract(pins) {
+      foreach shape $abstract($name,shapes) {
+        dict lappend boxes_of [lindex $shape 0] [lrange $shape 1 end]
+      }
+    }
+    set whole {}
+    dict for {layer boxes} $boxes_of {
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= $die_x0 && $y0 <= $die_y0 && $x1 >= $die_x1 && $y1 >= $die_y1} {
+          lappend whole $layer
+          break
+        }
+        for {set index [expr {$x0 / $bucket}]} {$index <= $x1 / $bucket} {incr index} {
+          lappend in_bucket($layer,$index) $box
+        }
+      }
+    }
+    set outside {}
+    set searched 0
+    foreach shape [concat $def(supply_shapes) $def(signal_shapes)] {
+      lassign $shape net layer x0 y0 x1 y1
+      if {![regexp {^M\d+$} $layer] || $layer in $whole} {
+        continue
+      }
+      incr searched
+      set inside 0
+      set index [expr {int(floor($x0 / $bucket))}]
+      if {[info exists in_bucket($layer,$index)]} {
+        foreach box $in_bucket($layer,$index) {
+          lassign $box bx0 by0 bx1 by1
+          if {$x0 >= $bx0 && $y0 >= $by0 && $x1 <= $bx1 && $y1 <= $by1} {
+            set inside 1
+            break
+          }
+        }
+      }
+      if {!$inside} {
+        dict incr outside $layer
+        if {[dict get $outside $layer] == 1} {
+          lappend bad "$layer shape of $net at x [um $x0] to [um $x1], y [um $y0] to [um $y1] um lies outside the abstract's obstructions and pins"
+        }
+      }
+    }
+    dict for {layer count} $outside {
+      lappend bad "$count $layer shapes of the layout lie outside the abstract"
+    }
+  }
+  if {[llength $bad] > 0} {
+    fail abstract "[llength $bad] faults: [join [lrange $bad 0 9] {; }]"
+  } else {
+    set partial {}
+    foreach layer [dict keys $boxes_of] {
+      if {$layer ni $whole} {
+        lappend partial $layer
+      }
+    }
+    pass abstract "size as the die, $signal_pins signal pins as placed, [join $supply_counts { and }] $supply_layer straps, obstructions over the die on [lsort $whole], $searched layout shapes on [lsort $partial] inside the abstract, no M7 obstruction on a reserved track"
   }
 }
 

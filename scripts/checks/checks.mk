@@ -12,7 +12,8 @@ CHECK_CELLS := build/checks/cells
 CHECK_MACROS := $(sort $(wildcard tb/models/fake*.sv))
 CHECK_SDC_func := constraints/rxcorr_func.sdc
 CHECK_SDC_shift := constraints/rxcorr_shift.sdc
-CHECK_CASES := scan_gated_chain scan_clk_h_bypass reset_unknown_valid clock_crossing_skew layout_slvt_share latency_offsets
+CHECK_CASES := scan_gated_chain scan_clk_h_bypass reset_unknown_valid clock_crossing_skew layout_slvt_share latency_offsets \
+	abstract_m7 pin_order_swap
 
 .PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-cases
 
@@ -57,12 +58,13 @@ check-clocks:
 	@mkdir -p $(CLOCK_DIR)
 	@test -f $(CHECK_DEF) && test -f $(CHECK_SPEF) \
 		|| { echo "CLOCK CHECK FAIL: $(CHECK_DEF) or $(CHECK_SPEF) is missing"; exit 1; }
-	rm -f $(CLOCK_DIR)/*.tsv
+	rm -f $(CLOCK_DIR)/*.tsv $(CLOCK_DIR)/layout.txt
 	$(call clock_report,func,ss)
 	$(call clock_report,func,ff)
 	$(call clock_report,shift,ss)
 	$(call clock_report,shift,ff)
 	python3 scripts/checks/clock_judge.py $(CLOCK_DIR) --sdc $(CHECK_SDC_func) $(CHECK_SDC_shift)
+	echo "$(CHECK_DEF) $(CHECK_SPEF)" > $(CLOCK_DIR)/layout.txt
 
 # LAYOUT FIGURES
 # The floorplan script judges the outline, utilization, pin sides and the M7 reservation.

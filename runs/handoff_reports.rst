@@ -1,0 +1,97 @@
+Hand-off of the run 08 layout
+=============================
+
+We built the hand-off folder from the final layout of run 08 (flow commit
+35f83c0, RTL 86b406d). The abstract and the pin order come from the scripts
+added with this note, and the Liberty views were written again from the same
+database. The clock and latency checks ran on that layout's DEF, SPEF and
+netlist with 2 threads, and ``make handoff`` read their results.
+
+The stamps of the layout stages used to hash every flow script, the view
+scripts included, so the change to ``flow/views.tcl`` marks every stage out
+of date once. We held the final database and GDS with ``make -o`` for this
+hand-off and rebuilt no stage.
+
+Abstract
+--------
+
+The earlier abstract obstructed every layer that holds a shape over the whole
+die, M7 included, so the top could not route on the reserved tracks. The new
+one leaves them open.
+
+====== ============================= =========================================
+Layer  Before                        Now
+====== ============================= =========================================
+M1-M6  whole die                     whole die
+M7     whole die                     771 strips of 0.096 um, 16,347 um2 of
+                                     32,690 um2
+M8     whole die                     whole die
+M9     whole die, with the straps    the straps as pins only (27 VDD, 27 VSS)
+       as pins
+====== ============================= =========================================
+
+The signal pins are the same 161 as before, shape for shape. The LEF reads
+back as a block of 148.014 x 220.86 um with 163 pins. The check on the final
+DEF gave, for the old and the new abstract::
+
+    FAIL abstract: 1 faults: M7 obstruction at x 0.0 to 148.014 um covers 771 reserved tracks, the first at x 0.144 um
+    PASS abstract: size as the die, 161 signal pins as placed, 27 VDD and 27 VSS M9 straps, obstructions over the die on M1 M2 M3 M4 M5 M6 M8, 9567 layout shapes on M7 M9 inside the abstract, no M7 obstruction on a reserved track
+
+The check's LEF reader had taken the last WIDTH line of a layer, which for
+M7 is a row of the spacing table (0.033 um), so the M7 signal wires
+came out 1 nm too wide and stuck out of the strips. It now takes the layer's
+own WIDTH statement (0.032 um). The reservation check still passes with 6,273
+M7 shapes.
+
+Crossing skew
+-------------
+
+Launch minus capture arrival of the worst crossing pair, from the judge's
+table (``clock_report.txt``). The limit is 80 ps.
+
+::
+
+    mode       clock      sinks     min_ps     max_ps  skew_ps   slew_ps  verdict
+    func   ss  f/h         3112 pairs, worst launch minus capture   -19.9 ps  ok
+    func   ss  f/q         1755 pairs, worst launch minus capture    16.0 ps  ok
+    func   ss  h/q          742 pairs, worst launch minus capture    13.7 ps  ok
+    func   ff  f/h         3112 pairs, worst launch minus capture   -16.7 ps  ok
+    func   ff  f/q         1755 pairs, worst launch minus capture    11.8 ps  ok
+    func   ff  h/q          742 pairs, worst launch minus capture    11.9 ps  ok
+    shift  ss  f/h         3112 pairs, worst launch minus capture   -14.6 ps  ok
+    shift  ss  f/q         1755 pairs, worst launch minus capture    10.4 ps  ok
+    shift  ss  h/q          742 pairs, worst launch minus capture    14.1 ps  ok
+    shift  ff  f/h         3112 pairs, worst launch minus capture   -15.7 ps  ok
+    shift  ff  f/q         1755 pairs, worst launch minus capture    10.8 ps  ok
+    shift  ff  h/q          742 pairs, worst launch minus capture    12.0 ps  ok
+    CLOCK CHECK PASS
+
+Latency
+-------
+
+The divider run restarts the core at two reset-to-``div_sync`` offsets and
+in each divider phase, and the workload run syncs once. From the divider
+log and the judge (``latency_report.txt``)::
+
+    0.0 ns test divider, clk_f period 0.889000 ns
+    17870.7 ns line 1 latency 184 clk_f cycles over the code and beam delay (peak 29980, next 22125)
+    33061.9 ns line 2 latency 184 clk_f cycles over the code and beam delay (peak 14581, next 10536)
+    48282.5 ns line 3 latency 184 clk_f cycles over the code and beam delay (peak 14583, next 10533)
+    63487.0 ns line 4 latency 184 clk_f cycles over the code and beam delay (peak 14580, next 10535)
+    78709.4 ns line 5 latency 184 clk_f cycles over the code and beam delay (peak 14582, next 10534)
+    90998.9 ns line 6 latency 184 clk_f cycles over the code and beam delay (peak 14580, next 10533)
+    FIGURE excess_latency_f 184
+    BENCH PASS
+    build/rxcorr/handoff/latency/workload.log: excess latency 184 clk_f cycles (line:latency 1:184 2:184 3:184)
+    build/rxcorr/handoff/latency/divider.log: excess latency 184 clk_f cycles (line:latency 1:184 2:184 3:184 4:184 5:184 6:184)
+    LATENCY CHECK PASS: 184 clk_f cycles in every run, at most 400
+
+Not checked
+-----------
+
+- The abstract was read back by OpenROAD's LEF reader and by our check. No
+  top-level route has used it.
+- The first ``make handoff`` stopped because the clock results had no record
+  of the layout they were taken on. The clock check now writes one, and a
+  second run of it (16 s) let the hand-off through.
+- The GDS is the one of run 08 and was not merged again.
