@@ -129,16 +129,16 @@ HANDOFF_VIEWS := $(BUILD)/rxcorr.lef $(BUILD)/rxcorr_slow.lib $(BUILD)/rxcorr_fa
 	$(BUILD)/pin_order.tsv $(FUNC_SDC) $(SHIFT_SDC)
 
 # The clock and latency checks take minutes, so the hand-off takes their
-# results as they stand and fails where they are missing, failing, or older
-# than the final layout.
+# results where they are current for the final layout and runs them where
+# they are missing or older.
 handoff: $(BUILD)/6_final.gds $(BUILD)/rxcorr_lef.passed $(HANDOFF_VIEWS)
 	@test -f $(CLOCK_DIR)/layout.txt \
 	  && test "$$(cat $(CLOCK_DIR)/layout.txt)" = "$(BUILD)/6_final.def $(BUILD)/6_final.spef" \
 	  && test $(CLOCK_DIR)/layout.txt -nt $(BUILD)/6_final.def && test $(CLOCK_DIR)/layout.txt -nt $(BUILD)/6_final.spef \
-	  || { echo "HANDOFF FAIL: no clock check on the current $(BUILD)/6_final.def, run make check-clocks"; exit 1; }
+	  || $(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD=$(BUILD) THREADS=$(THREADS) check-clocks
 	@grep -qxF $(BUILD)/6_final.v $(LATENCY_DIR)/bench.f \
 	  && test $(LATENCY_DIR)/workload.log -nt $(BUILD)/6_final.v && test $(LATENCY_DIR)/divider.log -nt $(BUILD)/6_final.v \
-	  || { echo "HANDOFF FAIL: no latency check on the current $(BUILD)/6_final.v, run make check-latency"; exit 1; }
+	  || $(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD=$(BUILD) THREADS=$(THREADS) check-latency
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/latency
 	cp $(BUILD)/6_final.gds $(HANDOFF)/$(TOP).gds
