@@ -62,3 +62,8 @@ eq_run = cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1 \
 # SIMULATION
 # $(1) plusargs
 simulate = poppy sim -f $(BUILD)/bench.f --top $(BENCH_TOP) --seed $(SEED) $(1)
+
+# $(1) file list, $(2) plusargs. One simulation thread still keeps about two
+# cores busy, with the compiler beside it.
+ring_sim = poppy sim -f $(1) --top tb_ring16 --seed 1 --threads $(RING_THREADS) \
+	--build-threads $(RING_THREADS) $(2)
