@@ -25,7 +25,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: handoff check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ci clean FORCE
+.PHONY: handoff check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -219,7 +219,30 @@ sim:
 	  fi; \
 	done
 
-ci: bench place equivalence early layout-checks check-floorplan check-floorplan-case
+# RING OF SIXTEEN
+# Sixteen slices chained by their ring ports, in the simulator.
+RING_DIR := build/ring16
+RING_THREADS ?= 1
+RING_FILES := $(wildcard tb/models/*.sv) model/rxcorr_model.sv $(RTL_FILES) tb/tb_ring16.sv
+
+$(RING_DIR)/bench.f: $(RING_FILES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RING_FILES) > $@
+
+ring16: $(RING_DIR)/bench.f
+	@$(call ring_sim,$<,+period_ns=$(PERIOD_NS)) > $(RING_DIR)/ring16.log 2>&1; status=$$?; \
+	grep -E '^(SUMMARY|FIGURE)' $(RING_DIR)/ring16.log; \
+	if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(RING_DIR)/ring16.log && ! grep -q 'BENCH FAIL' $(RING_DIR)/ring16.log; then \
+	  echo "pass ring16"; \
+	else \
+	  echo "FAIL ring16, see $(RING_DIR)/ring16.log"; exit 1; \
+	fi
+
+# The ring bench must refuse a firing that comes before slice 15 takes the apply.
+ring16-case: $(RING_DIR)/bench.f
+	sh tests/cases/ring16_late_apply/run.sh $(call ring_sim,$<,+period_ns=$(PERIOD_NS))
+
+ci: bench place equivalence early layout-checks check-floorplan check-floorplan-case ring16 ring16-case
 
 # The floorplan check must refuse a pin on the wrong side and an outline
 # that is not the frozen one.

@@ -2,7 +2,8 @@ rxcorr verification
 ===================
 
 The slice is verified at its ports by one testbench, ``tb_rxcorr``, against a
-bit-accurate reference model. The bench was written from the interface
+bit-accurate reference model. A second bench, ``tb_ring16``, chains sixteen
+slices by their ring ports (see Ring of sixteen). The bench was written from the interface
 specification and the slice plan alone, and it reads nothing inside the
 design. It runs in Verilator as the sign-off command builds it, and in the
 simulator through ``make sim``.
@@ -132,6 +133,71 @@ first word to its last, in percent. Each full line must give exactly
 512 x BEAMS words. The workload run prints the lowest rate as
 ``FIGURE envelope_rate_pct`` (100 at eight beams).
 
+Ring of sixteen
+---------------
+
+``tb_ring16`` places sixteen RTL slices as the SoC does. Each slice's ring
+outputs drive the next slice's ring inputs, and clk_f, clk_ring, both resets,
+``div_sync`` and the ADC and firing inputs are shared. It starts as the
+single-slice bench does, with the ring reset held across the core's release,
+and then checks:
+
+- every byte at every slice's output, one clk_ring cycle after the slice took
+  it, with the header's hop one lower and a read's third byte replaced only in
+  the slice that the read is for;
+- a broadcast write of 16 registers, and a write with each hop from 0 to 15,
+  each read back from all sixteen slices, so that only slice h holds the write
+  with hop h; every header leaves slice 15 with the hop it was sent with;
+- a broadcast read and a frame of op none, which change nothing;
+- a broadcast apply whose header slice 0 takes 220 ns (at most 0.25 ns more)
+  before the clk_q edge that samples an A firing. Every slice must read
+  ``apply_pending`` 0 after that firing and ``apply_on_second`` 0 after the B
+  firing, and give the envelope of the new set;
+- the same apply 20 ns before the firing. A slice that takes the header one
+  clk_q period or more after that edge must load at the B firing and set
+  ``apply_on_second``, one that takes it three clk_q periods or more before
+  must load at the A firing, and no slice may load ahead of a nearer one.
+
+The B firing comes 128 samples after the A firing and another A firing 128
+samples later, so each slice gives depths 0 to 63 of every beam. These 512
+words are compared with two copies of the reference model, one that loads
+the set at the A firing and one that loads it at the B firing, and each slice
+must match the copy that its flags name. The ADC words are random, within
++/-256, so the two sets give different envelopes (509 of the 512 words differ).
+
+``make ring16`` runs the bench in the four-state simulator in about 7 s, and
+it passes in Verilator too (20 s). ``make ring16-case`` runs it with the
+firing 140 ns after the apply, which slice 15 misses, and passes only when
+the bench fails on exactly that slice. Both are part of ``make ci``.
+
+Slice k takes the header 10 k ns after slice 0, and the RTL loaded slices
+whose header edge came only 0.13 to 0.15 ns before the edge that samples
+``fire_start``. The last slice so needs about 150 ns, against the 220 ns of
+the specification. Runs with ``+apply_ns`` gave:
+
++----------------------------------+-------------------+------------------------------+
+| Header at slice 0 before the     | Loaded at the A   | Loaded at the B firing       |
+| edge sampling ``fire_start``     | firing            | (``apply_on_second``)        |
++==================================+===================+==============================+
+| 220.1 ns (the run's check)       | 0 to 15           | none                         |
++----------------------------------+-------------------+------------------------------+
+| 200.1 ns, 155.0 ns, 152.2 ns and | 0 to 15           | none                         |
+| 150.1 ns                         |                   |                              |
++----------------------------------+-------------------+------------------------------+
+| 148.2 ns, 145.0 ns and 140.1 ns  | 0 to 14           | 15                           |
++----------------------------------+-------------------+------------------------------+
+| 20.2 ns (the run's check)        | 0 to 2            | 3 to 15                      |
++----------------------------------+-------------------+------------------------------+
+
+The ring bench leaves out the ring and core resets in a ring, frames cut by
+a reset, short frames, writes refused while an apply is pending and test
+mode, which the single-slice bench covers for one slice, and ``BEAMS`` below
+8. The clk_ring phase is fixed, so the synchronizers never decide either
+way near an edge. It runs from zeros in Verilator and from unknowns in the
+four-state simulator, not from random states (see Not covered). Sign-off's
+bench check wants the design once, as ``dut``, so the ring bench is not
+listed there.
+
 Specification decisions
 -----------------------
 
@@ -145,6 +211,9 @@ The bench relies on these readings of the interface specification:
   gap in ``adc_valid`` comes before the later firing.
 - An A word that a shortened A firing never wrote is unknown to the bench.
   The B firing's envelope for it is checked for beam and ``env_first`` only.
+- The ring bench counts the apply-to-fire time from the clk_ring edge on
+  which slice 0 takes the header to the clk_q edge that samples
+  ``fire_start``.
 - The apply loads at a firing when the ring took the header more than one
   clk_q period before the edge that samples ``fire_start``, and at the next
   firing when it took it more than one clk_q period after. The bench never
@@ -203,8 +272,13 @@ Not covered
   only in the ``testmode`` run, which cannot see clk_h at the ports.
 - ``BEAMS`` is read back but never set below 8, because the bench may not
   override parameters. The idle slots of missing beams are untested.
-- Only one slice is simulated. Hop counts and broadcasts are checked on the
-  byte that leaves the slice, not through a ring of 16.
+- The single-slice bench checks hop counts and broadcasts on the byte that
+  leaves the slice. The ring of sixteen covers them through a whole ring, but
+  only after clean resets.
+- From random register states in Verilator, the decimator's crossing
+  assertion fires before the first ``div_sync`` on some seeds (2 and 5 of the
+  single-slice ``conflicts`` run, and seed 1 of the ring). Random starts are
+  left to the netlist runs, which carry no assertions.
 - The clk_ring phase against clk_f is fixed by one offset. Metastable
   outcomes of the synchronizers are never produced, and the windows in which
   the specification allows either outcome are not exercised.
