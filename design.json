@@ -84,6 +84,7 @@
       "+test=conflicts",
       "+test=resets",
       "+test=handshake",
+      "+test=cancel",
       "+test=apply",
       "+test=delays",
       "+test=saturation",

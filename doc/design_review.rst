@@ -72,9 +72,10 @@ it. Bench runs are named by their ``+test=`` argument.
 |     | circulates, and the release can leave an    |          | toggle to 0; the ring toggle follows.        | back, the next firing loads         |
 |     | apply that nobody sent.                     |          | Included in the least ring reset length.     | nothing)                            |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
-| S3  | A ring reset clears staging while the core  | serious  | Staging is left out of the ring reset; no    | ``resets`` (ring reset with an      |
-|     | can still load it for a few clk_q cycles.   |          | write is accepted during the reset, which    | apply pending and a fire_start just |
-|     |                                             |          | outlasts the core's synchronizer.            | after it)                           |
+| S3  | A ring reset clears staging while the core  | serious  | Staging is left out of the ring reset; no    | ``cancel`` (ring reset with an      |
+|     | can still load it for a few clk_q cycles.   |          | write is accepted during the reset, which    | apply pending, fire_start on each   |
+|     |                                             |          | outlasts the core's synchronizer.            | clk_q edge up to three past the     |
+|     |                                             |          |                                              | cancel edge)                        |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 | S4  | M6 to M8 power via stacks land on the       | serious  | Via stacks only on unreserved M7 tracks,     | Floorplan check script (supply      |
 |     | reserved M7 tracks, which the top then      |          | with pads that keep spacing to the reserved  | shapes against the reservation)     |

@@ -83,10 +83,16 @@ or ``BENCH FAIL`` and stops after 20 errors or a 2 ms watchdog.
 |                | waits and as a firing loads it, after an even and an odd   |
 |                | number of applies                                          |
 +----------------+------------------------------------------------------------+
+| ``cancel``     | ring reset with an apply pending and an A firing on each   |
+|                | clk_q edge from the fall of ``ring_rst_n`` to three edges  |
+|                | past the cancel edge, at four clk_ring phases              |
++----------------+------------------------------------------------------------+
 | ``apply``      | register widths, reserved addresses, bit 8 kept by a       |
 |                | low-byte write, frames for other slices, broadcast, short  |
 |                | and long frames, apply before and after a firing,          |
-|                | ``apply_pending``, ``write_refused``, ``apply_on_second``  |
+|                | ``apply_pending``, ``write_refused``, ``apply_on_second``, |
+|                | ``apply_pending`` read on the first, second and fourth     |
+|                | clk_ring edge after the acknowledge edge                   |
 +----------------+------------------------------------------------------------+
 | ``delays``     | delay extremes: 0, 507, 508 to 511 (127 taken as 126),     |
 |                | mixed fractions and a spread of integer delays             |
@@ -95,20 +101,52 @@ or ``BENCH FAIL`` and stops after 20 errors or a 2 ms watchdog.
 |                | and 65535 required) and shift 7                            |
 +----------------+------------------------------------------------------------+
 | ``testmode``   | ``test_mode`` high with clk_f at 10 ns, ring writes, reads |
-|                | and an apply on clk_f, ``apply_pending`` cleared by a      |
-|                | firing off the divider's edges, ``strobe_error`` and       |
-|                | ``fire_error``, ``core_in_reset`` around ``div_sync``      |
+|                | and applies on clk_f, ``apply_pending`` on the first,      |
+|                | second and fourth clk_f edge after the acknowledge edge of |
+|                | a firing off the divider's edges, ``strobe_error`` and     |
+|                | ``fire_error``, ``core_in_reset`` around ``div_sync``, the |
+|                | release edge                                               |
 +----------------+------------------------------------------------------------+
 
 The ``testmode`` run has a start of its own. It holds ``test_mode`` high
 from power-up and runs clk_f at the shift clock's 10 ns, whatever
 ``+period_ns`` says. The bench then sends ring frames on clk_f and holds the
-clk_ring port low, so a ring still clocked from the port would stop. The
-firing that loads the apply falls on an edge where the divider gives neither a
-clk_h nor a clk_q edge, and ``apply_pending`` must read 0 eight cycles after
-it. The envelope is not defined in this mode, so clk_h is not observed.
+clk_ring port low, so a ring still clocked from the port would stop. Each
+firing that loads an apply falls on an edge where the divider gives neither a
+clk_h nor a clk_q edge, and a read of 0xC0 is timed so that its third byte is
+taken on the first, second or fourth clk_f edge after the acknowledge edge.
+At each release two ``adc_valid`` strobes two edges apart are sent, the first
+on the release edge or on the one after. Only a first strobe that the core
+accepts makes the second one early, so ``strobe_error`` shows on which side of
+the release edge it fell. The envelope is not defined in this mode, so clk_h
+is not observed. A long run of samples after a firing trips the design's
+decimator queue assertion in this mode, so a core reset comes between the
+firings.
 
-All ten runs take about 5 s together in Verilator.
+The ``cancel`` run resets the ring while an apply is pending and the core
+already sees it. ``ring_rst_n`` falls 1 ns after a clk_ring edge, and the run
+picks the edge so that the third clk_ring edge after the fall, where the ring
+side takes back its request, lies 0.35, 1.1, 1.85 or 2.6 ns (within 0.25 ns)
+before a clk_q edge. The ADC strobe before the A firing is moved so that its
+``fire_start`` is sampled on the wanted clk_q edge after the fall, from the
+first to three past the cancel edge. The cancel edge is the third clk_q edge
+after that clk_ring edge, and here it is always the eleventh after the fall.
+The B firing follows 128 samples later and another A firing 128 after that,
+so each case is a line of 64 depths.
+
+The staged and active sets differ in every delay entry, in the weights and
+in the shift. With ADC noise of +/-300 LSB no word of the line has the same
+value under both outcomes, and the run fails if one does. From the firing on,
+the model runs twice, once with the staged set loaded and once with the
+previous set kept. The first envelope word decides which outcome the slice
+took, and every later word must fit that outcome, so a partial load fails. A
+word that fits neither fails, and so does a load from the cancel edge on.
+After each case ``apply_pending`` must read 0 and the core flags must match
+the model. The run prints the phase, edge and outcome of every case and the
+count per edge.
+
+All eleven runs take about 8.5 s together in Verilator, about 2 s of it in
+``cancel``.
 
 Latency and rate
 ----------------
@@ -206,6 +244,8 @@ The bench relies on these readings of the interface specification:
 - The core leaves reset 30 clk_f cycles after the edge that registers an
   accepted ``div_sync``, and clk_q rises two clk_f cycles after that edge.
   An ``adc_valid`` in the first clk_q cycle after the release is accepted.
+  In test mode one sampled on the 30th clk_f edge after the registering edge
+  is ignored, and one sampled on the 31st is accepted.
 - Sample index n counts accepted samples only. The last kept depth of a
   window that ends at an odd interval loses beams 4 to 7 whether or not a
   gap in ``adc_valid`` comes before the later firing.
@@ -220,7 +260,13 @@ The bench relies on these readings of the interface specification:
   plans a firing inside that window and reports a bench error if one falls
   there.
 - ``apply_pending`` is not judged in the first three ring cycles after the
-  header, nor in the eight ring cycles after the loading edge.
+  header. After a load it must read 1 when the read's third byte is taken on
+  the first or second clk_ring edge after the acknowledge edge, and 0 from
+  the fourth, and it is not judged on the third. A clk_ring edge on the
+  acknowledge edge itself counts as the first for the reads that must give 1
+  and as none for those that must give 0. In test mode the edges are clk_f
+  edges. A core reset before the acknowledge edge leaves ``apply_pending``
+  unjudged for 300 ns.
 - A core flag is read 60 ns after the event that sets it.
 - The ring takes bytes normally on the first and second clk_ring edges after
   ``ring_rst_n`` falls and is in reset from the third. It leaves reset on
@@ -230,8 +276,9 @@ The bench relies on these readings of the interface specification:
   release edge.
 - A run of valid bytes that meets the ring reset is dropped to its end, so
   ``ring_out_valid`` must stay low for it after the release.
-- After a ring reset that cancels a pending apply, the load outcome of a
-  firing within 300 ns is not judged.
+- After a ring reset that cancels a pending apply, a firing sampled before
+  the cancel edge may load the whole staged set or keep the previous set,
+  and one sampled on it or later must keep the previous set.
 - After a core reset, words of the dropped line that come out in the first
   24 clk_f cycles are still accepted.
 
@@ -260,6 +307,24 @@ points are not reached: the integer-delay clamp in the beamformer, which
 never sees 127 because the settings already clamp it when they load, and one
 counter branch in the decimator.
 
+The ``cancel`` run and the timed reads of ``apply_pending`` came after that
+commit and have run on the RTL only, in Verilator and in the four-state
+simulator. In ``cancel`` the slice gives the same outcome at all four phases:
+
++--------------------------------+---------------+--------+
+| clk_q edge of the firing after | Allowed       | Seen   |
+| ``ring_rst_n`` falls           |               |        |
++================================+===============+========+
+| 1 to 8                         | either        | loaded |
++--------------------------------+---------------+--------+
+| 9 and 10                       | either        | kept   |
++--------------------------------+---------------+--------+
+| 11 (the cancel edge) to 14     | kept          | kept   |
++--------------------------------+---------------+--------+
+
+Every timed read of ``apply_pending`` gives 1 on the first and second edge
+after the acknowledge edge and 0 on the fourth, in both modes.
+
 An earlier version of the ``intervals`` run failed on a window of 601 samples
 with one idle slot before the B firing. The specification now settles that
 case (a whole idle slot lets the held beams out), and the run checks it.
@@ -279,9 +344,11 @@ Not covered
   assertion fires before the first ``div_sync`` on some seeds (2 and 5 of the
   single-slice ``conflicts`` run, and seed 1 of the ring). Random starts are
   left to the netlist runs, which carry no assertions.
-- The clk_ring phase against clk_f is fixed by one offset. Metastable
-  outcomes of the synchronizers are never produced, and the windows in which
-  the specification allows either outcome are not exercised.
+- The clk_ring phase against clk_f is fixed by one offset, and only the
+  ``cancel`` run picks phases. Metastable outcomes of the synchronizers are
+  never produced, so where the specification allows either outcome the bench
+  sees only the one that the design gives in zero-delay simulation. An apply
+  frame and ``fire_start`` close together are never driven in one slice.
 - The byte sampled on the ring's release edge is never judged as a frame
   start.
 - The envelope data of words from depths that a shortened A firing did not
@@ -294,10 +361,11 @@ Not covered
 - ``adc_valid`` gaps are at most three slots, and the ADC is never stopped
   for longer than a line.
 - The clocks run at one period. Only the period that sign-off adds is used.
-- No ``fire_start`` is driven in the few clk_q cycles after a ring reset
-  while the core still sees the old request, so a load of staging in that
-  window is not observed; the handshake run resets the ring with an apply
-  waiting and as a firing loads it.
+- Only A firings meet a ring reset with an apply pending. A B firing there,
+  which would also set ``apply_on_second`` if it loaded, is not driven.
+- A read of ``apply_pending`` whose third byte is taken on the third clk_ring
+  edge after the acknowledge edge is not judged.
+- In test mode no firing is followed by more than a few samples.
 - One mutant survives: the decimator's pair register loading the sequence
   bit a cycle late, which changes only beam 7 of the sample before a new
   sample zero and is believed invisible at the ports.

@@ -169,6 +169,7 @@ module tb_rxcorr;
 
   // CORE STATE AS SEEN FROM THE PORTS
   rxcorr_model model;
+  rxcorr_model alternative;                     // kept-set outcome, until the envelope tells
   echo_source  source;
   int          beams;
   bit          q_known;
@@ -221,14 +222,24 @@ module tb_rxcorr;
 
   timed_t  timed_line [int];
 
+  // Firing under a ring reset with an apply pending
+  int      cancel_index;
+  bit      cancel_either;                       // sampled before the cancel edge: may load or not
+  int      cancel_outcome;                      // 1 loaded, 0 kept, -1 not yet told
+  int      cancel_shared;                       // words that fit both outcomes
+
   // SETTINGS: STAGING, APPLY HANDSHAKE
   rxc_settings_t staging;
   bit          staging_known [130];
   bit          request_live;
   realtime     apply_drive_time;
   realtime     apply_take_time;
+  realtime     ack_edge_time;
+  realtime     pending_held_until;
   realtime     pending_clear_time;
-  realtime     request_unsure_until;
+  realtime     cancel_from;                     // a ring reset takes back a pending request
+  realtime     cancel_until;                    // and the core holds it from this clk_q edge
+  realtime     third_byte_edge;                 // clk_ring edge that took byte 2 of the last frame
   bit          write_refused;
   bit          ring_live;
   int          ring_reset_cycle;
@@ -242,9 +253,51 @@ module tb_rxcorr;
     return junk;
   endfunction
 
+  // EDGE COUNTS
+  function automatic longint ps(realtime at);
+    return longint'($rtoi(at * 1000.0 + 0.5));
+  endfunction
+
+  // The count-th clk_ring edge after a time; in test mode the ring runs on clk_f.
+  function automatic realtime ring_edge_after(realtime at, int count);
+    longint offset;
+    longint period;
+    longint index;
+    longint at_f;
+    if (test_mode) begin
+      at_f = cycle + longint'($floor((at - edge_time) / period_f)) - 1;
+      while (ps(time_of(at_f)) <= ps(at))
+        at_f++;
+      return time_of(at_f + count - 1);
+    end
+    offset = ps(RING_OFFSET);
+    period = ps(RING_PERIOD);
+    index = ps(at) < offset ? 0 : (ps(at) - offset) / period + 1;
+    return real'(offset + (index + count - 1) * period) / 1000.0;
+  endfunction
+
+  // The first clk_q edge after a time, as a clk_f cycle number.
+  function automatic longint q_edge_after(realtime at);
+    longint rising;
+    rising = cycle + longint'($floor((at - edge_time) / period_f)) - 1;
+    while (ps(time_of(rising)) <= ps(at))
+      rising++;
+    while (!test_mode && phase_of(rising) != 0)
+      rising++;
+    return rising;
+  endfunction
+
+  // A fire_start sampled from the fall of ring_rst_n up to this edge may still load a pending
+  // apply; from this edge on it loads nothing.
+  function automatic realtime cancel_edge(realtime fall);
+    realtime taken_back;
+    taken_back = ring_edge_after(fall, CANCEL_RING_EDGES);
+    return time_of(q_edge_after(taken_back) + 4 * (CANCEL_Q_EDGES - 1));
+  endfunction
+
   // 0 when the core cannot see an apply at this edge, 1 when it must, 2 when either can happen.
   function automatic int request_state(realtime sampled);
-    if (sampled < request_unsure_until)
+    if (ps(sampled) >= ps(cancel_from) && ps(sampled) < ps(cancel_until))
       return 2;
     if (!request_live)
       return 0;
@@ -255,11 +308,25 @@ module tb_rxcorr;
     return 2;
   endfunction
 
-  // apply_pending as a ring read sees it now: 0, 1 or 2 for either.
-  function automatic int pending_state();
+  // A load acknowledged on this clk_q edge: apply_pending reads 1 up to the second clk_ring edge
+  // after it and 0 from the fourth. A clk_ring edge on the acknowledge edge itself may count
+  // either way, so it shortens the span that must read 1.
+  function automatic void acknowledged(realtime ack);
+    request_live = 0;
+    loads++;
+    ack_edge_time = ack;
+    pending_held_until = ring_edge_after(test_mode ? ack : ack - 0.001, PENDING_HELD_RING_EDGES);
+    pending_clear_time = ring_edge_after(ack, PENDING_CLEAR_RING_EDGES);
+  endfunction
+
+  // apply_pending as a read whose third byte is taken at this clk_ring edge sees it: 0, 1 or 2
+  // for either.
+  function automatic int pending_state(realtime taken);
     if (request_live)
-      return ($realtime > apply_take_time + 3.0 * RING_PERIOD) ? 1 : 2;
-    if ($realtime < pending_clear_time)
+      return (taken > apply_take_time + 3.0 * RING_PERIOD) ? 1 : 2;
+    if (ps(taken) <= ps(pending_held_until))
+      return 1;
+    if (ps(taken) < ps(pending_clear_time))
       return 2;
     return 0;
   endfunction
@@ -326,9 +393,19 @@ module tb_rxcorr;
       return;
 
     request = request_state(time_of(cycle + 4));
-    if (fire && valid && request == 2)
-      report_error($sformatf("bench: firing at sample %0d cannot tell whether the apply loads", index));
-    model.q_cycle(valid, data, fire, second, request == 1, staging);
+    if (fire && valid && index == cancel_index && alternative == null) begin
+      // Both outcomes run on until the envelope tells them apart: model loads, alternative keeps.
+      alternative = new model;
+      cancel_either = request == 2;
+      model.q_cycle(valid, data, fire, second, 1, staging);
+      alternative.q_cycle(valid, data, fire, second, 0, staging);
+    end else begin
+      if (fire && valid && request == 2)
+        report_error($sformatf("bench: firing at sample %0d cannot tell whether the apply loads", index));
+      model.q_cycle(valid, data, fire, second, request == 1, staging);
+      if (alternative != null)
+        alternative.q_cycle(valid, data, fire, second, request == 1, staging);
+    end
     if (model.accepted) begin
       launch_cycle[index] = cycle;
       -> sample_event;
@@ -339,11 +416,8 @@ module tb_rxcorr;
       if (model.fired && expect_reject.exists(index))
         report_error($sformatf("bench: firing at sample %0d was meant to be refused", index));
     end
-    if (model.loaded) begin
-      request_live = 0;
-      loads++;
-      pending_clear_time = time_of(cycle + 4) + 8.0 * RING_PERIOD;
-    end
+    if (model.loaded && index != cancel_index)
+      acknowledged(time_of(cycle + 4 + 4 * ACK_Q_EDGES));
     if (fire_trace && model.fired)
       note($sformatf("firing %s at sample %0d%s", second ? "B" : "A", index,
                      model.loaded ? ", apply loaded" : ""));
@@ -386,13 +460,49 @@ module tb_rxcorr;
   int      saturated_words;
   int      full_scale_words;
 
+  function automatic bit word_fits(rxc_envelope_t word);
+    return env_beam == 3'(word.beam) && env_first == word.first
+           && (!word.known || env_data == 16'(word.value));
+  endfunction
+
+  // The first word that fits one outcome alone settles which one the slice took. Returns 0 for a
+  // word that fits neither, which is reported here.
+  function automatic bit settle_outcome(rxc_envelope_t loaded, rxc_envelope_t kept,
+                                        ref rxc_envelope_t word);
+    bit fits_loaded;
+    bit fits_kept;
+    fits_loaded = word_fits(loaded);
+    fits_kept = word_fits(kept);
+    word = loaded;
+    if (fits_loaded && fits_kept) begin
+      cancel_shared++;
+      return 1;
+    end
+    if (!fits_loaded && !fits_kept) begin
+      report_error($sformatf("line %0d depth %0d beam %0d fits neither outcome: loaded data %0d, kept data %0d, seen beam %0d first %0d data %0d",
+                     loaded.line, loaded.depth, loaded.beam, loaded.value, kept.value, env_beam,
+                     env_first, env_data));
+      return 0;
+    end
+    cancel_outcome = fits_loaded;
+    if (fits_kept) begin
+      model = alternative;
+      word = kept;
+    end
+    alternative = null;
+    return 1;
+  endfunction
+
   function automatic void sample_q(longint launched);
     rxc_envelope_t word;
+    bit            judge;
     if (!check_on || model == null)
       return;
     if (!core_running && launched >= drop_cycle && model.out_q.size() != 0) begin
       note($sformatf("core reset drops %0d envelope words", model.out_q.size()));
       model.out_q.delete();
+      if (alternative != null)
+        alternative.out_q.delete();
     end
     if (env_valid) begin
       if (model.out_q.size() == 0) begin
@@ -401,13 +511,13 @@ module tb_rxcorr;
         return;
       end
       word = model.out_q.pop_front();
+      judge = alternative == null || settle_outcome(word, alternative.out_q.pop_front(), word);
       words_checked++;
       if (word.saturated)
         saturated_words++;
       if (word.value == ENVELOPE_MAX)
         full_scale_words++;
-      if (env_beam != 3'(word.beam) || env_first != word.first
-          || (word.known && env_data != 16'(word.value)))
+      if (judge && !word_fits(word))
         report_error($sformatf("line %0d depth %0d beam %0d: expected beam %0d first %0d data %0d, seen beam %0d first %0d data %0d",
                        word.line, word.depth, word.beam, word.beam, word.first, word.value,
                        env_beam, env_first, env_data));
@@ -419,6 +529,8 @@ module tb_rxcorr;
         report_error($sformatf("missing envelope word: line %0d depth %0d beam %0d", word.line,
                        word.depth, word.beam));
         void'(model.out_q.pop_front());
+        if (alternative != null)
+          void'(alternative.out_q.pop_front());
       end
     end
   endfunction
@@ -543,6 +655,8 @@ module tb_rxcorr;
     seen.delete();
     for (int i = 0; i <= bytes.size(); i++) begin
       @(posedge ring_clock);
+      if (i == 3)
+        third_byte_edge = $realtime;
       #1;
       if (i < bytes.size()) begin
         ring_in_valid = 1;
@@ -601,7 +715,7 @@ module tb_rxcorr;
       return;
     if (!core_running)
       report_error("bench: apply sent while the core is in reset");
-    if (request_live || pending_state() != 0)
+    if (request_live || pending_state(driven + RING_PERIOD - 1.0) != 0)
       return;
     request_live = 1;
     apply_drive_time = driven;
@@ -617,7 +731,7 @@ module tb_rxcorr;
     bytes = '{header, 8'(address), value};
     if (!request_live && $realtime < pending_clear_time)
       wait_ns(pending_clear_time - $realtime);
-    pending = pending_state();
+    pending = pending_state($realtime);
     if (ring_live && frame_is_ours(header)) begin
       if (pending == 2)
         report_error("bench: write sent while apply_pending is changing");
@@ -647,6 +761,8 @@ module tb_rxcorr;
   task automatic ring_apply();
     bit [7:0] bytes [$];
     bit [7:0] seen [$];
+    if (!request_live && $realtime < pending_clear_time)
+      wait_ns(pending_clear_time - $realtime);
     bytes = '{{1'b0, 2'd2, 1'b0, 4'd0}};
     ring_frame(bytes, seen);
     check_pass(bytes, seen, 0);
@@ -696,7 +812,7 @@ module tb_rxcorr;
       if (!staging_known[129])
         mask = 8'hf8;
     end else if (address == 'hc0) begin
-      pending = pending_state();
+      pending = pending_state(third_byte_edge);
       value = {6'd0, write_refused, pending == 1};
       if (pending == 2)
         mask = 8'hfe;
@@ -710,15 +826,44 @@ module tb_rxcorr;
       value = 8'(beams);
   endfunction
 
-  task automatic check_register(int address);
-    bit [7:0] value;
+  function automatic void judge_register(int address, bit [7:0] value);
     bit [7:0] expect_value;
     bit [7:0] mask;
-    ring_read(address, value);
     expected_register(address, expect_value, mask);
     if ((value & mask) != (expect_value & mask))
       report_error($sformatf("register %02h read %02h, expected %02h (mask %02h)", address, value,
                      expect_value, mask));
+  endfunction
+
+  task automatic check_register(int address);
+    bit [7:0] value;
+    ring_read(address, value);
+    judge_register(address, value);
+  endtask
+
+  // A read of 0xC0 timed at the bound: the pending apply is loaded by a firing, and the read's
+  // third byte is taken on the count-th clk_ring edge after the acknowledge edge.
+  task automatic read_pending_at(int count);
+    int       index;
+    longint   launch;
+    realtime  taken;
+    bit [7:0] value;
+    next_slot();
+    index = next_fire;
+    plan_fire(index, bare(0));
+    wait_sample(index - 1);
+    launch = adc_next + 16 * (1 + gap_next);
+    taken = ring_edge_after(time_of(launch + 4 + 4 * ACK_Q_EDGES), count);
+    wait_ns(taken - 3.5 * RING_PERIOD - $realtime);
+    ring_read('hc0, value);
+    if (ps(third_byte_edge) != ps(taken))
+      report_error($sformatf("bench: apply_pending read at %0.3f ns, planned at %0.3f ns",
+                     third_byte_edge, taken));
+    if (pending_state(taken) == 2)
+      report_error("bench: apply_pending read on an edge where either value is allowed");
+    note($sformatf("apply_pending read on clk_ring edge %0d after the acknowledge edge: %0d", count,
+                   value[0]));
+    judge_register('hc0, value);
   endtask
 
   task automatic check_status();
@@ -869,8 +1014,11 @@ module tb_rxcorr;
     core_running = 0;
     release_cycle = -1;
     drop_cycle = cycle + 24;
-    if (request_live)
+    // A core reset before the acknowledge edge leaves the clearing of apply_pending to the reset.
+    if (request_live || $realtime < ack_edge_time) begin
+      pending_held_until = 0;
       pending_clear_time = $realtime + RESET_SETTLE;
+    end
     request_live = 0;
     sync_slip = 0;
     repeat (low_cycles) @(negedge clk_f);
@@ -893,7 +1041,7 @@ module tb_rxcorr;
     if (!core_running && rst_n && registered >= rst_rise_cycle + 4) begin
       q_ref = registered + 2;
       q_known = 1;
-      release_cycle = registered + 30;
+      release_cycle = registered + RELEASE_F_EDGES;
       adc_next = release_cycle;
     end else if (core_running && phase_of(registered + 2) != 0)
       sync_slip = 1;
@@ -920,9 +1068,12 @@ module tb_rxcorr;
     ring_live = 0;
     ring_reset_cycle = ring_cycle;
     ring_release_cycle = 1 << 30;
-    if (!with_core && (request_live || $realtime < pending_clear_time))
-      request_unsure_until = $realtime + RESET_SETTLE;
+    if (!with_core && (request_live || $realtime < pending_clear_time)) begin
+      cancel_from = $realtime;
+      cancel_until = cancel_edge($realtime);
+    end
     request_live = 0;
+    pending_held_until = 0;
     pending_clear_time = 0;
     write_refused = 0;
   endfunction
@@ -1491,6 +1642,17 @@ module tb_rxcorr;
     check_status();
     if (model.active.weights != standard_set(1).weights)
       report_error("bench: the apply did not load");
+
+    // apply_pending on the first, second and fourth clk_ring edge after the acknowledge edge
+    for (int count = 1; count <= PENDING_CLEAR_RING_EDGES; count++) begin
+      if (count > PENDING_HELD_RING_EDGES && count < PENDING_CLEAR_RING_EDGES)
+        continue;
+      ring_apply();
+      check_register('hc0);
+      wait_ns(APPLY_TO_FIRE);
+      read_pending_at(count);
+    end
+    check_status();
   endtask
 
   task automatic test_delays();
@@ -1529,6 +1691,141 @@ module tb_rxcorr;
     check_status();
   endtask
 
+  // RING RESET WITH AN APPLY PENDING
+  localparam int  CANCEL_OFFSETS = 14;
+  localparam int  CANCEL_INTERVAL = 128;
+  localparam int  CANCEL_NOISE = 300;
+  localparam real PHASE_TOLERANCE = 0.25;
+
+  int cancel_active_set;
+  int cancel_staged_set;
+  int cancel_cases;
+  int cancel_loads [int];
+  int cancel_keeps [int];
+
+  // Two sets that differ from each other, and from the standard set, in every delay entry, the
+  // weights and the shift.
+  function automatic rxc_settings_t cancel_set(int which);
+    rxc_settings_t settings;
+    settings = standard_set(which + 1);
+    for (int c = 0; c < 8; c++)
+      settings.delay[c] = 9'(4 * (2 + 3 * c) + which + 1);
+    settings.shift = which == 0 ? 3'd1 : 3'd4;
+    return settings;
+  endfunction
+
+  // An A firing sampled on the offset-th clk_q edge after ring_rst_n falls, with an apply pending,
+  // then a B firing, both checked against whichever outcome the envelope shows. ring_rst_n falls
+  // 1 ns after a clk_ring edge whose third successor lies about phase ns before a clk_q edge.
+  task automatic cancel_case(real phase, int offset);
+    int      index;
+    int      edges;
+    realtime ring_edge;
+    realtime fall;
+    realtime taken_back;
+    real     seen_phase;
+    longint  first_q;
+    longint  sampled;
+    longint  launch;
+
+    // staging that differs from the active set, and an apply that the core already sees
+    if (cancel_staged_set == cancel_active_set) begin
+      cancel_staged_set = cancel_active_set == 0 ? 1 : 0;
+      write_set(cancel_set(cancel_staged_set));
+    end
+    ring_apply();
+    check_register('hc0);
+    wait_ns(APPLY_TO_FIRE);
+
+    // a ring edge at the wanted phase, and the next ADC strobe moved onto the wanted clk_q edge
+    next_slot();
+    index = next_fire;
+    wait_sample(index);
+    ring_edge = ring_edge_after($realtime, 1);
+    forever begin
+      fall = ring_edge + 1.0;
+      taken_back = ring_edge_after(fall, CANCEL_RING_EDGES);
+      seen_phase = time_of(q_edge_after(taken_back)) - taken_back;
+      first_q = q_edge_after(fall);
+      sampled = first_q + 4 * (offset - 1);
+      launch = sampled - 4;
+      if (launch >= adc_next && seen_phase > phase - PHASE_TOLERANCE
+          && seen_phase < phase + PHASE_TOLERANCE)
+        break;
+      ring_edge = ring_edge_after(ring_edge, 1);
+    end
+    adc_next = launch;
+    cancel_from = fall;
+    cancel_until = cancel_edge(fall);
+    edges = int'((q_edge_after(cancel_until - 0.001) - first_q) / 4) + 1;
+    cancel_index = index;
+    cancel_outcome = -1;
+    cancel_shared = 0;
+    plan_fire(index, bare(0));
+    plan_fire(index + CANCEL_INTERVAL, bare(1));
+    plan_fire(index + 2 * CANCEL_INTERVAL, bare(0));
+    next_fire = index + 2 * CANCEL_INTERVAL;
+
+    wait_ns(ring_edge - $realtime - 0.5);
+    @(posedge ring_clock);
+    #1;
+    if (ps($realtime) != ps(fall))
+      report_error($sformatf("bench: ring reset at %0.3f ns, planned at %0.3f ns", $realtime, fall));
+    ring_reset_low(8, 1);
+
+    wait_sample(next_fire + 1);
+    drain();
+    cancel_cases++;
+    if (!cancel_loads.exists(offset)) begin
+      cancel_loads[offset] = 0;
+      cancel_keeps[offset] = 0;
+    end
+    if (cancel_outcome < 0) begin
+      report_error($sformatf("ring reset case at clk_q edge %0d: no envelope word told the outcomes apart",
+                     offset));
+      alternative = null;
+    end else if (cancel_outcome == 1) begin
+      cancel_loads[offset]++;
+      cancel_active_set = cancel_staged_set;
+      loads++;
+    end else
+      cancel_keeps[offset]++;
+    note($sformatf("ring reset case: phase %0.3f ns, firing on clk_q edge %0d, cancel edge %0d: %0s, %0d words fit both",
+                   seen_phase, offset, edges, cancel_outcome == 1 ? "loaded" : cancel_outcome == 0
+                   ? "kept" : "not told", cancel_shared));
+    if (cancel_outcome == 1 && !cancel_either)
+      report_error($sformatf("firing on clk_q edge %0d after ring_rst_n fell loaded the apply, cancelled from edge %0d",
+                     offset, edges));
+    if (cancel_shared != 0)
+      report_error($sformatf("bench: %0d words of the line fit both outcomes", cancel_shared));
+    cancel_index = -1;
+
+    // The reset took the request back, so nothing is pending and writes go through.
+    check_register('hc0);
+    check_status();
+  endtask
+
+  task automatic test_cancel();
+    real phases [4] = '{0.35, 1.1, 1.85, 2.6};
+    int  loaded;
+    line(400, 400);
+    finish_line();
+    source.noise = CANCEL_NOISE;
+    cancel_active_set = -1;
+    cancel_staged_set = -1;
+    foreach (phases[p])
+      for (int offset = 1; offset <= CANCEL_OFFSETS; offset++)
+        cancel_case(phases[p], offset);
+    loaded = 0;
+    for (int offset = 1; offset <= CANCEL_OFFSETS; offset++) begin
+      note($sformatf("ring reset cases on clk_q edge %0d: %0d loaded, %0d kept", offset,
+                     cancel_loads[offset], cancel_keeps[offset]));
+      loaded += cancel_loads[offset];
+    end
+    note($sformatf("ring reset cases: %0d, %0d loaded, %0d kept", cancel_cases, loaded,
+                   cancel_cases - loaded));
+  endtask
+
   // TEST MODE
   // Every clock is clk_f here, so ring bytes and ADC ports are taken on each clk_f edge.
   task automatic check_flags(bit [7:0] expected, string when);
@@ -1552,6 +1849,9 @@ module tb_rxcorr;
     fire_start = 0;
   endtask
 
+  longint fire_edge;
+  event   fire_decision;
+
   // Strobes four and five cycles apart, which meet every divider phase, then an A firing on the
   // first strobe from the given one on whose edge is neither a clk_h nor a clk_q edge of the
   // divider. A clock left on the divider would miss that firing.
@@ -1563,15 +1863,47 @@ module tb_rxcorr;
     while (!fire) begin
       repeat (2 + index % 2) @(negedge clk_f);
       fire = index >= strobes && phase_of(cycle + 2) % 2 == 1;
+      if (fire) begin
+        fire_edge = cycle + 2;
+        -> fire_decision;
+      end
       strobe_f(1, fire, sampled);
       index++;
     end
   endtask
 
+  // A firing loads the pending apply, and 0xC0 is read with its third byte taken on the count-th
+  // clk_f edge after the acknowledge edge.
+  task automatic fire_read_pending(int strobes, int count);
+    longint   sampled;
+    longint   taken;
+    bit [7:0] value;
+    fork
+      fire_f(strobes, sampled);
+      begin
+        @(fire_decision);
+        taken = fire_edge + ACK_Q_EDGES + count;
+        while (cycle < taken - 4)
+          @(negedge clk_f);
+        ring_read('hc0, value);
+      end
+    join
+    acknowledged(time_of(sampled + ACK_Q_EDGES));
+    if (ps(third_byte_edge) != ps(time_of(taken)))
+      report_error($sformatf("bench: apply_pending read at %0.3f ns, planned at %0.3f ns",
+                     third_byte_edge, time_of(taken)));
+    note($sformatf("apply_pending read on clk_f edge %0d after the acknowledge edge: %0d", count,
+                   value[0]));
+    judge_register('hc0, value);
+  endtask
+
   // Releases the core with div_sync, which test mode needs too, and checks core_in_reset on
-  // both sides of it.
-  task automatic release_core_f();
+  // both sides of it. Two strobes two edges apart find the release edge: the first is sampled on
+  // it, and is ignored, or on the edge after, and is accepted, so the second then comes early.
+  task automatic release_core_f(bit after_release);
     longint registered;
+    longint first;
+    longint sampled;
     check_flags(8'h20, "before div_sync");
     @(negedge clk_f);
     div_sync = 1;
@@ -1579,8 +1911,16 @@ module tb_rxcorr;
     @(negedge clk_f);
     div_sync = 0;
     q_ref = registered + 2;
-    repeat (32) @(negedge clk_f);
-    check_flags(8'h00, "after the release");
+    first = registered + RELEASE_F_EDGES + after_release;
+    while (cycle < first - 2)
+      @(negedge clk_f);
+    strobe_f(1, 0, sampled);
+    if (sampled != first)
+      report_error($sformatf("bench: release strobe on edge %0d, planned on %0d", sampled, first));
+    strobe_f(1, 0, sampled);
+    check_flags(after_release ? 8'h02 : 8'h00, after_release
+                ? "after strobes on the edge after the release and two later"
+                : "after strobes on the release edge and two later");
     core_running = 1;
   endtask
 
@@ -1608,7 +1948,7 @@ module tb_rxcorr;
     check_register('hc0);
     check_register('hc1);
     core_reset_low(8);
-    release_core_f();
+    release_core_f(0);
 
     // staging set written and read back
     write_set(standard_set(1));
@@ -1622,13 +1962,9 @@ module tb_rxcorr;
     wait_ns(100.0 * RING_PERIOD);
     check_register('hc0);
 
-    // The core acknowledges on the edge that samples the firing, and the toggle comes back
-    // through two registers, so eight cycles bound the clearing of apply_pending.
-    fire_f(8, sampled);
-    request_live = 0;
-    loads++;
-    pending_clear_time = time_of(sampled) + 8.0 * RING_PERIOD;
-    wait_ns(pending_clear_time - $realtime);
+    // apply_pending on the first clk_f edge after the acknowledge edge, the firing on an edge
+    // where the divider gives neither a clk_h nor a clk_q edge
+    fire_read_pending(8, 1);
     check_register('hc0);
     check_flags(8'h00, "after the firing");
     ring_write(4, ~staging.delay[2][7:0]);
@@ -1645,10 +1981,24 @@ module tb_rxcorr;
     // a core reset clears the core flags and keeps the ring's
     core_reset_low(4);
     repeat (4) @(negedge clk_f);
-    release_core_f();
+    release_core_f(1);
     check_register('hc0);
     check_register('hc2);
     check_register(4);
+
+    // apply_pending on the second and the fourth edge. A long run of samples after a firing
+    // trips the design's decimator queue assertion in this mode, so a core reset comes between
+    // the firings.
+    ring_apply();
+    check_register('hc0);
+    fire_read_pending(8, PENDING_HELD_RING_EDGES);
+    core_reset_low(4);
+    repeat (4) @(negedge clk_f);
+    release_core_f(0);
+    ring_apply();
+    check_register('hc0);
+    fire_read_pending(8, PENDING_CLEAR_RING_EDGES);
+    check_flags(8'h00, "after the last firing");
   endtask
 
   initial begin
@@ -1677,8 +2027,18 @@ module tb_rxcorr;
     request_live = 0;
     apply_drive_time = 0;
     apply_take_time = 0;
+    ack_edge_time = 0;
+    pending_held_until = 0;
     pending_clear_time = 0;
-    request_unsure_until = 0;
+    cancel_from = 0;
+    cancel_until = 0;
+    third_byte_edge = 0;
+    alternative = null;
+    cancel_index = -1;
+    cancel_either = 0;
+    cancel_outcome = -1;
+    cancel_shared = 0;
+    cancel_cases = 0;
     write_refused = 0;
     ring_live = 0;
     ring_reset_cycle = 0;
@@ -1725,7 +2085,7 @@ module tb_rxcorr;
       finish_run();
     end
     if (!(test_name inside {"workload", "divider", "intervals", "conflicts", "resets", "handshake", "apply", "delays", "saturation",
-                          "testmode"})) begin
+                          "testmode", "cancel"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1809,6 +2169,14 @@ module tb_rxcorr;
     wait (run_started);
     if (test_name == "saturation") begin
       test_saturation();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "cancel") begin
+      test_cancel();
       end_test();
     end
   end
