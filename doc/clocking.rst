@@ -116,6 +116,75 @@ below the estimate there. In a trial run, padding every end to the margin
 instead took about 4,500 hold buffers against 2,200, for under 3 ps more hold
 slack at the end.
 
+Macro input hold
+~~~~~~~~~~~~~~~~
+
+The macros have a single Liberty view, typical (TT, 0.7 V, 25 C), and the
+flow and sign-off read it at every corner. At FF the registers and the tree
+around a macro are timed with fast cells, while the macro's own hold
+requirement stays the typical one. All six masters state the same figures:
+
+=============================== ==================================
+Item                            Typical view, every master
+=============================== ==================================
+Hold, each input                50 ps, flat over both slew indices
+Setup, each input               50 ps, flat over both slew indices
+Input pin capacitance           5 fF (clock pins 25 fF)
+Clock to read data              218 ps
+=============================== ==================================
+
+A memory's hold requirement is the internal clock delay to its input
+latches less the internal data delay to them, plus the latches' own hold.
+The view does not say how the 50 ps splits, so we bound its change at FF
+by the whole requirement times the speed-up of the kit's cells. The ratios
+below are FF delay over TT delay, averaged over 10 to 40 ps input slew and
+1.4 to 5.8 fF load:
+
+=================== ===== ===== =====
+Arc                 RVT   LVT   SLVT
+=================== ===== ===== =====
+BUFx2, A to Y       0.75  0.77  0.80
+INVx2, A to Y       0.75  0.76  0.78
+NAND2xp5, A to Y    0.75  0.76  0.78
+AO22x1, A1 to Y     0.74  0.76  0.79
+DFFHQNx1, CLK to QN 0.72  0.75  0.78
+SDFHx1, CLK to QN   0.72  0.75  0.78
+=================== ===== ===== =====
+
+The lowest ratio, 0.72, is that of the RVT registers, which launch most
+paths into the macros (the netlist is 96% RVT). The requirement can
+therefore move by up to (1 - 0.72) x 50 = 14 ps at FF, and the macro
+inputs (data, address and enables, 1,022 pins) are repaired to 14 ps more
+than the other ends. The SDC's 10% macro derates do not cover this, because
+they act on the read arc and not on the check.
+
+================= ========== ============
+Hold repair       Other ends Macro inputs
+================= ========== ============
+After the tree    5 ps       19 ps
+On global routes  15 ps      29 ps
+================= ========== ============
+
+During each hold repair the 15 macro clock pins carry a hold uncertainty
+of 22 ps, the clock's own 8 ps plus the 14 ps. An uncertainty on a pin
+replaces that of its clock for the checks at that pin's cell, so only the
+macro input checks move, and setup is untouched. It is removed right after
+the repair, and neither the SDCs nor the SDC that the finish writes carry
+it. One BUFx2 adds about 24 ps at FF in front of a 5 fF pin, so an input
+short of the margin needs about one buffer more, well within the room for
+five that the floorplan keeps beside each pin edge (rxcorr floorplan,
+Keep-outs).
+
+Hold repair does not check slew. In the first trial of run 12 it put a weak
+buffer (HB1xp67) in front of the read enables of two beamformer stores,
+36 um apart, and that net reached 335 ps at SS against a 320 ps limit. A
+repair of slew and capacitance now follows the hold repair on global
+routes, and it resized that one buffer.
+
+The setup requirement of the view is typical too. Scaled with the cells it
+would grow by about (1.47 - 1) x 50 = 23 ps at SS, against at least 463 ps
+of setup slack into any macro input, so no setup margin is added.
+
 Measured figures
 ----------------
 

@@ -75,3 +75,71 @@ proc read_view_sdc {sdc copy} {
   close $out
   read_built_sdc $copy
 }
+
+# MACRO INPUT HOLD
+# The extra margin at the macro inputs is hold uncertainty on the macro clock
+# pins, set for a repair alone. A pin's uncertainty replaces that of its
+# clock, so the clock's own value is read off a hold path into a macro and
+# added in.
+proc macro_pins {kind} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      if {([is_clock_pin $iterm] ? "clock" : "input") eq $kind} {
+        lappend names [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return [get_pins $names]
+}
+
+proc hold_uncertainty_into {pins scene} {
+  with_output_to_variable text {report_checks -path_delay min -scenes $scene -to $pins}
+  if {![regexp {([0-9.]+)\s+[-0-9.]+\s+clock uncertainty} $text -> value]} {
+    error "no hold path at $scene reaches the given pins"
+  }
+  return $value
+}
+
+proc set_macro_hold_margin {extra} {
+  set clock_pins [macro_pins clock]
+  set inputs [macro_pins input]
+  foreach {mode scene} {func fast shift shift_fast} {
+    set_mode $mode
+    set own [hold_uncertainty_into $inputs $scene]
+    set_clock_uncertainty -hold [expr {$own + $extra}] $clock_pins
+  }
+  set_mode func
+}
+
+proc clear_macro_hold_margin {} {
+  set clock_pins [macro_pins clock]
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_clock_uncertainty -hold $clock_pins
+  }
+  set_mode func
+}
+
+# Worst hold over the macro inputs in each mode, the inputs under a margin,
+# and the worst setup into them.
+proc macro_input_line {margin} {
+  set inputs [macro_pins input]
+  set line "macro inputs [llength $inputs]:"
+  foreach mode {func shift} {
+    set_mode $mode
+    set hold [lmap pin $inputs {get_property $pin slack_min}]
+    set under [llength [lmap slack $hold {if {$slack >= $margin} continue; set slack}]]
+    set setup [lmap pin $inputs {get_property $pin slack_max}]
+    append line [format " %s hold worst %.1f, %d under %.0f, setup worst %.1f ps;" $mode \
+      [tcl::mathfunc::min {*}$hold] $under $margin [tcl::mathfunc::min {*}$setup]]
+  }
+  set_mode func
+  return [string trimright $line ";"]
+}

@@ -349,18 +349,22 @@ foreach inst $port_buffers {
 # The SDC is read again so that the port budgets take the built trees' mean
 # arrival. Shift mode is loaded beside it, each at both corners, so that hold
 # is also repaired on the scan paths and ports that only shift mode times.
+# The macro inputs are held to a wider margin, for this repair only.
 read_mode_constraints
 estimate_parasitics -placement
 set hold_margin 5.0
 set utilization [expr {100.0 * $flow(max_placed_util)}]
 repair_timing -setup -max_utilization $utilization
+set_macro_hold_margin $flow(macro_hold_extra)
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_utilization $utilization
+clear_macro_hold_margin
 detailed_placement
 estimate_parasitics -placement
 
 # RESULTS
 set report [open $out_dir/4_cts.rpt a]
 clock_table $report "after repair"
+puts $report [macro_input_line [expr {$hold_margin + $flow(macro_hold_extra)}]]
 foreach corner {slow fast shift_slow shift_fast} {
   foreach side {max min} {
     puts $report [format "%-10s %-3s worst %8.1f  total %10.1f ps" $corner $side \

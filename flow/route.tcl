@@ -34,15 +34,26 @@ proc slack_lines {} {
 set before_repair [slack_lines]
 
 # Hold is repaired to 15 ps here, since the extracted layout came out up to
-# 6 ps below the estimate on global routes.
+# 6 ps below the estimate on global routes. The macro inputs get their own
+# extra margin on top, for this repair only.
+set hold_margin 15.0
+set macro_margin [expr {$hold_margin + $flow(macro_hold_extra)}]
+lappend before_repair [macro_input_line $macro_margin]
 set utilization [expr {100.0 * $flow(max_placed_util)}]
 global_route -start_incremental
 repair_timing -setup -max_utilization $utilization
-repair_timing -hold -hold_margin 15.0 -hold_missed_only -max_utilization $utilization
+set_macro_hold_margin $flow(macro_hold_extra)
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_utilization $utilization
+clear_macro_hold_margin
+# A hold buffer in front of two macro pins far apart can drive that net past
+# the slew limit, and hold repair does not check it, so the limits are
+# repaired once more.
+repair_design -max_utilization $utilization
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 set after_repair [slack_lines]
+lappend after_repair [macro_input_line $macro_margin]
 set repair_seconds [expr {[clock seconds] - $started - $global_seconds}]
 
 write_db $out_dir/5_1_grt.odb

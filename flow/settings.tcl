@@ -11,6 +11,7 @@ set flow(macro_halo)         1.08   ;# hard keep-out, rows are cut this far from
 set flow(macro_halo_y)       0.54
 set flow(hold_buffers)       5      ;# hold buffers kept room for, per macro input
 set flow(hold_buffer_cell)   BUFx2_ASAP7_75t_R
+set flow(macro_hold_extra)   14.0   ;# ps added to the hold margin at macro inputs
 set flow(buffer_channel)     14.0   ;# least width between the two line buffers
 set flow(store_column_x)     0.22   ;# share of the core width
 set flow(column_gap)         2.16   ;# between stacked macros

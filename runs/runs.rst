@@ -46,3 +46,8 @@ taps included. Each run has a record of its own, titled by its number.
 |     |                   | final,  |             |           | SS,     |           |          |     |
 |     |                   | not kept|             |           | +14.2 FF|           |          |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 12  | 86b406d           | trial:  | +48.1       | 0         | +37.1   | 0         | 0 router | 54% |
+|     |                   | final,  |             |           | SS,     |           |          |     |
+|     |                   | sign-off|             |           | +9.9 FF |           |          |     |
+|     |                   | slack   |             |           |         |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
