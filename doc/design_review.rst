@@ -43,9 +43,9 @@ it. Bench runs are named by their ``+test=`` argument.
 |     |                                             |          |                                              | even applies)                       |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 | R7  | A broadcast apply reaches slice 15 150 ns   | serious  | Least apply-to-fire time of 220 ns in the    | ``apply`` (fire inside the window,  |
-|     | after slice 0; a fire_start in between      |          | interface specification; apply_pending per   | apply_on_second read back)          |
-|     | splits the line between two sets.           |          | slice; apply_on_second flags a set loaded by |                                     |
-|     |                                             |          | a B firing.                                  |                                     |
+|     | after slice 0; a fire_start in between      |          | interface specification; apply_pending per   | apply_on_second read back); ring of |
+|     | splits the line between two sets.           |          | slice; apply_on_second flags a set loaded by | sixteen (every slice loads at       |
+|     |                                             |          | a B firing.                                  | 220 ns, slice 15 misses at 140 ns)  |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 | R8  | In shift mode the bypass skips the divider  | serious  | Matched delay on the bypass inputs of the    | Skew report in both modes from the  |
 |     | register, so clk_h and clk_q sinks arrive   |          | clk_h, clk_q and clk_ring muxes; clk_ring    | routed database (own clock check)   |
