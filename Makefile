@@ -58,6 +58,7 @@ $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v FORCE
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 	$(call layout,flow/floorplan.tcl,2_floorplan,)
+	tclsh scripts/check_floorplan.tcl $(BUILD)/2_floorplan.def -only vias
 
 floorplan: $(BUILD)/2_floorplan.odb
 
@@ -244,11 +245,12 @@ ring16-case: $(RING_DIR)/bench.f
 
 ci: bench place equivalence early layout-checks check-floorplan check-floorplan-case ring16 ring16-case
 
-# The floorplan check must refuse a pin on the wrong side and an outline
-# that is not the frozen one.
+# The floorplan check must refuse a pin on the wrong side, an outline that
+# is not the frozen one and a failed grid via.
 check-floorplan-case: $(BUILD)/3_place.odb
 	sh tests/cases/floorplan_pins/run.sh
 	BUILD=$(BUILD) sh tests/cases/floorplan_outline/run.sh
+	sh tests/cases/grid_vias/run.sh
 
 clean:
 	rm -rf $(BUILD)

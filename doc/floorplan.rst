@@ -154,26 +154,22 @@ array. The router sees two patterns at a 0.192 um step, from 0.016 and
 Power grid
 ----------
 
-============ ============ ========== ========== ==========================================
+============ ============ ========== ========== ===============================================
 Layer        Width (um)   Spacing    Pitch      Placement
-============ ============ ========== ========== ==========================================
+============ ============ ========== ========== ===============================================
 M1, M2       0.018        rows       0.54       rails along the rows
 M5           0.12         0.072      5.4        across the core
-M5 (macros)  0.12         0.072      1.08       over each macro and its halo
+M5 (macros)  0.12         0.072      1.08       over each macro, from 0.192 inside its edge
 M6           0.288        0.096      5.4        pairs, VSS first
 M8           1.6          3.8        10.8       in the gaps between the M6 pairs
 M9           1.6          1.088      5.376      centred on M7 tracks with k mod 3 = 0
-============ ============ ========== ========== ==========================================
+============ ============ ========== ========== ===============================================
 
 - Each macro has M5 straps of its own at a fifth of the core pitch, joined
   to its M4 supply rails and to the M6 straps above. The drop analysis draws
   a macro's current from the middle of its rails, and with the core straps
   alone the smallest macro (6.08 um wide) met one strap column and dropped
-  5.1% (run 06). Where a strap only grazes the end of a rail, the grid
-  generator leaves that via out and lists it in the floorplan's failed-via
-  report (83 at the two 16.72 um macros). The same report lists 21 stacks, 12
-  rail vias and 6 macro vias at the macro halos that the macro straps
-  displace.
+  5.1% (run 06).
 - The M9 pitch of 5.376 um gives each M6 strap twice the stacks of the
   first grid. At 10.752 um the stacks beside the smallest macro carried
   2 mA each and the drop was 3.5% (run 07); it is 2.3% now (run 08).
@@ -190,15 +186,6 @@ M9           1.6          1.088      5.376      centred on M7 tracks with k mod 
 - M8 and M9 get a sheet resistance of 0.0084 and 0.0089 ohm for drop
   analysis, which the kit leaves out.
 
-Abstract
---------
-
-The top sees the slice through the abstract that flow/abstract.tcl writes
-from the final layout. The top runs its buses across the array on the
-reserved M7 tracks, so the abstract leaves those tracks open and obstructs
-the rest of M7.
-
-=========== ===========================================================
 Layer       Abstract
 =========== ===========================================================
 M1 to M6    one obstruction over the die
@@ -220,7 +207,59 @@ top can lay its own straps over the supply pins.
 Note that the die width of 148.014 um is not a whole number of 0.192 um
 periods. Copies placed side by side keep their reserved tracks on the top's
 grid only at a pitch that is a multiple of 0.192 um, such as 148.032 um.
+=======
+The grid generator lists every via that it could not make in the floorplan's
+failed-via report. Two settings of the macro grid keep that list free of
+macro and rail vias.
 
+- The first macro strap stands 0.192 um inside the macro's edge. The macro
+  rails stop 0.048 um short of each edge (0.096 um on fakeregfile_64x64), and
+  the M4 pad of a strap's via is 0.104 um wide. Offsets from 0.148 to
+  0.226 um put every strap of the six macro widths wholly over the rails, and
+  0.192 um lies near the middle. At 0.3 um the last VDD strap of the two
+  16.72 um macros overhung the rail ends, and none of its 83 vias could be
+  made.
+- The macro grid keeps 0.36 um clear above and below each macro, less than the
+  row cut of 0.54 um. A core M5 strap ends 0.072 um short of that keep-out and
+  must run 0.023 um past a rail to take its via. The first rail outside the
+  row cut lies 0.54 um or more from the macro, so it is joined for any
+  keep-out up to 0.445 um. At 0.54 um the straps ended on 12 such rails, with
+  no room left for the via.
+- The keep-out also sets where the core M5 straps end under the M6 straps. An
+  M6 strap that overlaps a strap end or a macro's edge by less than a via
+  leaves failed M5 to M6 vias, as at the top of the stage 1 macro with a
+  keep-out of 0.54 um. On the current floorplan every keep-out from 0.345 to
+  0.39 um is free of them, and a new floorplan may need the value moved.
+
+The rows run on through the 2.16 um gaps between stacked macros, and the core
+M5 straps there meet no M6 strap. The grid generator joins them with M6
+channel straps 16.32 um long, in the three gaps of the store column and in the
+gap between the stage 1 and stage 2 macros. A regular M6 pair crosses the gap
+in the west flank. The stacks from the channel straps to M9 run into the M8
+straps, or into the 1.0 um spacing that the generator keeps around a 1.6 um
+M8 strap, and stay in the report.
+
+================================ ====== =============================================
+Remaining entry                  Count  Where
+================================ ====== =============================================
+Obstructed, core, M6 to M9       15     store column, gaps at y = 74.7, 110.5, 146.2 um
+Obstructed, core, M6 to M9       6      stage 2 below stage 1, gap at y = 118.9 um
+================================ ====== =============================================
+
+These stacks are harmless. Each channel strap is joined by M5 to M6 vias to
+core straps outside the macro halos on both sides, and those reach M9 through
+full stacks. The missing stacks only leave out parallel paths for the cells
+of the three rows in each gap.
+
+Abstract
+--------
+
+The top sees the slice through the abstract that flow/abstract.tcl writes
+from the final layout. The top runs its buses across the array on the
+reserved M7 tracks, so the abstract leaves those tracks open and obstructs
+the rest of M7.
+
+=========== ====================================================
 Taps
 ----
 
@@ -284,7 +323,8 @@ Floorplan check
 scripts/check_floorplan.tcl reads the placed DEF, the floorplan DEF beside it
 and the flow settings, and exits with 1 when any of these is off target:
 
-- utilization at the floorplan within 0.5 points of 52 %, and at most 62 %
+- the die and core of the frozen outline,
+- utilization at the floorplan within 1 point of 52 %, and at most 62 %
   after repair,
 - macro halos, and the hold-buffer room at each pin edge,
 - a tap within 30 um of every cell in its row,
@@ -296,7 +336,12 @@ and the flow settings, and exits with 1 when any of these is off target:
 - no routing tracks, signal wires or pins above M7, and supply shapes on M8
   and M9,
 - no router track on a reserved M7 track, and no M7 shape, supply or signal,
-  within 0.032 um of one.
+  within 0.032 um of one,
+- no entry in the failed-via report of the grid but M6 to M9 stacks on an M6
+  strap shorter than half the core that has M5 vias on both sides of the
+  stack (the channel straps under Power grid).
+
+The floorplan stage runs the last item on its own DEF and stops when it fails.
 
 Given an abstract (``-abstract``), the check reads it as well and requires:
 
@@ -322,3 +367,8 @@ be refused for that alone, and one is a row short, has VDD on M8 and leaves
 an M7 wire uncovered, and must be refused for all three.
 tests/cases/pin_order_swap gives the pin order script the placed pins with
 clk_f and clk_ring exchanged, which it must refuse.
+
+tests/cases/grid_vias holds a small floorplan DEF with one channel strap and
+two failed-via reports. Its run.sh expects the check to accept a stack on the
+channel strap and to refuse a failed macro via and a failed stack on a strap
+that spans the core.

@@ -239,8 +239,15 @@ tapcell -distance $flow(tap_distance) -tapcell_master $flow(tap_cell) -endcap_ma
   -halo_width_x $flow(macro_halo) -halo_width_y $flow(macro_halo_y)
 
 # POWER GRID
+# The grid generator writes its failed-via report only when a via fails, so
+# an empty one is left behind otherwise for the floorplan check to read.
 source $flow_dir/pdn.tcl
-pdngen -failed_via_report $out_dir/2_floorplan_failed_vias.rpt
+set via_report $out_dir/2_floorplan_failed_vias.rpt
+file delete $via_report
+pdngen -failed_via_report $via_report
+if {![file exists $via_report]} {
+  close [open $via_report w]
+}
 
 # SCAN REGISTERS
 # Each scan flop keeps the D, CLK and QN of the flop it replaces. SE goes to

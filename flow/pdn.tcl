@@ -40,10 +40,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # MACROS
 # Each macro takes its current through thin M4 rails. Core straps 5.4 um
 # apart met the smallest macros at one column of two cuts to M6, which
-# dropped 5% at the typical corner, so every macro gets straps of its own,
-# of the core straps' width and a fifth of their pitch.
-lassign $flow(m5_strap) width spacing pitch offset
-define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo [list $flow(macro_halo) $flow(macro_halo_y)]
-add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch [expr {$pitch / 5}] -offset $offset
+# dropped 5% at the typical corner, so every macro gets straps of its own.
+# An offset of 0.148 to 0.226 um keeps every macro strap, the last VDD one
+# included, wholly over the rails on all six macro widths. The keep-out above
+# and below a macro must be at most 0.445 um, narrower than the row cut, for
+# the core M5 straps to reach the first rail outside the cut.
+lassign $flow(macro_m5_strap) width spacing pitch offset
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo [list $flow(macro_halo) $flow(macro_grid_halo_y)]
+add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -39,6 +39,8 @@ set flow(m5_strap)           {0.12 0.072 5.4 0.3}     ;# width spacing pitch off
 set flow(m6_strap)           {0.288 0.096 5.4 0.513}
 set flow(m8_strap)           {1.6 3.8 10.8}           ;# width spacing pitch
 set flow(m9_strap)           {1.6 1.088 5.376}        ;# width spacing pitch, offset from the M7 grid
+set flow(macro_m5_strap)     {0.12 0.072 1.08 0.192}  ;# width spacing pitch offset, from the macro's edge
+set flow(macro_grid_halo_y)  0.36                     ;# grid keep-out above and below a macro
 set flow(m8_rc)              8.4e-3
 set flow(m9_rc)              8.9e-3
 

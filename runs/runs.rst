@@ -46,6 +46,10 @@ taps included. Each run has a record of its own, titled by its number.
 |     |                   | final,  |             |           | SS,     |           |          |     |
 |     |                   | not kept|             |           | +14.2 FF|           |          |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 11  | 86b406d           | final;  | +47.0       | 0         | +33.1   | 1 track   | 0 beyond | 54% |
+|     | (flow of this     | ir, drc |             |           | SS,     | (global   | stock;   |     |
+|     | run)              |         |             |           | +8.5 FF | route)    | IR 2.3%  |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
 | 12  | 86b406d           | trial:  | +48.1       | 0         | +37.1   | 0         | 0 router | 54% |
 |     |                   | final,  |             |           | SS,     |           |          |     |
 |     |                   | sign-off|             |           | +9.9 FF |           |          |     |

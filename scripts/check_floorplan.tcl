@@ -4,11 +4,12 @@ set flow_dir [file join $script_dir .. flow]
 source [file join $flow_dir settings.tcl]
 source [file join $flow_dir pins.tcl]
 
-set layout_checks {outline utilization keepouts taps pins macros scan layers reservation}
+set layout_checks {outline utilization keepouts taps pins macros scan layers reservation vias}
 set all_checks [concat $layout_checks abstract]
 set placed_def ""
 set floorplan_def ""
 set abstract_lef ""
+set via_report ""
 set only $layout_checks
 for {set i 0} {$i < [llength $argv]} {incr i} {
   set word [lindex $argv $i]
@@ -22,13 +23,16 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
     -abstract {
       set abstract_lef [lindex $argv [incr i]]
     }
+    -vias {
+      set via_report [lindex $argv [incr i]]
+    }
     default {
       set placed_def $word
     }
   }
 }
 if {$placed_def eq ""} {
-  puts stderr "usage: check_floorplan.tcl PLACED.def \[-floorplan FLOORPLAN.def\] \[-abstract BLOCK.lef\] \[-only checks\]"
+  puts stderr "usage: check_floorplan.tcl PLACED.def \[-floorplan FLOORPLAN.def\] \[-vias REPORT\] \[-abstract BLOCK.lef\] \[-only checks\]"
   exit 2
 }
 if {$abstract_lef ne "" && "abstract" ni $only} {
@@ -36,6 +40,9 @@ if {$abstract_lef ne "" && "abstract" ni $only} {
 }
 if {$floorplan_def eq "" && [file exists [file join [file dirname $placed_def] 2_floorplan.def]]} {
   set floorplan_def [file join [file dirname $placed_def] 2_floorplan.def]
+}
+if {$via_report eq ""} {
+  set via_report [file join [file dirname $placed_def] 2_floorplan_failed_vias.rpt]
 }
 if {[info exists env(PLATFORM_DIR)]} {
   set platform_dir $env(PLATFORM_DIR)
@@ -160,7 +167,8 @@ proc generated_via_rects {definition} {
   regexp {\+ OFFSET\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $definition -> offset_bottom_x offset_bottom_y offset_top_x offset_top_y
   set half_x [expr {($columns * $cut_x + ($columns - 1) * $space_x) / 2.0}]
   set half_y [expr {($rows * $cut_y + ($rows - 1) * $space_y) / 2.0}]
-  set rects {}
+  set rects [list [list $cut [expr {$origin_x - $half_x}] [expr {$origin_y - $half_y}] \
+    [expr {$origin_x + $half_x}] [expr {$origin_y + $half_y}]]]
   foreach {layer enclosure_x enclosure_y shift_x shift_y} [list \
       $bottom $bottom_x $bottom_y $offset_bottom_x $offset_bottom_y \
       $top $top_x $top_y $offset_top_x $offset_top_y] {
@@ -195,11 +203,9 @@ proc route_shapes {text special} {
   set shapes {}
   regsub -all {[()]} $text { & } text
   regsub {^\s*\+?\s*(ROUTED|FIXED|COVER|SHIELD\s+\S+)\s+} [string trim $text] {} text
-  foreach piece [regexp -all -inline -- {(?:^|\sNEW\s).*?(?=\sNEW\s|$)} $text] {
+  regsub -all {\sNEW\s} $text "\n" text
+  foreach piece [split $text "\n"] {
     set tokens [regexp -all -inline {\S+} $piece]
-    if {[lindex $tokens 0] eq "NEW"} {
-      set tokens [lrange $tokens 1 end]
-    }
     set layer [lindex $tokens 0]
     set width [expr {[info exists layer_width($layer)] ? $layer_width($layer) * $def(units) : 0}]
     set index 1
@@ -224,6 +230,11 @@ proc route_shapes {text special} {
         lappend points [list $x $y]
         set last_x $x
         set last_y $y
+        set i [lsearch -start $i $tokens ")"]
+      } elseif {$token eq "RECT" && [llength $points] > 0} {
+        lassign [lindex $points end] x y
+        lassign [lrange $tokens [expr {$i + 2}] [expr {$i + 5}]] x0 y0 x1 y1
+        lappend shapes [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
         set i [lsearch -start $i $tokens ")"]
       } elseif {([info exists def_via($token)] || [info exists lef_via($token)]) && [llength $points] > 0} {
         lassign [lindex $points end] x y
@@ -1390,6 +1401,92 @@ if {"abstract" in $only} {
       }
     }
     pass abstract "size as the die, $signal_pins signal pins as placed, [join $supply_counts { and }] $supply_layer straps, obstructions over the die on [lsort $whole], $searched layout shapes on [lsort $partial] inside the abstract, no M7 obstruction on a reserved track"
+  }
+
+# FAILED GRID VIAS
+# The grid generator lists each via it could not make. One kind is let
+# through: an M6 to M9 stack on a channel strap, the short M6 strap that the
+# generator lays between two stacked macros. An M8 strap above it, or the
+# wide-metal spacing kept around one, blocks the stack, and the strap still
+# reaches M9 through M5 straps on both sides of it.
+proc read_failed_vias {path} {
+  set entries {}
+  set kind ""
+  set net ""
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^violation type:\s*(.*?)\s*$} $line -> kind]} {
+      set net ""
+    } elseif {[regexp {net:(\S+)} $line -> net]} {
+      continue
+    } elseif {[regexp {bbox = \(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\)} $line -> x0 y0 x1 y1]} {
+      lappend entries [list $kind $net $x0 $y0 $x1 $y1]
+    }
+  }
+  close $file
+  return $entries
+}
+
+proc on_channel_strap {net x0 y0 x1 y1 straps cuts} {
+  foreach strap $straps {
+    lassign $strap strap_net layer strap_x0 strap_y0 strap_x1 strap_y1
+    if {$strap_net ne $net || $x0 < $strap_x0 || $x1 > $strap_x1 || $y0 < $strap_y0 || $y1 > $strap_y1} {
+      continue
+    }
+    set west 0
+    set east 0
+    foreach cut $cuts {
+      lassign $cut cut_net layer cut_x0 cut_y0 cut_x1 cut_y1
+      if {$cut_net ne $net || $cut_y0 < $strap_y0 || $cut_y1 > $strap_y1} {
+        continue
+      }
+      if {$cut_x1 <= $x0 && $cut_x0 >= $strap_x0} {
+        incr west
+      } elseif {$cut_x0 >= $x1 && $cut_x1 <= $strap_x1} {
+        incr east
+      }
+    }
+    if {$west > 0 && $east > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {"vias" in $only} {
+  if {![file exists $via_report]} {
+    fail vias "no failed-via report at $via_report"
+  } else {
+    lassign $def(core) core_x0 core_y0 core_x1 core_y1
+    set straps {}
+    set cuts {}
+    foreach shape $def(supply_shapes) {
+      lassign $shape net layer x0 y0 x1 y1
+      if {$layer eq "M6" && $x1 - $x0 < ($core_x1 - $core_x0) / 2} {
+        lappend straps $shape
+      } elseif {$layer eq "V5"} {
+        lappend cuts $shape
+      }
+    }
+    set bad {}
+    set kinds {}
+    set channel 0
+    foreach entry [read_failed_vias $via_report] {
+      lassign $entry kind net x0 y0 x1 y1
+      lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $def(units))}}] x0 y0 x1 y1
+      if {[regexp {^Obstructed - core - M6 -> M9$} $kind] && [on_channel_strap $net $x0 $y0 $x1 $y1 $straps $cuts]} {
+        incr channel
+        continue
+      }
+      dict incr kinds $kind
+      lappend bad "$kind, $net at ([um $x0], [um $y0])"
+    }
+    if {[llength $bad] > 0} {
+      set counts [lmap {kind count} $kinds {format "%d %s" $count $kind}]
+      fail vias "[llength $bad] failed vias ([join $counts {, }]): [join [lrange $bad 0 9] {; }]"
+    } else {
+      pass vias "no failed vias apart from M6 to M9 stacks on channel straps ($channel)"
+    }
   }
 }
 
