@@ -1402,6 +1402,7 @@ if {"abstract" in $only} {
     }
     pass abstract "size as the die, $signal_pins signal pins as placed, [join $supply_counts { and }] $supply_layer straps, obstructions over the die on [lsort $whole], $searched layout shapes on [lsort $partial] inside the abstract, no M7 obstruction on a reserved track"
   }
+}
 
 # FAILED GRID VIAS
 # The grid generator lists each via it could not make. One kind is let
