@@ -25,7 +25,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: handoff check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci clean FORCE
+.PHONY: handoff views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -110,6 +110,9 @@ picture: $(BUILD)/6_final.png
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own, so that the
 # fast view never takes the slow clock-to-output.
+VIEW_CORNERS := slow fast typical
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/rxcorr_$(corner).lib)
+
 $(BUILD)/rxcorr_%.lib: $(BUILD)/6_final.odb flow/views.tcl
 	VIEW_CORNER=$* $(call layout,flow/views.tcl,6_views_$*,$(BUILD)/6_final.odb)
 
@@ -123,11 +126,88 @@ $(BUILD)/rxcorr_lef.passed: $(BUILD)/rxcorr.lef scripts/check_floorplan.tcl flow
 $(BUILD)/pin_order.tsv: $(BUILD)/6_final.odb scripts/pin_order.tcl flow/pins.tcl
 	tclsh scripts/pin_order.tcl $(BUILD)/6_final.def $@
 
+# SIGN-OFF TIMER
+# The stand-alone SDC and the view check run in the timer that sign-off
+# uses, whose reading of reference pins the budgets must follow.
+# $(1) script, $(2) log; the script's settings go ahead of the call.
+timer = OUT_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	openroad -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null \
+	|| { tail -20 $(2); exit 1; }
+
+# STAND-ALONE SDC
+# One file for each mode and corner, since each holds the mean clock
+# arrival of its corner. The functional one brings the model's boundary SDC.
+HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc
+FUNC_HANDOFF_SDCS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SDC_DIR)/rxcorr_func_$(corner).sdc)
+SHIFT_HANDOFF_SDCS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SDC_DIR)/rxcorr_shift_$(corner).sdc)
+BOUNDARY_SDCS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SDC_DIR)/rxcorr_func_$(corner)_model.sdc)
+HANDOFF_SDCS := $(FUNC_HANDOFF_SDCS) $(SHIFT_HANDOFF_SDCS)
+
+$(FUNC_HANDOFF_SDCS): $(HANDOFF_SDC_DIR)/rxcorr_func_%.sdc: $(BUILD)/6_final.odb $(FUNC_SDC) scripts/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	HANDOFF_MODE=func MODE_SDC=$(FUNC_SDC) VIEW_CORNER=$* HANDOFF_SDC=$@ BOUNDARY_SDC=$(@D)/rxcorr_func_$*_model.sdc \
+	  $(call timer,scripts/handoff_sdc.tcl,$(@D)/rxcorr_func_$*.log)
+
+$(BOUNDARY_SDCS): $(HANDOFF_SDC_DIR)/rxcorr_func_%_model.sdc: $(HANDOFF_SDC_DIR)/rxcorr_func_%.sdc
+	@test -f $@
+
+$(SHIFT_HANDOFF_SDCS): $(HANDOFF_SDC_DIR)/rxcorr_shift_%.sdc: $(BUILD)/6_final.odb $(SHIFT_SDC) scripts/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	HANDOFF_MODE=shift MODE_SDC=$(SHIFT_SDC) VIEW_CORNER=$* HANDOFF_SDC=$@ \
+	  $(call timer,scripts/handoff_sdc.tcl,$(@D)/rxcorr_shift_$*.log)
+
+views: $(VIEW_LIBS) $(HANDOFF_SDCS) $(BOUNDARY_SDCS)
+
+# VIEW CHECK
+# Worst slack of each port group, flat with the mode SDC and with the
+# stand-alone SDC, each with and without the reconvergence credit, and of
+# the timing model in a top of its own with the boundary SDC.
+VIEWS_DIR := $(BUILD)/views
+VIEW_TOLERANCE_PS := 5
+
+# $(1) corner, $(2) SDC, $(3) table, $(4) more settings
+port_table = $(4) VIEW_CORNER=$(1) PORT_SDC=$(2) PORT_TABLE=$(3) \
+	$(call timer,scripts/views/port_slack.tcl,$(basename $(3)).log)
+
+# $(1) corner, $(2) Liberty, $(3) table
+model_table = python3 scripts/views/model_top.py $(2) $(basename $(3))_top.v && \
+	$(call port_table,$(1),$(HANDOFF_SDC_DIR)/rxcorr_func_$(1)_model.sdc,$(3), \
+	MODEL_LIB=$(2) MODEL_LEF=$(BUILD)/rxcorr.lef MODEL_TOP=$(basename $(3))_top.v)
+
+define mode_tables
+$(VIEWS_DIR)/$(1)_%_mode.tsv: $(BUILD)/6_final.odb $(2) scripts/views/port_slack.tcl
+	@mkdir -p $$(@D)
+	$$(call port_table,$$*,$(2),$$@,NOCREDIT_TABLE=$$(@:.tsv=_nocredit.tsv))
+
+$(VIEWS_DIR)/$(1)_%_handoff.tsv: $(HANDOFF_SDC_DIR)/rxcorr_$(1)_%.sdc scripts/views/port_slack.tcl
+	@mkdir -p $$(@D)
+	$$(call port_table,$$*,$$<,$$@,NOCREDIT_TABLE=$$(@:.tsv=_nocredit.tsv))
+endef
+$(eval $(call mode_tables,func,$(FUNC_SDC)))
+$(eval $(call mode_tables,shift,$(SHIFT_SDC)))
+
+$(VIEWS_DIR)/func_%_model.tsv: $(BUILD)/rxcorr_%.lib $(BUILD)/rxcorr.lef $(HANDOFF_SDC_DIR)/rxcorr_func_%_model.sdc \
+		scripts/views/port_slack.tcl scripts/views/model_top.py
+	@mkdir -p $(@D)
+	$(call model_table,$*,$<,$@)
+
+VIEW_TABLES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/func_$(corner)_model.tsv \
+	$(foreach mode,func shift,$(VIEWS_DIR)/$(mode)_$(corner)_mode.tsv $(VIEWS_DIR)/$(mode)_$(corner)_handoff.tsv))
+
+check-views: $(VIEW_TABLES)
+	python3 scripts/views/compare.py --dir $(VIEWS_DIR) --corners $(VIEW_CORNERS) --tolerance $(VIEW_TOLERANCE_PS)
+	sh tests/cases/views_scaled_arc/run.sh
+
+# One model against the flat tables, without rebuilding them: VIEW_CORNER,
+# MODEL_LIB and MODEL_TABLE.
+view-model-table:
+	@mkdir -p $(dir $(MODEL_TABLE))
+	$(call model_table,$(VIEW_CORNER),$(MODEL_LIB),$(MODEL_TABLE))
+
 # HAND-OFF
 # Views copied under their own names; further views can be appended.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_VIEWS := $(BUILD)/rxcorr.lef $(BUILD)/rxcorr_slow.lib $(BUILD)/rxcorr_fast.lib \
-	$(BUILD)/pin_order.tsv $(FUNC_SDC) $(SHIFT_SDC)
+HANDOFF_VIEWS := $(BUILD)/rxcorr.lef $(VIEW_LIBS) $(BUILD)/pin_order.tsv $(HANDOFF_SDCS) $(BOUNDARY_SDCS)
 
 # The clock and latency checks take minutes, so the hand-off takes their
 # results where they are current for the final layout and runs them where

@@ -260,3 +260,141 @@ loses about 7 ps.
 
 With 4 threads the tree and its repair took 144 s, routing 68 s (16 s global,
 37 s repair, 15 s detailed) and the finish 49 s.
+
+Views
+-----
+
+The top places sixteen slices and times them from a timing model of the
+slice and a stand-alone SDC. Both are written from the routed layout with
+the flow's extraction, and ``make views`` builds them.
+
+================================ ============ ==============================
+File                             Corner       Use at the top
+================================ ============ ==============================
+``rxcorr_slow.lib``              SS, 100 C    setup
+``rxcorr_fast.lib``              FF           hold
+``rxcorr_typical.lib``           TT           sign-off's typical checks
+``rxcorr_MODE_CORNER.sdc``       each         the slice's constraints, func
+                                              or shift, without the helper
+``rxcorr_func_CORNER_model.sdc`` each         the same constraints on the
+                                              model's ports
+================================ ============ ==============================
+
+The top needs the typical model only where sign-off judges at TT, which is
+the clock slew at the clock pins and the power. Setup and hold use the slow
+and the fast model.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session with its one corner loaded. With both
+corners loaded, the fast model took the slow clock-to-output. The models are
+of the functional mode, with ``test_mode`` and ``scan_en`` held low, so these
+two ports carry no arcs.
+
+- The models are written from the functional SDC without its
+  ``set_driving_cell``. With it, every arc would also count the BUFx4 at the
+  clock port, about 25 ps. The top puts its own drivers on the instance.
+- The setup and hold checks carry the block's 5% derates, but the
+  clock-to-output arcs are nominal. The top's plain cell and net derates
+  must therefore reach the instance, and no check derate may be set on it.
+- Every arc relates to clk_f or clk_ring. The clk_h and clk_q ports have
+  their checks and arcs on clk_f, and the top must declare the divided
+  clocks on the instance's clk_f pin with their own waveforms. Each port is
+  then cut from the clocks it does not reach inside the block, as listed at
+  the end of the model's SDC. In the functional mode the scan chains cross
+  between clk_f and clk_q, so ``scan_in[6]`` and ``scan_out[5]`` belong to
+  clk_f and the other scan ports to clk_q.
+- ``rst_n`` and ``ring_rst_n`` have setup arcs that include the clock
+  latency of their synchronizers, while the SDC bounds them from the port
+  with ``-ignore_clock_latency``. Through the model these bounds read 169 to
+  264 ps too good. They lie wholly inside the block and are judged by the
+  block's own sign-off.
+- No port arc rests on the macros' typical-only views. At SS no constrained
+  path from an input or to an output passes any of the 1,609 macro pins.
+  The clock ports reach the 15 macro clock pins, but no port path starts or
+  ends at a macro.
+
+Stand-alone SDC
+~~~~~~~~~~~~~~~
+
+The mode SDCs take their port budgets from the mean clock arrival through
+sign-off's helper, which the top cannot run. ``scripts/handoff_sdc.tcl``
+reads the mode SDC on the routed layout in sign-off's timer, one mode and
+corner a session, and writes it out with the port delays as plain numbers.
+Clocks, case analysis, uncertainty, derates, drivers, loads and every
+exception stay as they are, with their comments.
+
+Each delay counts from the ideal rising edge of its clock at the block's
+clock port, so clk_q's delays include the divider ahead of the clk_q mux
+(``-source_latency_included``). An input delay is the budget plus the
+arrival at the mean register, late for ``-max`` and early for ``-min``. An
+output delay follows sign-off's timer, which takes the late arrival at the
+reference register for setup and the early one for hold. For a clk_q output
+it counts the divider early for setup and late for hold. Against the early
+arrival, the setup budgets of the outputs would be 27 ps (clk_q), 44 ps
+(clk_f) and 48 ps (clk_ring) tighter at SS.
+
+=========== ================= ================= =================
+Clock       SS late, early    FF late, early    TT late, early
+=========== ================= ================= =================
+clk_q       316.8, 269.0      200.2, 171.5      241.2, 204.7
+(divider)   118.5, 98.2       69.0, 57.8        86.3, 71.9
+clk_f       309.9, 266.3      194.5, 168.6      234.7, 202.6
+clk_ring    338.2, 290.0      200.6, 173.3      249.2, 214.8
+=========== ================= ================= =================
+
+The table gives the functional mode's folded arrivals in ps. In shift mode
+clk_f's are 313.7 and 269.9 at SS. The file of each corner holds at that
+corner alone.
+
+Sign-off credits the clk_q ports with the reconvergence through the divider
+(20.3 ps at SS, 11.2 ps at FF, 14.4 ps at TT), and the stand-alone SDC gets
+the same credit. The model cannot, since the divider sits inside it, so the
+top reads the clk_q ports that much worse. Through the model the thinnest
+port margins are the hold of the ADC inputs (8.7 ps) and of the scan inputs
+(8.5 ps) at FF.
+
+Check
+~~~~~
+
+``make check-views`` times the worst port of each group in sign-off's
+timer. It compares the stand-alone SDC with the mode SDC on the flat layout,
+with and without the reconvergence credit, in both modes. Both must agree
+within 0.1 ps and be read with no warning. It then compares each model,
+in a top of its own with its SDC, with the flat timing without the credit.
+They must agree within 5 ps. This is far above the interpolation error of
+the model's tables, under 1 ps here, and below the 8 ps hold uncertainty, so
+an arc that is off by part of a hold margin fails. The reset bounds are
+printed and not judged. The check then times a copy of the slow model whose
+``div_sync`` setup arc is scaled by 1.2 (``tests/cases/views_scaled_arc``),
+which the check must refuse. It does, by 18.7 ps.
+
+On the run 08 layout the stand-alone SDC agreed with the mode SDC within
+0.01 ps everywhere. The model against flat timing, worst slack in ps:
+
+========= ====== ========= ====== ========= ====== ========= ======
+Group     Check  SS flat   Model  FF flat   Model  TT flat   Model
+========= ====== ========= ====== ========= ====== ========= ======
+adc       setup  1599.95   +0.28  1723.55   +0.12  1682.63   +0.18
+adc       hold   42.64     -0.03  8.74      -0.08  20.22     -0.05
+firing    setup  1267.47   +0.28  1385.62   +0.13  1345.37   +0.17
+firing    hold   66.73     -0.06  21.00     -0.06  37.04     -0.06
+div_sync  setup  248.10    +0.11  352.33    +0.05  315.41    +0.06
+div_sync  hold   70.34     -0.27  20.85     -0.13  39.53     -0.14
+envelope  setup  1386.37   +0.02  1512.96   -0.13  1469.45   -0.20
+envelope  hold   135.04    +0.06  59.45     +0.05  88.40     +0.15
+ring_in   setup  4649.61   -0.61  5185.65   -0.22  4998.01   -0.24
+ring_in   hold   55.86     -0.58  14.89     -0.06  30.72     -0.81
+ring_out  setup  5509.43   -0.30  5609.93   -0.34  5573.37   -0.41
+ring_out  hold   135.76    -0.26  60.77     -0.15  87.76     -0.04
+scan_in   setup  238.46    +0.27  366.38    +0.10  322.35    +0.13
+scan_in   hold   48.97     -0.12  8.52      -0.12  24.51     -0.14
+scan_out  setup  344.42    -0.29  458.43    -0.21  417.62    -0.14
+scan_out  hold   139.09    +0.02  64.03     -0.17  90.81     -0.08
+resets    setup  365.01    +264.3 602.13    +169.0 521.09    +202.3
+========= ====== ========= ====== ========= ====== ========= ======
+
+The model column is the model's slack less the flat one. Shift mode has no
+model. Its port budgets leave over 5.4 ns of setup slack, and the
+stand-alone shift SDC serves with the slice's netlist.

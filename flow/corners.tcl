@@ -1,6 +1,7 @@
 # CORNERS
 # Slow is WC (SS, 0.63 V, 100 C) for setup, fast is BC (FF) for hold.
-set corner_tags {slow SS fast FF}
+# Typical (TT) is read only for the timing views.
+set corner_tags {slow SS fast FF typical TT}
 
 proc corner_liberty_files {corner} {
   global platform_dir corner_tags macro_masters

@@ -13,4 +13,6 @@ set_kit_rc
 read_spef $out_dir/6_final.spef
 
 # TIMING MODEL
+# The checks at the inputs come out derated, the clock-to-output arcs
+# nominal, so the top's own cell and net derates must reach the instance.
 write_timing_model -corner $corner -library_name rxcorr_$corner $out_dir/rxcorr_$corner.lib

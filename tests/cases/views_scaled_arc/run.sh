@@ -1,0 +1,35 @@
+#!/bin/sh
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+work=$root/build/checks/cases/views_scaled_arc
+log=$work/check.log
+rm -rf "$work"
+mkdir -p "$work"
+
+# A slow model whose div_sync setup arc is 20% larger in magnitude, timed
+# against the flat tables of the last view check.
+python3 "$here/scale_arc.py" "$root/build/rxcorr/rxcorr_slow.lib" div_sync setup_rising 1.2 \
+  "$work/rxcorr_slow.lib" > "$log" 2>&1 \
+  || { cat "$log"; echo "FAIL views_scaled_arc: the bad model was not made"; exit 1; }
+make -s -C "$root" view-model-table VIEW_CORNER=slow MODEL_LIB="$work/rxcorr_slow.lib" \
+  MODEL_TABLE="$work/func_slow_model.tsv" >> "$log" 2>&1 \
+  || { cat "$log"; echo "FAIL views_scaled_arc: the bad model was not timed"; exit 1; }
+
+python3 "$root/scripts/views/compare.py" --dir "$root/build/rxcorr/views" --model-dir "$work" \
+  --corners slow --tolerance 5 >> "$log" 2>&1
+status=$?
+cat "$log"
+if [ "$status" -eq 0 ]; then
+  echo "FAIL views_scaled_arc: a model with a scaled div_sync setup arc was passed"
+  exit 1
+fi
+if ! grep -q '^VIEWS CHECK FAIL: slow div_sync setup: model' "$log"; then
+  echo "FAIL views_scaled_arc: the check did not name the div_sync setup arc"
+  exit 1
+fi
+if grep '^VIEWS CHECK FAIL' "$log" | grep -qv 'div_sync setup'; then
+  echo "FAIL views_scaled_arc: the check refused more than the scaled arc"
+  exit 1
+fi
+echo "PASS views_scaled_arc: the scaled arc was refused"
