@@ -269,13 +269,15 @@ check-floorplan: $(BUILD)/3_place.odb
 	tclsh scripts/check_floorplan.tcl $(BUILD)/3_place.def -floorplan $(BUILD)/2_floorplan.def
 
 # The sign-off command, then the project's own checks, which run even when
-# the command fails so that one run shows every open item. SIGNOFF_FLAGS
-# passes --record or --release to the command.
+# the command fails so that one run shows every open item. The view check
+# runs three one-thread timers side by side. SIGNOFF_FLAGS passes --record
+# or --release to the command.
 SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check-cases check-floorplan-case || status=1; \
+	$(MAKE) -k checks check-cases check-floorplan-case ring16 ring16-case || status=1; \
+	$(MAKE) -k -j3 THREADS=1 check-views || status=1; \
 	exit $$status
 
 bench:
