@@ -47,7 +47,7 @@ Failed grid vias                 122          21 (reasoned)
 IR drop VDD / VSS                2.31 / 2.32% 2.34 / 1.77%
 Hold buffers                     2,683        2,792
 Clock-tree buffers               394          394
-Cell area with fill aside        7,766 um2    7,804 um2
+Cell area, taps and fill aside  7,791 um2    7,804 um2
 DRC beyond the stock rules       0            0 (69 windows)
 Stock DRC markers (not judged)   30,046       30,108
 LVS opens and shorts             0, 0         0, 0
