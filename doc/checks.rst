@@ -174,7 +174,7 @@ Bad input ``latency_offsets``: two bench logs with figures of 184 and 188.
 Results
 -------
 
-On the final layout of run 08 (netlist, DEF and SPEF after routing):
+On the final layout of run 13 (netlist, DEF and SPEF after routing):
 
 +------------+--------+------------------------------------------------------+
 | Check      | Result | Detail                                               |
@@ -185,21 +185,29 @@ On the final layout of run 08 (netlist, DEF and SPEF after routing):
 +------------+--------+------------------------------------------------------+
 | reset      | pass   | no control output unknown after the reset            |
 +------------+--------+------------------------------------------------------+
-| clocks     | pass   | SS: latest arrival 299, 314, 310 and 323 ps          |
+| clocks     | pass   | SS: latest arrival 300, 314, 309 and 323 ps          |
 |            |        | (``clk_f``, ``clk_h``, ``clk_q``, ``clk_ring``),     |
-|            |        | skew at most 13.7 ps, crossing skew at most 19.9 ps; |
-|            |        | FF: crossing skew at most 16.7 ps; shift: at most    |
-|            |        | 15.7 ps                                              |
+|            |        | skew at most 13.0 ps, crossing skew at most 18.9 ps; |
+|            |        | FF: crossing skew at most 16.1 ps; shift: at most    |
+|            |        | 15.1 ps                                              |
 +------------+--------+------------------------------------------------------+
-| layout     | pass   | SLVT 2.3%, utilization 52.02% at the floorplan and   |
-|            |        | 53.46% after routing, 161 pins on their sides, 6,273 |
-|            |        | M7 shapes clear of the reserved tracks               |
+| layout     | pass   | SLVT 2.3%, the frozen outline, utilization 52.02% at |
+|            |        | the floorplan and 53.51% after routing, 161 pins on  |
+|            |        | their sides, 7,551 M7 shapes clear of the reserved   |
+|            |        | tracks                                               |
 +------------+--------+------------------------------------------------------+
 | latency    | pass   | 184 cycles in both runs and in each of their lines   |
 +------------+--------+------------------------------------------------------+
-| cases      | pass   | each of the five bad inputs refused, and the         |
-|            |        | floorplan check's moved pin                          |
+| cases      | pass   | each bad input refused: scan_gated_chain,            |
+|            |        | scan_clk_h_bypass, reset_unknown_valid,              |
+|            |        | clock_crossing_skew, layout_slvt_share,              |
+|            |        | latency_offsets, abstract_m7, pin_order_swap,        |
+|            |        | floorplan_pins, floorplan_outline, grid_vias         |
 +------------+--------+------------------------------------------------------+
+
+Run 08 counted 6,273 M7 shapes because the DEF reader of that time kept
+only the first wire of each net and missed most signal wires on M7. The
+reader now takes every wire and every generated via cut.
 
 The ``env_beam`` register once had no reset, and this check found it unknown
 in every cycle of its window on an earlier layout. It now resets with the

@@ -285,10 +285,10 @@ The bench relies on these readings of the interface specification:
 Results
 -------
 
-All ten runs pass in Verilator and in the four-state simulator, and on the
-synthesized and final netlists from three random starts and from all ones.
-The figures below are from sign-off's bench, mutant and coverage checks on
-commit dab1dc1.
+All eleven runs pass in Verilator and in the four-state simulator, and on the
+synthesized and final netlists of run 13 from three random starts and from
+all ones (sign-off's gatesim check). The figures below are from sign-off's
+bench, mutant and coverage checks in run 13, on commit f8a30bf.
 
 Mutants: 30 of 30 general mutants and 19 of 20 control mutants are caught.
 The ``testmode`` run catches the clk_q bypass chain held at 1, which
@@ -365,12 +365,16 @@ Not covered
   which would also set ``apply_on_second`` if it loaded, is not driven.
 - A read of ``apply_pending`` whose third byte is taken on the third clk_ring
   edge after the acknowledge edge is not judged.
-- In test mode no firing is followed by more than a few samples.
 - One mutant survives: the decimator's pair register loading the sequence
   bit a cycle late, which changes only beam 7 of the sample before a new
   sample zero and is believed invisible at the ports.
 - A clk_h bypass that does not follow clk_f in test mode is not visible at
-  the ports, since the envelope is not defined there.
+  the ports, since the envelope is not defined there. The scan check on the
+  netlist catches it (bad input ``scan_clk_h_bypass`` in the checks notes):
+  with the bypass held at 1, chains 4 to 7 shift unknown bits.
+- In test mode the decimator's queue overflows after a firing followed by a
+  run of samples, and its assertion fires; the ``testmode`` run therefore
+  resets the core between its firings.
 - The interval between ``adc_valid`` strobes of five to seven clk_q cycles
   just before an odd-interval firing, where the specification leaves open
   which held beams are kept, is never driven.
