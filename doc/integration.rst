@@ -1,0 +1,221 @@
+rxcorr integration notes
+========================
+
+The SoC places sixteen copies of ``rxcorr`` side by side, each beamforming
+its own eight-element sub-aperture. These notes give what the top needs to
+place, feed, clock, reset, chain and time them. The ports and registers are
+specified in the interface specification (doc/interface.rst), and the hand-off
+views are built by ``make handoff`` into ``build/rxcorr/handoff``. Figures
+name the run that gave them (runs/runs.rst).
+
+Placing the slice
+-----------------
+
++-----------------------------+---------------------------------------------+
+| Item                        | Value                                       |
++=============================+=============================================+
+| Die                         | 148.014 x 220.860 um, origin at the lower   |
+|                             | left corner                                 |
++-----------------------------+---------------------------------------------+
+| Core                        | 145.854 x 218.700 um at (1.080, 1.080)      |
++-----------------------------+---------------------------------------------+
+| Orientation                 | R0 as built; the abstract gives no symmetry |
++-----------------------------+---------------------------------------------+
+| Routing inside the slice    | M1 to M7, with every third M7 track left    |
+|                             | free                                        |
++-----------------------------+---------------------------------------------+
+| Power                       | VDD and VSS on M9 straps, 27 each           |
++-----------------------------+---------------------------------------------+
+
+Pins sit on the die edge on M4 (west, east) and M5 (north, south), on their
+layer's tracks. The generated pin order (``pin_order.tsv`` in the hand-off
+folder) lists every pin with its edge, layer and centre.
+
++---------+-----------------------------------------------------------------+
+| Edge    | Pins                                                            |
++=========+=================================================================+
+| West    | ``adc_data``, ``adc_valid`` (y = 41.0 to 179.9 um)              |
++---------+-----------------------------------------------------------------+
+| North   | ``fire_start``, ``fire_second``, ``ring_rst_n``, ring in and    |
+|         | out (x = 12.7 to 74.0 um)                                       |
++---------+-----------------------------------------------------------------+
+| East    | ``env_*`` (y = 193.8 to 217.8 um)                               |
++---------+-----------------------------------------------------------------+
+| South   | scan ports, ``scan_en``, ``test_mode``, ``rst_n``, ``div_sync``,|
+|         | ``clk_f`` (x = 54.54 um), ``clk_ring`` (x = 58.52 um)           |
++---------+-----------------------------------------------------------------+
+
+Both the west and east edges carry pins, so the slices cannot abut side by
+side: the top leaves a channel between neighbours for the ADC and envelope
+wiring. The ring pins on the north edge let the top chain the slices along
+the top of the array.
+
+M7 reservation
+~~~~~~~~~~~~~~
+
+In block coordinates the M7 tracks lie at x = 0.016 + 0.064 k um. The tracks
+with k mod 3 = 2, at x = 0.144 + 0.192 m um, carry no shape of the slice, so
+the top can run vertical buses there across the whole slice. The abstract
+obstructs M7 only in strips around the slice's own tracks, each ending
+0.048 um from a reserved track, and the floorplan check refuses an abstract
+that covers one.
+
+The die width of 148.014 um is not a whole multiple of the 0.192 um period.
+The slice pitch, die width plus channel, should be such a multiple, so that
+the reserved tracks of every slice fall on one grid of the top.
+
+Power
+~~~~~
+
+VDD and VSS are 1.6 um M9 straps at a pitch of 5.376 um, VSS first at
+x = 3.28 um and VDD 2.688 um to its east. M8 carries the block's own straps
+and is not a pin layer. The top's M9 or its bumps must land on these straps.
+The block's static drop was analysed with the straps themselves as sources
+at TT and 84.6 mW: 2.34% on VDD and 1.77% on VSS (run 13), against a limit of
+3%. The two drops add, so the top's grid and bumps may drop at most 0.66% on
+VDD and 1.23% on VSS from the bumps to these straps.
+
+Clocks
+------
+
++-----------+------------------+-------------------------------------------+
+| Clock     | Entry            | Insertion from the port, SS (run 13)      |
++===========+==================+===========================================+
+| clk_f     | south, 54.54 um  | 300 ps to the latest register             |
++-----------+------------------+-------------------------------------------+
+| clk_h     | divided inside   | 314 ps from the clk_f port                |
++-----------+------------------+-------------------------------------------+
+| clk_q     | divided inside   | 309 ps from the clk_f port                |
++-----------+------------------+-------------------------------------------+
+| clk_ring  | south, 58.52 um  | 323 ps to the latest register             |
++-----------+------------------+-------------------------------------------+
+
+clk_h and clk_q come from an on-block divider on clk_f, and every port on
+them is timed against the mean arrival of their trees. The top must deliver
+clk_f to the sixteen slices with its own skew small enough for the
+``div_sync`` and envelope budgets below, and clk_ring to them with a skew that
+leaves the ring's 4 ns budgets between neighbours. The Liberty views carry the
+block's insertion in their arcs, so a top timed from them sees it.
+
+Divider phasing
+~~~~~~~~~~~~~~~
+
+``div_sync`` phases both dividers of every slice identically. The top drives
+it from a clk_f register, so that all sixteen slices register it on the same
+clk_f edge. Its input delay is 0.4 ns at most and 0 at least, against the
+clk_f arrival at the slice's port registers. The top sends it as a pulse
+of one clk_f cycle, at least 4 clk_f cycles after ``rst_n`` rises, and the
+core leaves reset 30 clk_f cycles after the edge that registers it. A ``div_sync``
+while the core runs is ignored by the divider and sets ``sync_slip`` unless
+the divider was already in that phase.
+
+Resets
+------
+
++------------+------------------------------+--------------------------------+
+| Reset      | Least length                 | Order                          |
++============+==============================+================================+
+| rst_n      | 4 clk_f cycles low           | then ``div_sync`` 4 clk_f      |
+|            |                              | cycles or more after the rise  |
++------------+------------------------------+--------------------------------+
+| ring_rst_n | 8 clk_ring cycles low        | any time                       |
++------------+------------------------------+--------------------------------+
+
+Both resets are asynchronous at the ports and enter two-register
+synchronizers. The core leaves reset 30 clk_f cycles after the edge that
+registers ``div_sync``, on a clk_q edge, and takes an ``adc_valid`` in the
+next clk_q cycle. At power-up, both resets are asserted together. The staging
+registers are not reset, so the host writes every one of them before the
+first apply.
+
+Register ring
+-------------
+
+The slices form one 8-bit ring: the host drives ``ring_in_*`` of slice 0,
+each slice's ``ring_out_*`` drives the next slice's ``ring_in_*``, and slice
+15's output returns to the host. A byte leaves a slice one clk_ring cycle
+after it entered.
+
+- The header's hop field is the number of slices still to pass, so the host
+  addresses slice k with hop k. Each slice passes the header on with hop
+  decremented, and a broadcast header (bit 7) is taken by every slice.
+- A read returns the value in the frame's third byte at the ring's end.
+- An apply loads the staged set at the next accepted ``fire_start``. The host
+  leaves at least 220 ns from the apply header entering slice 0 to the next
+  ``fire_start``, or reads ``apply_pending`` of every slice. The ring of
+  sixteen simulation loaded all slices at 220 ns, and slice 15 missed a
+  firing 140 ns after the header.
+
+Port budgets
+------------
+
+The top must meet these at the slice's ports. Delays are against the clock's
+mean arrival at the port registers, at SS and FF, with the hold side at 0.
+
++-------------------------------+-----------+-----------------+--------------+
+| Ports                         | Clock     | Input delay     | Output delay |
++===============================+===========+=================+==============+
+| ``adc_data``, ``adc_valid``   | clk_q     | 1.6 ns          |              |
++-------------------------------+-----------+-----------------+--------------+
+| ``fire_start``,               | clk_q     | 1.95 ns         |              |
+| ``fire_second``               |           |                 |              |
++-------------------------------+-----------+-----------------+--------------+
+| ``div_sync``                  | clk_f     | 0.4 ns          |              |
++-------------------------------+-----------+-----------------+--------------+
+| ``env_*``                     | clk_q     |                 | 1.8 ns       |
++-------------------------------+-----------+-----------------+--------------+
+| ring in and out,              | clk_ring  | 4 ns            | 4 ns         |
+| ``ring_rst_n``                |           |                 |              |
++-------------------------------+-----------+-----------------+--------------+
+| scan ports, shift mode        | clk_f     | 3 ns            | 3 ns         |
++-------------------------------+-----------+-----------------+--------------+
+
+The clk_q ports are sampled and launched on clk_q rising edges, which are
+every fourth clk_f rising edge after ``div_sync`` has phased the divider.
+
+Test mode and scan
+------------------
+
+``test_mode`` high bypasses the divider and the ring clock: every register
+then runs on clk_f, which is the test clock at 100 MHz in shift mode.
+``scan_en`` high shifts the eight chains from ``scan_in[7:0]`` to
+``scan_out[7:0]``. Chains 0 to 6 hold 1,460 registers each and pass the bits
+unchanged. Chain 7 holds 1,461 and gives the complement of the bit shifted
+in. The divider registers are not on the chains, and the scan check flushes
+every chain on the final netlist.
+
+Views
+-----
+
+The hand-off folder holds the GDS, the abstract, the netlist with its SPEF,
+Liberty models at SS, FF and TT, the stand-alone SDC of each mode and corner
+with the model's boundary SDC, the pin order, and the crossing-skew and
+netlist-latency reports. The clock tree notes (Views) describe the models
+and the SDC. The points that the top must follow:
+
+- Time setup from the SS model and hold from the FF model. The TT model
+  serves only checks made at TT (clock slew, power).
+- The models carry no driving cell. The top's own drivers and its plain
+  cell and net derates act on the instance, and no check derate may be set
+  on it.
+- Every arc relates to clk_f or clk_ring. The top declares clk_h and clk_q on
+  the instance's clk_f pin with the block's edges ({1 3 5} and {1 5 9}) and
+  cuts each port from the clocks it does not reach, as the boundary SDC
+  does.
+- The models agree with flat timing of the routed layout within 1 ps for
+  every port group at all three corners (``make check-views``, tolerance
+  5 ps). The clk_q ports lose the 20 ps (SS) of reconvergence credit that
+  the flat timing gives through the divider, so the models are that much
+  pessimistic there.
+- The bounds on ``rst_n`` and ``ring_rst_n`` to their synchronizers lie
+  inside the block and are not modelled.
+
+What rests on estimates
+-----------------------
+
+- The SRAM macros have typical Liberty views only. Paths into and out of
+  them are timed at every corner on those views, with a 10% derate.
+- The macros' power is taken as 4 mW per line buffer and 3 mW per other
+  macro for the drop analysis, which puts the worst point at the smallest
+  correlator macro.
+- The drop was analysed with the M9 straps as ideal sources.
