@@ -1,16 +1,15 @@
-Hand-off of the run 08 layout
+Hand-off of the run 13 layout
 =============================
 
-We built the hand-off folder from the final layout of run 08 (flow commit
-35f83c0, RTL 86b406d). The abstract and the pin order come from the scripts
-added with this note, and the Liberty views were written again from the same
-database. The clock and latency checks ran on that layout's DEF, SPEF and
-netlist with 2 threads, and ``make handoff`` read their results.
+The abstract and the pin order were first built from the run 08 layout
+(flow commit 35f83c0), where the old and new abstracts below were compared.
+The hand-off folder was then built again from the final layout of run 13
+(flow commit f8a30bf, RTL 86b406d) with ``make handoff``, which read the
+results of the project's clock and latency checks on that layout. The
+excerpts below are from run 13.
 
-The stamps of the layout stages used to hash every flow script, the view
-scripts included, so the change to ``flow/views.tcl`` marks every stage out
-of date once. We held the final database and GDS with ``make -o`` for this
-hand-off and rebuilt no stage.
+The stamps of the layout stages no longer hash the view scripts, so a change
+to ``flow/views.tcl`` or ``flow/abstract.tcl`` rebuilds no layout stage.
 
 Abstract
 --------
@@ -40,8 +39,8 @@ DEF gave, for the old and the new abstract::
 The check's LEF reader had taken the last WIDTH line of a layer, which for
 M7 is a row of the spacing table (0.033 um), so the M7 signal wires
 came out 1 nm too wide and stuck out of the strips. It now takes the layer's
-own WIDTH statement (0.032 um). The reservation check still passes with 6,273
-M7 shapes.
+own WIDTH statement (0.032 um). On run 13 the reservation check passes with
+7,551 M7 shapes, now that the DEF reader takes every wire of a net.
 
 Crossing skew
 -------------
@@ -52,18 +51,18 @@ table (``clock_report.txt``). The limit is 80 ps.
 ::
 
     mode       clock      sinks     min_ps     max_ps  skew_ps   slew_ps  verdict
-    func   ss  f/h         3112 pairs, worst launch minus capture   -19.9 ps  ok
-    func   ss  f/q         1755 pairs, worst launch minus capture    16.0 ps  ok
-    func   ss  h/q          742 pairs, worst launch minus capture    13.7 ps  ok
-    func   ff  f/h         3112 pairs, worst launch minus capture   -16.7 ps  ok
-    func   ff  f/q         1755 pairs, worst launch minus capture    11.8 ps  ok
-    func   ff  h/q          742 pairs, worst launch minus capture    11.9 ps  ok
-    shift  ss  f/h         3112 pairs, worst launch minus capture   -14.6 ps  ok
-    shift  ss  f/q         1755 pairs, worst launch minus capture    10.4 ps  ok
-    shift  ss  h/q          742 pairs, worst launch minus capture    14.1 ps  ok
-    shift  ff  f/h         3112 pairs, worst launch minus capture   -15.7 ps  ok
-    shift  ff  f/q         1755 pairs, worst launch minus capture    10.8 ps  ok
-    shift  ff  h/q          742 pairs, worst launch minus capture    12.0 ps  ok
+    func   ss  f/h         3112 pairs, worst launch minus capture   -18.9 ps  ok
+    func   ss  f/q         1755 pairs, worst launch minus capture    15.1 ps  ok
+    func   ss  h/q          742 pairs, worst launch minus capture    13.5 ps  ok
+    func   ff  f/h         3112 pairs, worst launch minus capture   -16.1 ps  ok
+    func   ff  f/q         1755 pairs, worst launch minus capture    11.7 ps  ok
+    func   ff  h/q          742 pairs, worst launch minus capture    12.5 ps  ok
+    shift  ss  f/h         3112 pairs, worst launch minus capture   -13.6 ps  ok
+    shift  ss  f/q         1755 pairs, worst launch minus capture     9.4 ps  ok
+    shift  ss  h/q          742 pairs, worst launch minus capture    13.9 ps  ok
+    shift  ff  f/h         3112 pairs, worst launch minus capture   -15.1 ps  ok
+    shift  ff  f/q         1755 pairs, worst launch minus capture    10.6 ps  ok
+    shift  ff  h/q          742 pairs, worst launch minus capture    12.6 ps  ok
     CLOCK CHECK PASS
 
 Latency
@@ -92,6 +91,6 @@ Not checked
 - The abstract was read back by OpenROAD's LEF reader and by our check. No
   top-level route has used it.
 - The first ``make handoff`` stopped because the clock results had no record
-  of the layout they were taken on. The clock check now writes one, and a
-  second run of it (16 s) let the hand-off through.
-- The GDS is the one of run 08 and was not merged again.
+  of the layout they were taken on. The clock check now writes one, and the
+  hand-off reruns the clock and latency checks where their results are older
+  than the layout.
