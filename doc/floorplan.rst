@@ -172,7 +172,8 @@ M9           1.6          1.088      5.376      centred on M7 tracks with k mod 
   5.1% (run 06).
 - The M9 pitch of 5.376 um gives each M6 strap twice the stacks of the
   first grid. At 10.752 um the stacks beside the smallest macro carried
-  2 mA each and the drop was 3.5% (run 07); it is 2.3% now (run 08).
+  2 mA each and the drop was 3.5% (run 07). With the macro and rail vias
+  of run 11 built it is 2.34% on VDD and 1.77% on VSS (run 13).
 - M6 joins M9 by via stacks where the straps cross. Each stack has one column
   of cuts, so its M7 pad is one track wide (0.032 um) and sits on an unreserved
   track. The neighbouring reserved track then keeps the least M7 spacing of
@@ -186,28 +187,6 @@ M9           1.6          1.088      5.376      centred on M7 tracks with k mod 
 - M8 and M9 get a sheet resistance of 0.0084 and 0.0089 ohm for drop
   analysis, which the kit leaves out.
 
-Layer       Abstract
-=========== ===========================================================
-M1 to M6    one obstruction over the die
-M4, M5      the signal pins as placed
-M7          771 strips, 0.096 um wide and as tall as the die, one between
-            each pair of reserved tracks
-M8          one obstruction over the die
-M9          the supply pins, 27 VDD and 27 VSS straps, and no obstruction
-=========== ===========================================================
-
-Each strip covers the two unreserved tracks between a pair of reserved ones
-and stops 0.048 um from the reserved track centres, which is half a wire
-(0.016 um) and the least spacing (0.032 um). A top wire on a reserved track
-thus keeps the least spacing to the strips. The reservation check holds the
-slice's own M7 shapes, signal wires and stack pads alike, to the same
-distance, so all of them lie inside the strips. M9 is left free so that the
-top can lay its own straps over the supply pins.
-
-Note that the die width of 148.014 um is not a whole number of 0.192 um
-periods. Copies placed side by side keep their reserved tracks on the top's
-grid only at a pitch that is a multiple of 0.192 um, such as 148.032 um.
-=======
 The grid generator lists every via that it could not make in the floorplan's
 failed-via report. Two settings of the macro grid keep that list free of
 macro and rail vias.
@@ -259,7 +238,29 @@ from the final layout. The top runs its buses across the array on the
 reserved M7 tracks, so the abstract leaves those tracks open and obstructs
 the rest of M7.
 
-=========== ====================================================
+=========== ===========================================================
+Layer       Abstract
+=========== ===========================================================
+M1 to M6    one obstruction over the die
+M4, M5      the signal pins as placed
+M7          771 strips, 0.096 um wide and as tall as the die, one between
+            each pair of reserved tracks
+M8          one obstruction over the die
+M9          the supply pins, 27 VDD and 27 VSS straps, and no obstruction
+=========== ===========================================================
+
+Each strip covers the two unreserved tracks between a pair of reserved ones
+and stops 0.048 um from the reserved track centres, which is half a wire
+(0.016 um) and the least spacing (0.032 um). A top wire on a reserved track
+thus keeps the least spacing to the strips. The reservation check holds the
+slice's own M7 shapes, signal wires and stack pads alike, to the same
+distance, so all of them lie inside the strips. M9 is left free so that the
+top can lay its own straps over the supply pins.
+
+Note that the die width of 148.014 um is not a whole number of 0.192 um
+periods. Copies placed side by side keep their reserved tracks on the top's
+grid only at a pitch that is a multiple of 0.192 um, such as 148.032 um.
+
 Taps
 ----
 

@@ -9,16 +9,16 @@ macro got M5 straps of its own, with the core straps' width and spacing
 macro's M4 rails and to the M6 straps. The trial was built in its own folder
 from the same netlist and judged by ``--only ir,drc``.
 
-=================== ============ ============
-Figure              Run 06       Run 07
-=================== ============ ============
-Drop VDD            5.12%        3.46%
-Drop VSS            5.11%        3.14%
-Worst point         stage-1 macro, both runs
-DRC                 pass         pass (69 windows)
-Setup SS            +48.4 ps     +49.9 ps
-Hold SS / FF        +37.0 / +8.2 +36.5 / +8.9
-=================== ============ ============
+=================== ================ ==================
+Figure              Run 06           Run 07
+=================== ================ ==================
+Drop VDD            5.12%            3.46%
+Drop VSS            5.11%            3.14%
+Worst point         stage-1 macro    stage-1 macro
+DRC                 pass             pass (69 windows)
+Setup SS            +48.4 ps         +49.9 ps
+Hold SS / FF        +37.0 / +8.2 ps  +36.5 / +8.9 ps
+=================== ================ ==================
 
 The current now spreads over five M5 straps and the two M6 straps above the
 macro, and the largest share left is in the M6 to M9 stacks beside it, which

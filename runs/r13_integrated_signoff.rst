@@ -37,22 +37,22 @@ No macro input is among the worst hold ends any more. The worst one, from
 the flow's extraction, has +20.8 ps at FF, and 2 of the 1,022 lie under the
 29 ps that the route repair aimed at.
 
-================================ ============ ============
-Figure                           Run 09       Run 13
-================================ ============ ============
-Setup func SS (sign-off)         +58.7 ps     +59.5 ps
-Hold func FF (sign-off)          +6.3 ps      +9.9 ps
-Hold shift FF (sign-off)         +6.3 ps      +7.8 ps
-Failed grid vias                 122          21 (reasoned)
-IR drop VDD / VSS                2.31 / 2.32% 2.34 / 1.77%
-Hold buffers                     2,683        2,792
-Clock-tree buffers               394          394
-Cell area, taps and fill aside  7,791 um2    7,804 um2
-DRC beyond the stock rules       0            0 (69 windows)
-Stock DRC markers (not judged)   30,046       30,108
-LVS opens and shorts             0, 0         0, 0
-Power, workload at TT            84.6 mW      84.6 mW
-================================ ============ ============
+================================ ============== ================
+Figure                           Run 09         Run 13
+================================ ============== ================
+Setup func SS (sign-off)         +58.7 ps       +59.5 ps
+Hold func FF (sign-off)          +6.3 ps        +9.9 ps
+Hold shift FF (sign-off)         +6.3 ps        +7.8 ps
+Failed grid vias                 122            21 (reasoned)
+IR drop VDD / VSS                2.31 / 2.32%   2.34 / 1.77%
+Hold buffers                     2,683          2,792
+Clock-tree buffers               394            394
+Cell area, taps and fill aside   7,791 um2      7,804 um2
+DRC beyond the stock rules       0              0 (69 windows)
+Stock DRC markers (not judged)   30,046         30,108
+LVS opens and shorts             0, 0           0, 0
+Power, workload at TT            84.6 mW        84.6 mW
+================================ ============== ================
 
 The project's own checks passed on the same layout (``make checks
 check-cases check-floorplan-case``, 7.5 minutes with 4 threads): the scan
@@ -60,19 +60,15 @@ flush of all eight chains, the four-state reset, the clock check, the layout
 figures and the netlist latency of 184 cycles at both offsets, and every bad
 case refused. The clock check's figures:
 
-=========== ================= ============= ===================
-Scene       Latest register   Skew within   Crossing skew
-            (ps, from port)   a clock (ps)  f/h, f/q, h/q (ps)
-=========== ================= ============= ===================
-func SS     300.3, 313.5,     13.0          18.9, 15.1, 13.5
-            309.1 (ring 323.1)
-func FF     190.1, 200.1,     9.8           16.1, 11.7, 12.5
-            194.4
-shift SS    300.3, 308.2,     13.0          13.6, 9.4, 13.9
-            303.4
-shift FF    190.1, 199.1,     9.8           15.1, 10.6, 12.6
-            193.3
-=========== ================= ============= ===================
+=========== ============================ ============= =====================
+Scene       Latest register (ps, from    Skew within   Crossing skew f/h,
+            the port): f, h, q, ring     a clock (ps)  f/q, h/q (ps)
+=========== ============================ ============= =====================
+func SS     300.3, 313.5, 309.1, 323.1   13.0          18.9, 15.1, 13.5
+func FF     190.1, 200.1, 194.4, 192.6   9.8           16.1, 11.7, 12.5
+shift SS    300.3, 308.2, 303.4, 306.6   13.0          13.6, 9.4, 13.9
+shift FF    190.1, 199.1, 193.3, 187.0   9.8           15.1, 10.6, 12.6
+=========== ============================ ============= =====================
 
 The drop on VDD is still set by the stage 1 macro, which two VDD M6 straps
 reach; VSS gained a third strap there (run 11). DRC ran on the usual 69 of 345

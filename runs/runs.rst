@@ -55,3 +55,8 @@ taps included. Each run has a record of its own, titled by its number.
 |     |                   | sign-off|             |           | +9.9 FF |           |          |     |
 |     |                   | slack   |             |           |         |           |          |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 13  | 86b406d           | sign-   | +59.5       | 0         | +9.9 FF,| 0         | 0 beyond | 54% |
+|     | (flow f8a30bf)    | off:    | (sign-off)  |           | +7.8    |           | stock;   |     |
+|     |                   | PASS,   |             |           | shift FF|           | IR 2.34% |     |
+|     |                   | recorded|             |           |         |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
