@@ -25,7 +25,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: handoff views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci clean FORCE
+.PHONY: handoff views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -276,7 +276,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check-cases check-floorplan-case ring16 ring16-case || status=1; \
+	$(MAKE) -k checks check-cases check-floorplan-case ring16 ring16-case prove-mutant prove-mutant-case || status=1; \
 	$(MAKE) -k -j3 THREADS=1 check-views || status=1; \
 	exit $$status
 
@@ -325,7 +325,7 @@ ring16: $(RING_DIR)/bench.f
 ring16-case: $(RING_DIR)/bench.f
 	sh tests/cases/ring16_late_apply/run.sh $(call ring_sim,$<,+period_ns=$(PERIOD_NS))
 
-ci: bench place equivalence early layout-checks check-floorplan check-floorplan-case ring16 ring16-case
+ci: bench place equivalence early layout-checks check-floorplan check-floorplan-case ring16 ring16-case prove-mutant
 
 # The floorplan check must refuse a pin on the wrong side, an outline that
 # is not the frozen one and a failed grid via.
@@ -333,6 +333,18 @@ check-floorplan-case: $(BUILD)/3_place.odb
 	sh tests/cases/floorplan_pins/run.sh
 	BUILD=$(BUILD) sh tests/cases/floorplan_outline/run.sh
 	sh tests/cases/grid_vias/run.sh
+
+# MUTANT 95
+# The decimator with the sequence bit of the sign-off's mutant 95 against the design, with
+# the correlator's stream rules proved on the units that produce them (Yosys, sby and ABC).
+# The case must show a late sequence bit and a leaking one failing.
+MUTANT_CASE := tests/cases/mutant_pair_second
+
+prove-mutant:
+	sh formal/prove_mutant.sh $(MUTANT_CASE)/mutant_95.patch build/formal/mutant_95
+
+prove-mutant-case:
+	sh $(MUTANT_CASE)/run.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -292,15 +292,26 @@ bench, mutant and coverage checks in run 13, on commit f8a30bf.
 
 Mutants: 30 of 30 general mutants and 19 of 20 control mutants are caught.
 The ``testmode`` run catches the clk_q bypass chain held at 1, which
-survived before it was written. One survives:
+survived before it was written. The one that survives is an equivalent
+mutant:
 
 +--------+------------------------------------------+-----------------------------------+
-| Number | Mutant                                   | Why it survives                   |
+| Number | Mutant                                   | Status                            |
 +========+==========================================+===================================+
-| 95     | decimator's sequence bit loaded one      | changes only beam 7 of the sample |
-|        | clk_f cycle late                         | just before a new sample zero,    |
-|        |                                          | which is never kept or is dropped |
+| 95     | decimator's sequence bit loaded one      | equivalent, proved at the         |
+|        | clk_f cycle late                         | decimator's outputs               |
 +--------+------------------------------------------+-----------------------------------+
+
+Mutant 95 changes the sequence bit only for beam 7 of a sample that a tag
+frame with the other bit directly follows. When that sample is kept, the tag
+frame's clear drops the beam from the decimator's queue.
+``make prove-mutant`` proves that after a core reset the mutated decimator
+gives the same ``dec_valid`` as the design in every cycle, and the same
+``dec_second``, ``dec_tag``, ``dec_beam`` and ``dec_depth`` in every cycle
+with ``dec_valid``, for every stream that the correlator can produce. ``dec_i`` and ``dec_q`` do not depend on the mutated register at all.
+The proof is unbounded (ABC's pdr, and k-induction over 8 clk_f cycles in
+Yices). It assumes ``test_mode`` and ``scan_en`` low, leaves the data path's
+values free and takes 2 to 4 minutes. The next section gives its parts.
 
 Coverage: 593 of 595 RTL lines (99.7%) and 230 of 232 branches (99.1%). Two
 points are not reached: the integer-delay clamp in the beamformer, which
@@ -328,6 +339,118 @@ after the acknowledge edge and 0 on the fourth, in both modes.
 An earlier version of the ``intervals`` run failed on a window of 601 samples
 with one idle slot before the B firing. The specification now settles that
 case (a whole idle slot lets the held beams out), and the run checks it.
+
+Mutant 95 proof
+---------------
+
+The mutant loads ``pair_second`` in every clk_f cycle without a pair load and
+holds it in the cycle with one. clk_h therefore takes the sequence bit of the
+cycle after a beam's Q slot instead of the Q slot's own. The two differ only
+when the slot after beam 7's Q slot is slot 0 of a tag frame with the other
+sequence bit, that is for the last sample before a sample zero with no idle
+slot between them. That sample is kept only for an odd interval, and then its
+beams 4 to 7 are dropped (interface specification, Sampling). We found no
+input sequence that brings the bit to the ports, so there is no bench case to
+add.
+
+``make prove-mutant`` applies the mutant as a patch
+(``tests/cases/mutant_pair_second/mutant_95.patch``) to a copy of
+``rtl/rxc_decimator.sv`` in ``build/formal`` and runs the checks below on the
+copy and the design side by side, with Yosys (``read_slang``), sby, ABC and
+Yices. Both copies take the same inputs. The slice's own clock divider and
+reset control drive them, in sby's multiclock mode: clk_f toggles on every
+solver step, clk_h and clk_q are the divider registers through the functional
+branch of the clock muxes, and every register samples its inputs as they were
+before its edge. The checks start at the first clk_f edge that takes the
+synchronized ``rst_n`` low. After it, ``rst_n`` and ``div_sync`` are free,
+including resets shorter than the specification's least lengths.
+
++-------------+-----------------------------------------------+----------------+--------+
+| Check       | Shows                                         | Engine         | Time   |
++=============+===============================================+================+========+
+| cone        | 3,752 of the copy's 3,763 registers reach     | Yosys, at bit  | 12 s   |
+|             | ``dec_valid``, ``dec_beam``, ``dec_depth``,   | level          |        |
+|             | ``dec_i``, ``dec_q`` or ``dec_tag``, and      |                |        |
+|             | ``pair_second`` is not one of them. The other |                |        |
+|             | eleven are the sequence bit's own path.       |                |        |
++-------------+-----------------------------------------------+----------------+--------+
+| feed        | The correlator's output keeps the stream      | ABC pdr,       | 146 s  |
+|             | rules below for any input at the slice's      | unbounded      |        |
+|             | ports.                                        |                |        |
++-------------+-----------------------------------------------+----------------+--------+
+| queue       | The design's queue holds at most 5 entries,   | ABC pdr,       | 61 s   |
+|             | its pointers agree with its count, and at     | unbounded      |        |
+|             | least b/2 (rounded down) entries are queued   |                |        |
+|             | when the sum register holds beam b of a kept  |                |        |
+|             | frame.                                        |                |        |
++-------------+-----------------------------------------------+----------------+--------+
+| compare     | Under the stream rules and the queue facts,   | sby smtbmc,    | 24 s   |
+|             | the outputs are equal as stated above.        | Yices,         |        |
+|             |                                               | k-induction,   |        |
+|             |                                               | 16 steps       |        |
++-------------+-----------------------------------------------+----------------+--------+
+| reach       | A witness that the copies' sum registers      | ABC pdr        | 29 s,  |
+|             | hold different sequence bits for a kept beam  |                | 107 s  |
+|             | 7 outside a reset (step 103), and one of the  |                |        |
+|             | producers giving slot 15 directly followed by |                |        |
+|             | a tag slot 0 with the other bit (step 183).   |                |        |
++-------------+-----------------------------------------------+----------------+--------+
+
+The times are from one run of the target on a shared machine, with the feed
+checks beside the others (4 minutes 16 seconds in all, and 2 minutes in an
+earlier run). A step is half a clk_f cycle.
+
+The stream rules are asserted on the producers and assumed at the decimator.
+They hold from the cycle after the first clk_f edge that takes ``rst_f`` once
+the checks have started:
+
+- A valid slot's parity equals ``phase_f[0]``, so every Q slot ends on a clk_h
+  edge. In a cycle with ``rst_f`` a divider load can shift the phase under the
+  last slot in flight, which the reset then drops.
+- Slots stay within 0 to 2 x ``BEAMS`` - 1, and the cycle after ``rst_f``
+  carries no valid slot.
+- A frame runs through its slots in consecutive cycles with one tag and one
+  sequence bit, unless a reset cuts it. A slot other than 0 follows its
+  predecessor.
+- After a valid slot the sequence bit changes only with slot 0 of a tag frame
+  or in the cycle after ``rst_f``.
+
+The producers in the feed check are the clock divider, the reset control, the
+demodulator's checks and store output, the beamformer's write side and slot
+pipeline and the correlator's side pipeline. The FIRs, the clock gates, the
+sample store, the delay selection, the partial sums, the interpolation and
+weights, the correlator's branch macros and the decimator's half-band filters
+are cut, so their outputs take any value. The ring and the settings are left
+out, and ``act_delay`` and ``act_weights`` are free. None of these reach a
+control signal.
+
+The comparison carries lemmas that make it inductive, and proves them with
+it. They say that the clocks follow ``phase_f`` after any divider load, that
+the copies' control registers and queue fields agree, and that a copy's
+sequence bit differs only in the sum register of beam 7 directly before a tag
+frame or a core reset, or in the queue entry last written while the clear or
+reset that drops it is due, with at least two entries ahead of it. The queue
+facts are proved on the design alone and assumed by the comparison.
+
+``make prove-mutant-case`` shows the checks failing on two other patches in
+the same folder. With ``pair_second`` taken from two cycles before the load,
+the comparison does not close, and ABC's pdr on the output comparison alone
+finds a difference at step 87, where the tag word of a firing with a new
+sequence bit leaves with the old one. With ``pair_second`` added into the beam
+number, the cone check finds it in the cone of the other outputs. The case
+took 2 minutes 22 seconds.
+
+Left unproved:
+
+- Shift and test mode. ``test_mode`` and ``scan_en`` are held low.
+- ``dec_i`` and ``dec_q`` rest on the cone check. They are the same function
+  of the inputs from one start state, and the comparison does not cover them.
+- Timing. The clock model has no delays, so the two-cycle paths of the
+  crossings stay with the timing and clock checks.
+- The state before the first core reset.
+- Fewer beams. The rules and lemmas are written for the eight-beam frame of
+  the build. With fewer beams idle slots follow the last beam's Q slot, so the
+  mutant's difference cannot arise, but that is not proved.
 
 Not covered
 -----------
@@ -365,9 +488,6 @@ Not covered
   which would also set ``apply_on_second`` if it loaded, is not driven.
 - A read of ``apply_pending`` whose third byte is taken on the third clk_ring
   edge after the acknowledge edge is not judged.
-- One mutant survives: the decimator's pair register loading the sequence
-  bit a cycle late, which changes only beam 7 of the sample before a new
-  sample zero and is believed invisible at the ports.
 - A clk_h bypass that does not follow clk_f in test mode is not visible at
   the ports, since the envelope is not defined there. The scan check on the
   netlist catches it (bad input ``scan_clk_h_bypass`` in the checks notes):
