@@ -275,7 +275,7 @@ File                             Corner       Use at the top
 ``rxcorr_fast.lib``              FF           hold
 ``rxcorr_typical.lib``           TT           sign-off's typical checks
 ``rxcorr_MODE_CORNER.sdc``       each         the slice's constraints, func
-                                              or shift, without the helper
+                                              or shift, with plain port delays
 ``rxcorr_func_CORNER_model.sdc`` each         the same constraints on the
                                               model's ports
 ================================ ============ ==============================
@@ -319,7 +319,7 @@ Stand-alone SDC
 ~~~~~~~~~~~~~~~
 
 The mode SDCs take their port budgets from the mean clock arrival through
-sign-off's helper, which the top cannot run. ``scripts/handoff_sdc.tcl``
+sign-off's SDC procedures, which the top cannot run. ``scripts/handoff_sdc.tcl``
 reads the mode SDC on the routed layout in sign-off's timer, one mode and
 corner a session, and writes it out with the port delays as plain numbers.
 Clocks, case analysis, uncertainty, derates, drivers, loads and every

@@ -54,7 +54,7 @@ proc sdc_commands {path} {
 }
 
 # MEAN ARRIVALS
-# The helper names a register near the mean arrival. Its clock pin is reached
+# at_mean_arrival names a register near the mean arrival. Its clock pin is reached
 # late (max) and early (min) at this corner, derates included. A divided
 # clock also has an insertion of its own, its arrival where it is declared.
 proc rise_arrival {pin side} {
