@@ -85,6 +85,40 @@ log and the judge (``latency_report.txt``)::
     build/rxcorr/handoff/latency/divider.log: excess latency 184 clk_f cycles (line:latency 1:184 2:184 3:184 4:184 5:184 6:184)
     LATENCY CHECK PASS: 184 clk_f cycles in every run, at most 400
 
+Timing models
+-------------
+
+``make check-views`` on the run 13 layout times every port group flat with
+the mode SDC, flat with the stand-alone SDC, flat without the reconvergence
+credit that the model cannot carry, and through the model in a top of its
+own, at SS, FF and TT. The stand-alone SDC agrees with the mode SDC within
+0.01 ps everywhere, and each model with flat timing without the credit
+within 0.91 ps, against a tolerance of 5 ps. Functional mode at SS and FF
+(ps)::
+
+    Functional mode, slow (SS), worst slack in ps
+    group     check    mode SDC   hand-off  no credit      model model-flat
+    adc       setup     1614.30    1614.30    1593.97    1594.25    +0.28
+    adc       hold        66.74      66.74      46.40      46.37    -0.03
+    div_sync  setup      247.25     247.25     247.25     247.35    +0.10
+    envelope  setup     1410.31    1410.31    1389.98    1390.37    +0.39
+    ring_in   hold        52.63      52.63      52.63      51.99    -0.64
+    scan_in   setup      239.85     239.85     239.85     240.16    +0.31
+
+    Functional mode, fast (FF), worst slack in ps
+    group     check    mode SDC   hand-off  no credit      model model-flat
+    adc       hold        23.14      23.14      11.93      11.84    -0.09
+    firing    hold        31.44      31.44      20.24      20.18    -0.06
+    div_sync  hold        21.84      21.84      21.84      21.70    -0.14
+    ring_in   hold        13.64      13.64      13.64      13.31    -0.33
+
+    VIEWS CHECK PASS: slow, fast, typical; stand-alone SDC within 0.01 ps of the mode SDC, models within 0.91 ps of flat timing without credit (tolerance 5 ps)
+
+The bounds on the reset inputs read 169 to 265 ps better through the model,
+because its arcs hold the synchronizers' clock latency that the SDC's bound
+leaves out. They are printed and not judged. The bad case, a slow model with
+the ``div_sync`` setup arc scaled by 1.2, is refused by 18.8 ps.
+
 Not checked
 -----------
 
