@@ -43,4 +43,24 @@ Die area                          32,690 um2          32,690 um2
 Run 15: the release commit
 --------------------------
 
-The release run on commit 851d4a7 is recorded below once it has ended.
+Release 1.0 is commit 851d4a7. Its clean run took 67 minutes for
+``make signoff`` and 1.5 minutes for ``make handoff``, both with exit status
+0::
+
+    PASS  drc          3 of 3 items passed, 2144 s
+    PASS  ir           2 of 2 items passed, 2159 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rxcorr-final: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CHECKS PASS: mutant_95.patch, feed cone queue compare reach
+    VIEWS CHECK PASS: slow, fast, typical; stand-alone SDC within 0.01 ps of the mode SDC, models within 0.91 ps of flat timing without credit (tolerance 5 ps)
+
+Sign-off's figures again equal run 13's, apart from the bench's simulation
+time. The own checks passed as in run 14, and run 15 adds the mutant proof
+and its case, which showed the late and the leaking sequence bit. The
+hand-off folder holds the GDS, the abstract, Liberty at SS, FF and TT, the
+netlist and SPEF, the stand-alone SDC of both modes at three corners with the
+models' boundary SDC, the pin order, the crossing-skew tables and report,
+and the latency logs and report.
+
+Not checked in these runs: DRC beyond the 69 windows that sign-off draws,
+and any top-level use of the views.

@@ -60,3 +60,13 @@ taps included. Each run has a record of its own, titled by its number.
 |     |                   | PASS,   |             |           | shift FF|           | IR 2.34% |     |
 |     |                   | recorded|             |           |         |           |          |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 14  | 86b406d           | clean   | +59.5       | 0         | +9.9 FF,| 0         | 0 beyond | 54% |
+|     | (commit 48e3e72)  | clone:  | (sign-off)  |           | +7.8    |           | stock;   |     |
+|     |                   | PASS,   |             |           | shift FF|           | IR 2.34% |     |
+|     |                   | release |             |           |         |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 15  | 86b406d           | release | +59.5       | 0         | +9.9 FF,| 0         | 0 beyond | 54% |
+|     | (commit 851d4a7,  | 1.0:    | (sign-off)  |           | +7.8    |           | stock;   |     |
+|     | release 1.0)      | PASS,   |             |           | shift FF|           | IR 2.34% |     |
+|     |                   | handoff |             |           |         |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
