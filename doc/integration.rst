@@ -4,9 +4,9 @@ rxcorr integration notes
 The SoC places sixteen copies of ``rxcorr`` side by side, each beamforming
 its own eight-element sub-aperture. These notes give what the top needs to
 place, feed, clock, reset, chain and time them. The ports and registers are
-specified in the interface specification (doc/interface.rst), and the hand-off
-views are built by ``make handoff`` into ``build/rxcorr/handoff``. Figures
-name the run that gave them (runs/runs.rst).
+specified in the interface specification, and the hand-off views are built by
+``make handoff`` into ``build/rxcorr/handoff``. Figures name the run that gave
+them in the run records.
 
 Placing the slice
 -----------------
