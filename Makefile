@@ -325,7 +325,7 @@ ring16: $(RING_DIR)/bench.f
 ring16-case: $(RING_DIR)/bench.f
 	sh tests/cases/ring16_late_apply/run.sh $(call ring_sim,$<,+period_ns=$(PERIOD_NS))
 
-ci: bench place equivalence early layout-checks check-floorplan check-floorplan-case ring16 ring16-case prove-mutant
+ci: bench place equivalence early layout-checks check-floorplan check-floorplan-case ring16 ring16-case
 
 # The floorplan check must refuse a pin on the wrong side, an outline that
 # is not the frozen one and a failed grid via.

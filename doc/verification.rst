@@ -398,7 +398,11 @@ including resets shorter than the specification's least lengths.
 
 The times are from one run of the target on a shared machine, with the feed
 checks beside the others (4 minutes 16 seconds in all, and 2 minutes in an
-earlier run). A step is half a clk_f cycle.
+earlier run). A step is half a clk_f cycle. The producers' witness (feed
+reach) varied most: 21 s and 82 s in two runs of the target, and over
+14 minutes in a CI trial, where sby's 900 s limit would have failed it. The
+proof therefore runs in ``make signoff`` and not in CI, and a witness search
+by bounded model checking would be the steadier engine for it.
 
 The stream rules are asserted on the producers and assumed at the decimator.
 They hold from the cycle after the first clk_f edge that takes ``rst_f`` once
