@@ -171,6 +171,10 @@ Registers
 +-----------+-------+--------+------------------------------------------+---------+
 | 0x81      | 2:0   | rw     | accumulator shift                        | none    |
 +-----------+-------+--------+------------------------------------------+---------+
+| 0x82      | 7:0   | rw     | channel mute, bit c for channel c        | 0 at    |
+|           |       |        | (release 1.1; reads 0 in release 1.0)    | ring    |
+|           |       |        |                                          | release |
++-----------+-------+--------+------------------------------------------+---------+
 | 0xC0      | 0     | r      | apply_pending                            | 0       |
 +-----------+-------+--------+------------------------------------------+---------+
 | 0xC0      | 1     | r      | write_refused (sticky)                   | 0       |
@@ -195,10 +199,46 @@ quarter samples (0 to 507). An integer part of 127 is taken as 126 when it is
 loaded. Entries of beams at or above BEAMS read 0 and ignore writes. Every
 other address reads 0 and ignores writes.
 
-The staging registers (0x00 to 0x81) are not reset by either reset, so they
+The staging registers 0x00 to 0x81 are not reset by either reset, so they
 are unknown after power-up. The host writes all of them before the first
 apply. The active set that the core uses is reset by the core reset to delays
-0, weights 0 and shift 3.
+0, weights 0 and shift 3, and in release 1.1 to an empty mute mask.
+
+Channel mute
+------------
+
+Release 1.1 adds the channel mute register at 0x82. Bit c set takes ADC
+channel c out of every beam of the slice. All eight channels have a bit,
+whatever ``BEAMS`` is. The mask is part of the staging set, so it is written,
+refused while an apply is pending and applied at the next accepted
+``fire_start`` exactly like the delays, weights and shift.
+
+- Unlike the other staging registers, the mute staging register is cleared by
+  the ring reset, on the first clk_ring rising edge after the ring leaves
+  reset (the third after ``ring_rst_n`` rises). It is not cleared while the
+  reset is asserted, because the core can still load the staged set in the
+  cancel window (see Resets). By the clear the core holds the cancelled
+  request, and no write can come before it, so a firing loads the whole staged
+  set, mask included, or nothing. The active mask is cleared by the core reset.
+- Release 1.0 reads 0x82 as 0 and ignores writes to it, so a host written for
+  release 1.0 may write it. Release 1.1 changes what such a write does: the
+  channels whose bits it sets are muted at the next apply. A host that never
+  writes 0x82 sees exactly the behaviour of release 1.0 from its first ring
+  reset on.
+- The beamformer applies the mask. From the frame that carries the tag of the
+  loading firing, it reads each muted channel as zero in every beam. This
+  holds for stored samples from before sample zero too.
+- Results computed before that frame still carry the old mask: the
+  beamformer's interpolation takes the partial sums of the frame before, and
+  the correlator and the decimator filter keep up to 66 samples of history.
+  In the line whose A firing loads a new mask, depths 0 to 33 can therefore
+  differ from a line run with the new mask throughout, and depths 34 to 511
+  cannot. Where every changed channel has a delay fraction of 0 in the beam,
+  the last depth that can differ is 32. The reference model follows this bit
+  for bit, since it applies the mask at the same place as the delays.
+- A line whose two firings load different masks (``apply_on_second``) adds
+  the A firing's words, taken with the first mask, to the B firing's, taken
+  with the second.
 
 The 0xC0 flags live in the clk_ring domain and clear on the ring reset. The
 0xC1 flags are set in the core and read through two-register synchronizers, so
@@ -309,8 +349,10 @@ Resets
 |            | or more after    |                                  |                             |
 |            | the rise         |                                  |                             |
 +------------+------------------+----------------------------------+-----------------------------+
-| ring_rst_n | 8 clk_ring       | ring control and flags; a pending| staging; the core           |
-|            | cycles low       | apply is cancelled               |                             |
+| ring_rst_n | 8 clk_ring       | ring control and flags; a pending| staging other than 0x82;    |
+|            | cycles low       | apply is cancelled; the mute     | the core                    |
+|            |                  | staging register (release 1.1),  |                             |
+|            |                  | after the release                |                             |
 +------------+------------------+----------------------------------+-----------------------------+
 
 - The core leaves reset 30 clk_f cycles after the clk_f edge that registers
@@ -332,7 +374,8 @@ Resets
   both resets are asserted together, the core side sees the ring reset through
   its own synchronizer, sets its toggle to 0, and the ring side follows, so
   the pair settles within the least ring reset length.
-- The ring reset leaves the staging registers alone. The ring side takes
+- The ring reset leaves the staging registers alone, except for the mute
+  register of release 1.1 (see Channel mute). The ring side takes
   back its request on the third clk_ring edge after ``ring_rst_n`` falls, and
   the core's two-register synchronizer holds the cancelled request from the
   third clk_q edge after that. A ``fire_start`` sampled before then, with an

@@ -184,6 +184,14 @@ carrier is f times 22.5 degrees, so the rotation and the interpolation together
 make a delay of D + f/4 samples. Frames from the tag's frame on use the delays
 loaded at the tag.
 
+Release 1.1 adds a channel mute mask to the active set. It is loaded at the
+tag with the delays, and from the tag's frame on a muted channel is read as
+zero in every beam, so it enters no partial sum. The mute is decoded into the
+registered field select of step 1, which keeps it off the partial-sum path.
+The interpolation's previous partial sums and the later units' histories
+still carry the old mask for the first depths of the line (interface
+specification, Channel mute).
+
 The beamformer gives the correlator one real sample per clk_f cycle: in slot
 2b the I and in slot 2b+1 the Q of beam b.
 
@@ -286,7 +294,9 @@ addresses and the apply handshake are given in the interface specification.
 Writes go to staging registers in the clk_ring domain. An apply hands the
 staging set to clk_q by a toggle handshake through two-register synchronizers,
 and the active set is loaded at the next accepted ``fire_start``, of either
-sequence. From there each unit copies its part at the tag.
+sequence. From there each unit copies its part at the tag. Release 1.1 adds
+the channel mute register (0x82) to the staging set, the only staging register
+that the ring reset clears.
 
 Reference model
 ~~~~~~~~~~~~~~~
