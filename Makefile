@@ -25,7 +25,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: handoff views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: eco-src eco-sim eco-bench handoff views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -284,14 +284,15 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Every run of the bench in the simulator, with the period that sign-off adds.
+DESIGN_JSON ?= design.json
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 SEED ?= 1
 
 sim:
 	@mkdir -p $(BUILD)/sim
-	@python3 -c 'import json; b = json.load(open("design.json")); print("\n".join(b["bench"]["files"] + b["files"]))' > $(BUILD)/bench.f
+	@python3 -c 'import json; b = json.load(open("$(DESIGN_JSON)")); print("\n".join(b["bench"]["files"] + b["files"]))' > $(BUILD)/bench.f
 	@for run in $(BENCH_RUNS); do \
 	  log=$(BUILD)/sim/$$(echo $$run | tr -c 'A-Za-z0-9\n' _).log; \
 	  $(call simulate,$$(echo $$run | tr , ' ') +period_ns=$(PERIOD_NS)) > $$log 2>&1; status=$$?; \
@@ -346,5 +347,38 @@ prove-mutant:
 prove-mutant-case:
 	sh $(MUTANT_CASE)/run.sh
 
+# RELEASE 1.1: CHANNEL MUTE AS AN ECO
+# Release 1.1 is built as an ECO on release 1.0's routed database. Its RTL,
+# model and bench changes are patches in eco/, applied to a copy in the build
+# folder, so that rtl/, model/ and tb/ still build release 1.0.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := design.json $(RTL_FILES) model/rxcorr_model.sv $(sort $(wildcard tb/*.sv tb/models/*.sv))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_CONFIG := signoff/rxcorr_eco.toml
+
+$(ECO)/src.stamp: FORCE
+	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES) scripts/eco/design.py,)
+
+$(ECO_SRC)/design.json: $(ECO)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	python3 scripts/eco/design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@.new
+	mv $@.new $@
+
+eco-src: $(ECO_SRC)/design.json
+
+# Every bench run on the patched copy, in the simulator.
+eco-sim: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory sim BUILD=$(ECO) DESIGN_JSON=$(ECO_SRC)/design.json
+
+eco-bench: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage
+
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO)
