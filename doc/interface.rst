@@ -211,7 +211,8 @@ Release 1.1 adds the channel mute register at 0x82. Bit c set takes ADC
 channel c out of every beam of the slice. All eight channels have a bit,
 whatever ``BEAMS`` is. The mask is part of the staging set, so it is written,
 refused while an apply is pending and applied at the next accepted
-``fire_start`` exactly like the delays, weights and shift.
+``fire_start`` exactly like the delays, weights and shift. A read of 0x82
+returns the staged mask, not the active one.
 
 - Unlike the other staging registers, the mute staging register is cleared by
   the ring reset, on the first clk_ring rising edge after the ring leaves
@@ -219,26 +220,36 @@ refused while an apply is pending and applied at the next accepted
   reset is asserted, because the core can still load the staged set in the
   cancel window (see Resets). By the clear the core holds the cancelled
   request, and no write can come before it, so a firing loads the whole staged
-  set, mask included, or nothing. The active mask is cleared by the core reset.
+  set, mask included, or nothing.
+- The active mask is cleared by the core reset only. After a ring reset alone
+  the active mask stays in force while 0x82 reads 0, and the next apply loads
+  an empty mask unless the host writes 0x82 again. The host therefore rewrites
+  0x82 after every ring reset, before it applies.
 - Release 1.0 reads 0x82 as 0 and ignores writes to it, so a host written for
   release 1.0 may write it. Release 1.1 changes what such a write does: the
   channels whose bits it sets are muted at the next apply. A host that never
   writes 0x82 sees exactly the behaviour of release 1.0 from its first ring
-  reset on.
+  reset on. A host that probes 0x82 to tell the releases apart writes 0 to it
+  before its next apply.
 - The beamformer applies the mask. From the frame that carries the tag of the
   loading firing, it reads each muted channel as zero in every beam. This
   holds for stored samples from before sample zero too.
-- Results computed before that frame still carry the old mask: the
+- Results computed before that frame still carry the old mask. The
   beamformer's interpolation takes the partial sums of the frame before, and
   the correlator and the decimator filter keep up to 66 samples of history.
-  In the line whose A firing loads a new mask, depths 0 to 33 can therefore
-  differ from a line run with the new mask throughout, and depths 34 to 511
-  cannot. Where every changed channel has a delay fraction of 0 in the beam,
-  the last depth that can differ is 32. The reference model follows this bit
-  for bit, since it applies the mask at the same place as the delays.
-- A line whose two firings load different masks (``apply_on_second``) adds
-  the A firing's words, taken with the first mask, to the B firing's, taken
-  with the second.
+  In the line whose A firing loads a new mask, with firings at least 1,024
+  samples apart, depths 0 to 33 can therefore differ from a line run with the
+  new set throughout, and depths 34 to 511 cannot. Where every changed channel
+  had a delay fraction of 0 in the beam in the set in force before sample
+  zero, the last depth that can differ is 32. The reference model follows
+  this bit for bit, since it applies the mask at the same place as the
+  delays.
+- A line whose B firing loads a set (``apply_on_second``) adds the A
+  firing's words, taken with the old mask, to the B firing's, which carry
+  the new mask from depth 34 on and both masks below.
+- When a ``fire_start`` meets the cancel window of a ring reset (see Resets),
+  the host cannot tell from the registers which mask is active. It applies
+  again before the next line whose image it keeps.
 
 The 0xC0 flags live in the clk_ring domain and clear on the ring reset. The
 0xC1 flags are set in the core and read through two-register synchronizers, so
@@ -381,7 +392,9 @@ Resets
   third clk_q edge after that. A ``fire_start`` sampled before then, with an
   apply pending, either loads the whole staged set or loads nothing and keeps
   the previous set; it never loads part of it. From then on it loads
-  nothing. A staging write can only come after the ring reset ends, by which
+  nothing. When the apply header was taken at least four clk_q edges before,
+  a ``fire_start`` sampled before the third clk_ring edge after the fall
+  loads the whole staged set, and in release 1.1 the staged mask with it. A staging write can only come after the ring reset ends, by which
   time the core holds the cancelled request.
 - A core reset in mid-line drops the line: no output comes from firings begun
   before it, and the first B firing after it is an orphan.
