@@ -10,9 +10,12 @@ CHECK_DEF ?= $(BUILD)/6_final.def
 CHECK_SPEF ?= $(BUILD)/6_final.spef
 CHECK_CELLS := build/checks/cells
 CHECK_MACROS := $(sort $(wildcard tb/models/fake*.sv))
+CHECK_BENCH ?= model/rxcorr_model.sv tb/rxcorr_stimulus_pkg.sv tb/tb_rxcorr.sv
+CHECK_CHAINS ?=
+CHECK_FLOORPLAN ?=
 CHECK_SDC_func := constraints/rxcorr_func.sdc
 CHECK_SDC_shift := constraints/rxcorr_shift.sdc
-CHECK_CASES := scan_gated_chain scan_clk_h_bypass reset_unknown_valid clock_crossing_skew layout_slvt_share latency_offsets \
+CHECK_CASES := scan_gated_chain scan_chain_table scan_clk_h_bypass reset_unknown_valid clock_crossing_skew layout_slvt_share latency_offsets \
 	abstract_m7 pin_order_swap
 
 .PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-cases
@@ -26,7 +29,8 @@ $(CHECK_CELLS)/cells.f: scripts/checks/cell_models.sh
 # SCAN SHIFT
 check-scan: $(CHECK_CELLS)/cells.f
 	@mkdir -p $(CHECK_DIR)
-	python3 scripts/checks/scan_chains.py $(CHECK_NETLIST) --plusargs $(CHECK_DIR)/scan.plusargs
+	python3 scripts/checks/scan_chains.py $(CHECK_NETLIST) --plusargs $(CHECK_DIR)/scan.plusargs \
+		$(if $(CHECK_CHAINS),--lengths $(CHECK_CHAINS))
 	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(CHECK_MACROS) $(CHECK_NETLIST) scripts/checks/scan_tb.sv; } \
 		> $(CHECK_DIR)/scan.f
 	$(call check_sim,$(CHECK_DIR)/scan.f,scan_tb,$(CHECK_DIR)/scan.log,$$(cat $(CHECK_DIR)/scan.plusargs)) \
@@ -70,7 +74,8 @@ check-clocks:
 # The floorplan script judges the outline, utilization, pin sides and the M7 reservation.
 check-layout:
 	python3 scripts/checks/cell_share.py $(CHECK_DEF); share=$$?; \
-	tclsh scripts/check_floorplan.tcl $(CHECK_DEF) -only outline,utilization,pins,reservation; plan=$$?; \
+	tclsh scripts/check_floorplan.tcl $(CHECK_DEF) $(if $(CHECK_FLOORPLAN),-floorplan $(CHECK_FLOORPLAN)) \
+		-only outline,utilization,pins,reservation; plan=$$?; \
 	test $$share -eq 0 && test $$plan -eq 0
 
 # LATENCY AT TWO RESET-TO-DIV_SYNC OFFSETS
@@ -83,7 +88,7 @@ check-latency: $(CHECK_CELLS)/cells.f
 	rm -rf $(LATENCY_DIR)
 	mkdir -p $(LATENCY_DIR)/obj
 	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(CHECK_MACROS) $(CHECK_NETLIST) \
-		model/rxcorr_model.sv tb/rxcorr_stimulus_pkg.sv tb/tb_rxcorr.sv; } > $(LATENCY_DIR)/bench.f
+		$(CHECK_BENCH); } > $(LATENCY_DIR)/bench.f
 	$(call check_sim_build,$(LATENCY_DIR)/bench.f,tb_rxcorr,$(LATENCY_DIR)/obj) \
 		|| { tail -20 $(LATENCY_DIR)/obj/build.log; exit 1; }
 	$(call check_sim_run,$(LATENCY_DIR)/obj,tb_rxcorr,11,+test=workload,$(LATENCY_DIR)/workload.log) & \

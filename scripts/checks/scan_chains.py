@@ -60,7 +60,21 @@ def main():
     parser.add_argument("--top", default="rxcorr")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--plusargs", required=True)
+    parser.add_argument("--lengths", help="table of the expected length of each chain")
     args = parser.parse_args()
+
+    expected = {}
+    if args.lengths:
+        with open(args.lengths) as handle:
+            for line in handle:
+                fields = line.split()
+                if not fields or fields[0].startswith("#"):
+                    continue
+                if len(fields) != 2:
+                    raise SystemExit("scan_chains: unreadable line in %s: %s" % (args.lengths, line.strip()))
+                expected[int(fields[0])] = int(fields[1])
+        if sorted(expected) != list(range(args.chains)):
+            raise SystemExit("scan_chains: %s does not list chains 0 to %d" % (args.lengths, args.chains - 1))
 
     netlist = Netlist(args.netlist, args.top)
     scan_flops = [i.name for i in netlist.instances if SCAN_FLOP.match(i.cell)]
@@ -82,6 +96,8 @@ def main():
             errors.append("chain %d: scan_out is wired to scan_in with no scan flop" % index)
         chained.update(flops)
         lengths.append(len(flops))
+        if expected and expected[index] != len(flops):
+            errors.append("chain %d: %d flops, the table gives %d" % (index, len(flops), expected[index]))
         plusargs += ["+length%d=%d" % (index, len(flops)), "+invert%d=%d" % (index, inverted)]
         print("%5d  %6d  %8s" % (index, len(flops), "yes" if inverted else "no"))
 
