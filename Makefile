@@ -1,5 +1,6 @@
 TOP := rxcorr
 BUILD := build/$(TOP)
+RELEASE := $(BUILD)
 THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_SDC_DIR := /opt/signoff
@@ -11,7 +12,9 @@ SHIFT_SDC := constraints/rxcorr_shift.sdc
 # The view scripts only read the final layout, so they are kept out of the
 # stage stamps.
 VIEW_SCRIPTS := flow/views.tcl flow/abstract.tcl
-FLOW_SCRIPTS := $(filter-out $(VIEW_SCRIPTS),$(wildcard flow/*.tcl)) flow/gds.py
+# The ECO stages of release 1.1 are kept out of release 1.0's stamps too.
+ECO_SCRIPTS := $(wildcard flow/eco_*.tcl)
+FLOW_SCRIPTS := $(filter-out $(VIEW_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/*.tcl)) flow/gds.py
 
 MACROS := fakeram7_2048x39 fakeregfile_128x64 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64 fakeram_32x46
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -25,7 +28,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: eco-src eco-sim eco-bench handoff views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: eco eco-src eco-sim eco-bench eco-bench-ci eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff-views handoff views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -212,14 +215,26 @@ HANDOFF_VIEWS := $(BUILD)/rxcorr.lef $(VIEW_LIBS) $(BUILD)/pin_order.tsv $(HANDO
 # The clock and latency checks take minutes, so the hand-off takes their
 # results where they are current for the final layout and runs them where
 # they are missing or older.
-handoff: $(BUILD)/6_final.gds $(BUILD)/rxcorr_lef.passed $(HANDOFF_VIEWS)
+# Release 1.1's views come from the ECO database, release 1.0's with
+# HANDOFF_RELEASE=1.0.
+HANDOFF_RELEASE ?= 1.1
+
+ifeq ($(HANDOFF_RELEASE),1.0)
+handoff: handoff-views
+else
+handoff: eco
+	$(MAKE) --no-print-directory $(ECO_MAKE_FLAGS) handoff-views
+endif
+
+handoff-views: $(BUILD)/6_final.gds $(BUILD)/rxcorr_lef.passed $(HANDOFF_VIEWS)
 	@test -f $(CLOCK_DIR)/layout.txt \
 	  && test "$$(cat $(CLOCK_DIR)/layout.txt)" = "$(BUILD)/6_final.def $(BUILD)/6_final.spef" \
 	  && test $(CLOCK_DIR)/layout.txt -nt $(BUILD)/6_final.def && test $(CLOCK_DIR)/layout.txt -nt $(BUILD)/6_final.spef \
-	  || $(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD=$(BUILD) THREADS=$(THREADS) check-clocks
+	  || $(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD=$(BUILD) CHECK_DIR=$(CHECK_DIR) THREADS=$(THREADS) check-clocks
 	@grep -qxF $(BUILD)/6_final.v $(LATENCY_DIR)/bench.f \
 	  && test $(LATENCY_DIR)/workload.log -nt $(BUILD)/6_final.v && test $(LATENCY_DIR)/divider.log -nt $(BUILD)/6_final.v \
-	  || $(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD=$(BUILD) THREADS=$(THREADS) check-latency
+	  || $(MAKE) --no-print-directory -f scripts/checks/checks.mk BUILD=$(BUILD) CHECK_DIR=$(CHECK_DIR) \
+	       CHECK_BENCH="$(CHECK_BENCH)" THREADS=$(THREADS) check-latency
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/latency
 	cp $(BUILD)/6_final.gds $(HANDOFF)/$(TOP).gds
@@ -274,10 +289,12 @@ check-floorplan: $(BUILD)/3_place.odb
 # or --release to the command.
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds
+signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds eco
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check-cases check-floorplan-case ring16 ring16-case prove-mutant prove-mutant-case || status=1; \
+	$(MAKE) -k checks check-cases check-floorplan-case ring16 ring16-case prove-mutant prove-mutant-case \
+	  CHECK_CHAINS=scripts/checks/scan_chains.tsv || status=1; \
 	$(MAKE) -k -j3 THREADS=1 check-views || status=1; \
+	$(MAKE) -k eco-signoff || status=1; \
 	exit $$status
 
 bench:
@@ -326,7 +343,7 @@ ring16: $(RING_DIR)/bench.f
 ring16-case: $(RING_DIR)/bench.f
 	sh tests/cases/ring16_late_apply/run.sh $(call ring_sim,$<,+period_ns=$(PERIOD_NS))
 
-ci: bench place equivalence early layout-checks check-floorplan check-floorplan-case ring16 ring16-case
+ci: bench eco-bench-ci place equivalence early layout-checks check-floorplan check-floorplan-case ring16 ring16-case
 
 # The floorplan check must refuse a pin on the wrong side, an outline that
 # is not the frozen one and a failed grid via.
@@ -373,12 +390,107 @@ $(ECO_SRC)/design.json: $(ECO)/src.stamp
 
 eco-src: $(ECO_SRC)/design.json
 
+# SYNTHESIS OF THE PATCHED RTL
+# Release 1.0's synthesis script and settings, on the patched copy.
+$(ECO)/synth.stamp: $(ECO_SRC)/design.json FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(MACROS))
+
+$(ECO)/1_synth.v: private BUILD := $(ECO)
+$(ECO)/1_synth.v: private RTL_FILES := $(ECO_RTL_FILES)
+$(ECO)/1_synth.v: $(ECO)/synth.stamp
+	$(synthesize)
+	$(count_cells)
+	@cat $(ECO)/synth_count.txt
+
+# NETLIST COMPARISON
+# Register by register, release synthesis against patched synthesis: the
+# changed endpoints, the new registers and the cones to copy.
+ECO_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)) \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(MACRO_LIBS)
+
+$(ECO)/eco_patch.tcl: $(RELEASE)/1_synth.v $(ECO)/1_synth.v scripts/eco/netlist_diff.py
+	python3 scripts/eco/netlist_diff.py $(RELEASE)/1_synth.v $(ECO)/1_synth.v $(addprefix --lib ,$(ECO_LIBS)) \
+	  --patch $@.new --report $(ECO)/eco_diff.rpt
+	mv $@.new $@
+
+# ECO STAGES
+# Placement of the change on the locked release cells, then routing of the
+# changed nets; the release's finishing stage fills and writes the result.
+$(ECO)/place.stamp: $(RELEASE)/6_final.odb $(ECO)/eco_patch.tcl FORCE
+	$(call stamp,$(RELEASE)/6_final.odb $(RELEASE)/6_final.spef $(RELEASE)/6_final.rpt $(ECO)/eco_patch.tcl \
+	  $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SCRIPTS) flow/eco_common.tcl flow/eco_place.tcl,)
+
+$(ECO)/7_1_eco_place.odb: private BUILD := $(ECO)
+$(ECO)/7_1_eco_place.odb: $(ECO)/place.stamp
+	ECO_PATCH=$(ECO)/eco_patch.tcl IN_SPEF=$(RELEASE)/6_final.spef RELEASE_REPORT=$(RELEASE)/6_final.rpt \
+	  $(call layout,flow/eco_place.tcl,7_1_eco_place,$(RELEASE)/6_final.odb)
+	@cat $(ECO)/7_1_eco_place.rpt | head -30
+
+eco-place: $(ECO)/7_1_eco_place.odb
+
+$(ECO)/route.stamp: $(ECO)/7_1_eco_place.odb FORCE
+	$(call stamp,$(ECO)/7_1_eco_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SCRIPTS) flow/eco_common.tcl flow/eco_route.tcl,)
+
+$(ECO)/7_2_eco_route.odb: private BUILD := $(ECO)
+$(ECO)/7_2_eco_route.odb: $(ECO)/route.stamp
+	$(call layout,flow/eco_route.tcl,7_2_eco_route,$(ECO)/7_1_eco_place.odb)
+
+# Setup and hold at every endpoint once more, on extracted wires.
+$(ECO)/repair.stamp: $(ECO)/7_2_eco_route.odb FORCE
+	$(call stamp,$(ECO)/7_2_eco_route.odb $(ECO)/7_2_eco_route.spef $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SCRIPTS) \
+	  flow/eco_common.tcl flow/eco_repair.tcl,)
+
+$(ECO)/7_3_eco_repair.odb: private BUILD := $(ECO)
+$(ECO)/7_3_eco_repair.odb: $(ECO)/repair.stamp
+	IN_SPEF=$(ECO)/7_2_eco_route.spef RELEASE_REPORT=$(RELEASE)/6_final.rpt RELEASE_ENDPOINTS=$(ECO)/7_0_release_endpoints.tsv \
+	  $(call layout,flow/eco_repair.tcl,7_3_eco_repair,$(ECO)/7_2_eco_route.odb)
+	@head -3 $(ECO)/7_3_eco_repair.rpt
+
+$(ECO)/finish.stamp: $(ECO)/7_3_eco_repair.odb FORCE
+	$(call stamp,$(ECO)/7_3_eco_repair.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SCRIPTS),)
+
+$(ECO)/6_final.odb: private BUILD := $(ECO)
+$(ECO)/6_final.odb: $(ECO)/finish.stamp
+	$(call layout,flow/finish.tcl,6_final,$(ECO)/7_3_eco_repair.odb)
+
+$(ECO)/6_final.gds: $(ECO)/6_final.odb flow/gds.py
+	python3 flow/gds.py --def $(ECO)/6_final.def --out $@ --top $(TOP) --platform $(PLATFORM_DIR)
+
+eco: $(ECO)/6_final.gds
+
+# SIGN-OFF OF RELEASE 1.1
+# The release targets run on the ECO database in a make of their own, which
+# takes the ECO's final database as made.
+ECO_MAKE_FLAGS = -o $(ECO)/6_final.odb -o $(ECO)/6_final.gds BUILD=$(ECO) RTL_FILES="$(ECO_RTL_FILES)" \
+	CHECK_DIR=$(ECO)/checks CHECK_CHAINS=eco/scan_chains.tsv CHECK_FLOORPLAN=$(RELEASE)/2_floorplan.def \
+	CHECK_BENCH="$(addprefix $(ECO_SRC)/,model/rxcorr_model.sv tb/rxcorr_stimulus_pkg.sv tb/tb_rxcorr.sv)"
+
+eco-equivalence: $(ECO)/6_final.gds
+	$(MAKE) --no-print-directory $(ECO_MAKE_FLAGS) EQ_STAGE=6_final equivalence
+
+eco-checks: $(ECO)/6_final.gds
+	$(MAKE) --no-print-directory -k $(ECO_MAKE_FLAGS) checks
+
+eco-check-views: $(ECO)/6_final.gds
+	$(MAKE) --no-print-directory -k -j3 $(ECO_MAKE_FLAGS) THREADS=1 check-views
+
+# The frozen table's list of removed gates must be the one this ECO removed.
+eco-signoff: $(ECO)/1_synth.v $(ECO)/6_final.gds
+	status=0; python3 scripts/eco/frozen_except.py $(ECO)/7_1_eco_place.rpt $(ECO_CONFIG) --check || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k eco-equivalence eco-checks || status=1; \
+	$(MAKE) -k eco-check-views || status=1; \
+	exit $$status
+
 # Every bench run on the patched copy, in the simulator.
 eco-sim: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory sim BUILD=$(ECO) DESIGN_JSON=$(ECO_SRC)/design.json
 
 eco-bench: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage
+
+eco-bench-ci: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench
 
 clean:
 	rm -rf $(BUILD) $(ECO)
