@@ -67,3 +67,6 @@ simulate = poppy sim -f $(BUILD)/bench.f --top $(BENCH_TOP) --seed $(SEED) $(1)
 # cores busy, with the compiler beside it.
 ring_sim = poppy sim -f $(1) --top tb_ring16 --seed 1 --threads $(RING_THREADS) \
 	--build-threads $(RING_THREADS) $(2)
+
+# $(1) plusargs; the case adds its own file list.
+case_sim = poppy sim --top $(BENCH_TOP) --seed 1 $(1)
