@@ -28,7 +28,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: eco eco-src eco-sim eco-bench eco-bench-ci eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff-views handoff views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: eco eco-src eco-sim eco-bench eco-bench-ci eco-bench-case eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff-views handoff views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -491,6 +491,11 @@ eco-bench: $(ECO_SRC)/design.json
 
 eco-bench-ci: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench
+
+# The mute run must fail on two faults planted in the patched RTL: a staging
+# clear at the reset's assertion and a mask taken before the tag's frame.
+eco-bench-case: $(ECO_SRC)/design.json
+	sh tests/cases/mute_rtl_faults/run.sh $(ECO_SRC) $(call case_sim,+period_ns=$(PERIOD_NS))
 
 clean:
 	rm -rf $(BUILD) $(ECO)

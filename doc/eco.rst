@@ -1,0 +1,139 @@
+rxcorr release 1.1 ECO
+======================
+
+Release 1.1 adds the channel mute register (interface specification, Channel
+mute) to the frozen release 1.0. We build it the way a late change to a
+released block is built: as a functional ECO on release 1.0's routed
+database, with every release cell kept where it is. ``rtl/``, the
+constraints, the flow's stages, the floorplan and the grid stay as release
+1.0 has them, so ``make`` still rebuilds release 1.0's routed database bit for
+bit.
+
+Sources
+-------
+
+The RTL, reference model and testbench changes are patches in ``eco/``.
+``make eco-src`` copies ``rtl/``, ``model/``, ``tb/`` and ``design.json`` to
+``build/eco/src`` and applies every patch there. The ECO's sign-off
+configuration (``signoff/rxcorr_eco.toml``) reads that copy, and shares its
+macros, modes, crossings and scan settings with release 1.0's configuration
+through ``signoff/rxcorr_shared.toml``.
+
++----------------------+-----------------------------------------------------+
+| Patch                | Change                                              |
++======================+=====================================================+
+| ``eco/rtl.patch``    | mute staging register in the ring, active mask in   |
+|                      | the settings, mask copy and per-slot mute in the    |
+|                      | beamformer, folded into the registered field select |
++----------------------+-----------------------------------------------------+
+| ``eco/model.patch``  | mask in the model's active set, muted channels read |
+|                      | as zero in the beam sums                            |
++----------------------+-----------------------------------------------------+
+| ``eco/bench.patch``  | the ``apply`` run's reserved-address probe moved    |
+|                      | off 0x82, and the new ``mute`` run                  |
++----------------------+-----------------------------------------------------+
+
+Stages
+------
+
++-------------------------+------------------------------+--------------------------------+
+| Target                  | Script                       | Result in ``build/eco``        |
++=========================+==============================+================================+
+| synthesis               | release 1.0's synthesis      | ``1_synth.v``                  |
+|                         | script and settings          |                                |
++-------------------------+------------------------------+--------------------------------+
+| netlist comparison      | ``scripts/eco/               | ``eco_patch.tcl``,             |
+|                         | netlist_diff.py``            | ``eco_diff.rpt``               |
++-------------------------+------------------------------+--------------------------------+
+| ``eco-place``           | ``flow/eco_place.tcl``       | ``7_1_eco_place.odb``          |
++-------------------------+------------------------------+--------------------------------+
+| routing                 | ``flow/eco_route.tcl``       | ``7_2_eco_route.odb`` and SPEF |
++-------------------------+------------------------------+--------------------------------+
+| repair                  | ``flow/eco_repair.tcl``      | ``7_3_eco_repair.odb``         |
++-------------------------+------------------------------+--------------------------------+
+| ``eco``                 | release 1.0's finishing      | ``6_final.odb``, DEF, GDS,     |
+|                         | stage and GDS merge          | netlist, SPEF                  |
++-------------------------+------------------------------+--------------------------------+
+
+Each stage has a content stamp like the release's stages and reruns only
+when its inputs change. The ECO stages are left out of release 1.0's
+stamps.
+
+Netlist comparison
+~~~~~~~~~~~~~~~~~~
+
+Synthesis restructures logic far from a change, so the two netlists are
+compared by function, not by gates. Both are simulated with the same 4,096
+random words on every register output, macro output and input port, and an
+endpoint (a register or macro input pin, or an output port) changed when its
+words differ. Random words rarely reach a register that is read at one
+address, so an endpoint whose fan-in cone holds a new register counts as
+changed too. Equivalence of the final netlist with the patched synthesis,
+checked at sign-off, catches any endpoint that this misses.
+
+For each changed endpoint and each input of a new register, the patch holds
+the endpoint's fan-in cone from the patched netlist, down to registers,
+macros and input ports. Leaves that exist in the release are joined to the
+release's nets: a register's output pin, a macro pin, or the net behind an
+input port's buffers. Copied gates and nets get an ``eco`` prefix, since
+synthesis numbers them afresh. New registers keep their synthesized names,
+which equivalence matches.
+
+Placement
+~~~~~~~~~
+
+``flow/eco_place.tcl`` loads the release database with its extracted
+parasitics, removes the fill and applies the patch: the copied gates and new
+registers are created, the changed endpoints are moved to their new cones,
+and gates of the old cones that no longer drive anything are removed back to
+the first gate that still has a load. Each new cell starts at the mean
+position of the cells it connects to, and the detailed placer takes it to
+free sites while every release cell is locked. A release cell that moved
+stops the stage.
+
+- New registers are scan flops like the release's. Each takes the clock from
+  the nearest leaf buffer of the tree that clocks its peers, the release
+  registers on the same clock net in the patched netlist.
+- Each new register goes into a chain in front of the nearest chained flop,
+  preferring a flop on its own clock tree, since a scan hop between trees of
+  different latency is a hold path the release did not have. A chain takes
+  at most its share of the new registers, rounded up. The expected lengths
+  are in ``eco/scan_chains.tsv``, which the scan check compares.
+- Every net whose pins changed loses its wires and is routed again
+  globally. The other nets keep theirs.
+
+Repair
+~~~~~~
+
+The copied cones come without the release's fanout buffering, and a
+rerouted clock leaf moves the arrival at registers that did not change. The
+placement stage therefore repairs slew and capacitance, then setup and hold
+over the whole design on global-route estimates, and the repair stage does
+the same again on extracted wires after detailed routing. Release cells are
+kept untouched and locked through both, so the repairs add buffers and size
+only new cells.
+
+Hold is repaired to a floor taken from release 1.0's own flow report: the
+worst hold at the fast corner in each mode (10.5 ps functional, 7.5 ps
+shift, run 13). An endpoint may move, but not below what the release already
+had in its mode. Both stages report the endpoints whose setup or hold slack
+fell or rose by more than 1 ps against the release, on extracted wires.
+
+Routing
+~~~~~~~
+
+The router routes the changed nets on the release's wiring. It also moves
+neighbouring nets where it needs room, so the sign-off's count of rerouted
+nets is larger than the stage's count of changed nets. The clock trunks keep
+their cells and places, which the frozen check confirms.
+
+Frozen table
+------------
+
+The ECO's sign-off configuration compares the final layout with release
+1.0's final DEF and keeps the ports, pin shapes, pin order, outline,
+placement and clock tree. Its exceptions are the added flops, which are new
+sinks of the clock trees, and the removed gates of the old cones, which
+``scripts/eco/frozen_except.py`` writes from the placement stage's report.
+``make eco-signoff`` checks that the list is the one this ECO removed before
+it signs off.
