@@ -131,6 +131,25 @@ proc unlock_release {} {
   }
 }
 
+# Repairs may add buffers and size new cells, but never size or move a
+# release cell: those are kept untouched and locked while the repairs run,
+# since the slew repair otherwise shifts a driver to make room.
+proc with_release_untouched {script} {
+  global block release_cells
+  set free {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $release_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      lappend free [$inst getName]
+    }
+  }
+  set cells [get_cells $free]
+  set_dont_touch $cells
+  lock_release
+  uplevel 1 $script
+  unlock_release
+  unset_dont_touch $cells
+}
+
 proc release_state {} {
   global block
   set cells {}

@@ -54,15 +54,19 @@ proc patch_net {ref} {
       $iterm connect $net
     }
   } elseif {[regexp {^port:(.*)$} $ref -> port]} {
+    # Past the port's buffer, and any hold buffers after it, to the first
+    # net that logic reads.
     set net [port_net $port]
-    set buffers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-        lappend buffers [$iterm getInst]
+    while {[llength [$net getITerms]] == 1} {
+      set load [lindex [$net getITerms] 0]
+      set inst [$load getInst]
+      if {![$load isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        break
       }
+      set net [[$inst findITerm Y] getNet]
     }
-    if {[llength $buffers] == 1 && [llength [$net getITerms]] == 1} {
-      set net [[[lindex $buffers 0] findITerm Y] getNet]
+    if {[$net getBTermCount] > 0} {
+      error "input port $port reaches no buffer"
     }
   } else {
     error "unknown net reference $ref"
@@ -443,10 +447,17 @@ estimate_parasitics -global_routing
 set after_edit [slack_lines]
 set floor [release_hold_floor $::env(RELEASE_REPORT)]
 set utilization [expr {100.0 * $flow(max_placed_util)}]
+# The copied cones come without the release's fanout buffering, so the
+# slew and capacitance limits are repaired first, and again after the hold
+# buffers.
 global_route -start_incremental
-repair_timing -setup -max_utilization $utilization
-with_hold_floor $floor {
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_utilization $utilization
+with_release_untouched {
+  repair_design -max_utilization $utilization
+  repair_timing -setup -max_utilization $utilization
+  with_hold_floor $floor {
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_utilization $utilization
+  }
+  repair_design -max_utilization $utilization
 }
 lock_release
 detailed_placement

@@ -24,9 +24,13 @@ set floor [release_hold_floor $::env(RELEASE_REPORT)]
 set utilization [expr {100.0 * $flow(max_placed_util)}]
 set_routing_layers -signal [join $flow(signal_layers) -] -clock [join $flow(clock_layers) -]
 set_global_routing_layer_adjustment [join $flow(signal_layers) -] 0.25
-repair_timing -setup -max_utilization $utilization
-with_hold_floor $floor {
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_utilization $utilization
+with_release_untouched {
+  repair_design -max_utilization $utilization
+  repair_timing -setup -max_utilization $utilization
+  with_hold_floor $floor {
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_utilization $utilization
+  }
+  repair_design -max_utilization $utilization
 }
 set after [slack_lines]
 set moved_after [moved_endpoint_lines $::env(RELEASE_ENDPOINTS)]

@@ -16,6 +16,23 @@ scheme = "qualified"
 from = ["u_ring.stage_mute*"]
 reason = "the mute mask is staged with the rest of the set and copied by clk_q only on the synchronized request"
 
+# ECO GOALS
+# From the netlist comparison (626 gates and 33 registers) and the first
+# placement stage's 1,431 nets with changed pins (run 16), with a tenth more
+# cells for repair buffers and half again of nets for neighbours that the
+# router moves.
+[[goal]]
+figure = "cells_added"
+max = 725
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2150
+
 # FROZEN RELEASE 1.0
 [frozen]
 start = "build/rxcorr/6_final.def"
