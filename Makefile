@@ -343,7 +343,7 @@ ring16: $(RING_DIR)/bench.f
 ring16-case: $(RING_DIR)/bench.f
 	sh tests/cases/ring16_late_apply/run.sh $(call ring_sim,$<,+period_ns=$(PERIOD_NS))
 
-ci: bench eco-bench-ci place equivalence early layout-checks check-floorplan check-floorplan-case ring16 ring16-case
+ci: bench eco-bench-ci eco-bench-case place equivalence early layout-checks check-floorplan check-floorplan-case ring16 ring16-case
 
 # The floorplan check must refuse a pin on the wrong side, an outline that
 # is not the frozen one and a failed grid via.
@@ -478,7 +478,7 @@ eco-check-views: $(ECO)/6_final.gds
 eco-signoff: $(ECO)/1_synth.v $(ECO)/6_final.gds
 	status=0; python3 scripts/eco/frozen_except.py $(ECO)/7_1_eco_place.rpt $(ECO_CONFIG) --check || status=1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco-equivalence eco-checks || status=1; \
+	$(MAKE) -k eco-equivalence eco-checks eco-bench-case || status=1; \
 	$(MAKE) -k eco-check-views || status=1; \
 	exit $$status
 
