@@ -57,11 +57,16 @@ The netlist then runs in the four-state simulator in shift mode
 its own pseudo-random stream, and the bit sent before clock edge k must
 appear on ``scan_out``, inverted where the chain inverts, after edge
 k + length - 1. The 96 bits after the first full pass are compared on
-every chain. The chain lengths are reported and not judged, since the
-floorplan check holds them to the balance target.
+every chain. With ``CHECK_CHAINS`` set, the traced lengths must also equal
+a table of the release: ``scripts/checks/scan_chains.tsv`` for release 1.0
+and ``eco/scan_chains.tsv`` for release 1.1, where the ECO put its 33 new
+registers into the chains. ``make signoff`` passes the table of each release.
 
 Bad input ``scan_gated_chain``: chain 6 is clocked through a clock gate
 whose test enable is tied low, so it never shifts.
+Bad input ``scan_chain_table``: the netlist of ``scan_gated_chain`` against a
+table that gives chain 5 one flop more, which the trace must refuse for
+chain 5 alone.
 Bad input ``scan_clk_h_bypass``: the final netlist with the clk_h bypass
 mux's test branch tied to 1, so that clk_h stops in test mode. The four
 chains that hold clk_h registers (4 to 7) shift unknown bits and the check
@@ -212,3 +217,15 @@ reader now takes every wire and every generated via cut.
 The ``env_beam`` register once had no reset, and this check found it unknown
 in every cycle of its window on an earlier layout. It now resets with the
 rest of the output stage (commit 74db2e4).
+
+Release 1.1
+-----------
+
+``make eco-checks`` runs the five checks on the ECO layout in ``build/eco``,
+with the chain table of release 1.1, release 1.0's floorplan DEF for the
+planned utilization, and the patched bench for the latency runs. Scratch
+output goes to ``build/eco/checks``. ``make eco-check-views`` runs the view
+check on the ECO's views, and ``make eco-bench-case`` plants two faults in a
+copy of the patched RTL that the bench's ``mute`` run must refuse (verification
+notes, Release 1.1). ``make eco-signoff`` runs all of them after the ECO's
+sign-off.

@@ -81,3 +81,73 @@ it. Bench runs are named by their ``+test=`` argument.
 |     | reserved M7 tracks, which the top then      |          | with pads that keep spacing to the reserved  | shapes against the reservation)     |
 |     | cannot use in any slice.                    |          | ones.                                        |                                     |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+
+Release 1.1
+-----------
+
+Findings E1 to E5 were raised against the change request for the channel
+mute. F1 to F7 came from a reading of the interface specification's mute
+section alone, before the RTL. The specification was corrected for every
+finding. Runs 16 to 19 are the ECO's runs in the run records.
+
++-------+-----------------------------------------------+------------+------------------------------------------------+---------------------------------------+
+| #     | Failing case                                  | Severity   | Fix                                            | Covered by                            |
++=======+===============================================+============+================================================+=======================================+
+| E1    | The release 1.0 bench writes 0x82 as a        | minor      | Compatibility rule in the interface            | ``apply`` of the release 1.1 bench;   |
+|       | reserved address and expects 0 back, which    |            | specification: a host that never writes 0x82   | ``mute`` (read-back of every bit)     |
+|       | release 1.1 breaks.                           |            | sees release 1.0. The bench moves its          |                                       |
+|       |                                               |            | reserved-address probe to 0x83, checks 0x82's  |                                       |
+|       |                                               |            | read-back and writes it back to 0 before       |                                       |
+|       |                                               |            | restoring its set.                             |                                       |
++-------+-----------------------------------------------+------------+------------------------------------------------+---------------------------------------+
+| E2    | "Zero over the whole line" cannot be met by   | serious    | The mask acts at the beamformer's read from    | ``mute`` (mask changed at a line      |
+|       | any gate, because the interpolation,          |            | the tag's frame on; the specification bounds   | boundary: every word against the      |
+|       | correlator and decimator hold results from    |            | the depths that still carry the old mask (0 to | model, depths 34 on equal to a line   |
+|       | before the tag.                               |            | 33).                                           | run with the new set, some earlier    |
+|       |                                               |            |                                                | depth different)                      |
++-------+-----------------------------------------------+------------+------------------------------------------------+---------------------------------------+
+| E3    | Clearing the mute staging register at reset   | serious    | The mute staging register clears on the first  | ``mute`` (ring reset with a mask      |
+|       | assertion lets a firing in the cancel window  |            | clk_ring edge after the ring leaves reset.     | staged and an apply pending, an A     |
+|       | load the staged set without its mask.         |            |                                                | firing on each clk_q edge 1 to 14     |
+|       |                                               |            |                                                | after the fall, both outcomes         |
+|       |                                               |            |                                                | required); planted fault              |
+|       |                                               |            |                                                | ``clear_on_assert`` refused           |
++-------+-----------------------------------------------+------------+------------------------------------------------+---------------------------------------+
+| E4    | A bench run cannot set BEAMS, so the mute at  | minor      | None; as for release 1.0, BEAMS below 8 stays  | Not covered (verification notes)      |
+|       | BEAMS = 6 is not simulated.                   |            | outside the bench.                             |                                       |
++-------+-----------------------------------------------+------------+------------------------------------------------+---------------------------------------+
+| E5    | The incremental router also moves             | serious    | The ECO stage repairs setup and hold at every  | ECO runs 16 to 18 (endpoints that     |
+|       | neighbouring nets and clock trunks, and a     |            | endpoint of the design after its routing, not  | moved, repair to the release's hold   |
+|       | moved trunk shifts clock arrival at unchanged |            | only on the changed nets, and reports the      | floor); sign-off timing of run 19     |
+|       | registers where FF hold is +7.8 ps.           |            | endpoints whose slack moved.                   |                                       |
++-------+-----------------------------------------------+------------+------------------------------------------------+---------------------------------------+
+| F1    | After a ring reset 0x82 reads 0 while the     | serious    | The specification says 0x82 reads the staged   | ``mute`` (ring reset with no write to |
+|       | active mask stays in force; a host that       |            | mask, a ring reset alone leaves the active     | 0x82 afterwards: 0x82 reads 0 and the |
+|       | applies without rewriting 0x82 unmutes the    |            | mask in force, and the host rewrites 0x82      | next apply mutes nothing)             |
+|       | channel with no flag.                         |            | after every ring reset before it applies.      |                                       |
++-------+-----------------------------------------------+------------+------------------------------------------------+---------------------------------------+
+| F2    | A firing in the cancel window may or may not  | minor      | The specification asks the host to apply again | Specification only                    |
+|       | load the staged mask, and no register shows   |            | before the next line whose image it keeps. No  |                                       |
+|       | which mask is active.                         |            | register added.                                |                                       |
++-------+-----------------------------------------------+------------+------------------------------------------------+---------------------------------------+
+| F3    | The fraction-0 bound (depth 32) must use the  | minor      | Wording corrected in the interface             | Specification only; the model follows |
+|       | fractions in force before sample zero, since  |            | specification.                                 | the equations                         |
+|       | the previous partial sums are grouped by      |            |                                                |                                       |
+|       | them.                                         |            |                                                |                                       |
++-------+-----------------------------------------------+------------+------------------------------------------------+---------------------------------------+
+| F4    | With apply_on_second, the B firing's depths 0 | minor      | Wording corrected: the B firing carries the    | ``mute`` (two firings loaded with     |
+|       | to 33 also carry the old mask.                |            | new mask from depth 34 on.                     | different masks)                      |
++-------+-----------------------------------------------+------------+------------------------------------------------+---------------------------------------+
+| F5    | With firings under 1,024 samples apart the B  | minor      | The bound is stated for firings at least 1,024 | Specification only                    |
+|       | firing reads older line-buffer words, so the  |            | samples apart.                                 |                                       |
+|       | depth bound does not hold.                    |            |                                                |                                       |
++-------+-----------------------------------------------+------------+------------------------------------------------+---------------------------------------+
+| F6    | A clear at assertion (E3) passes any bench if | minor      | The specification now gives the certain part:  | ``mute`` (the ring reset case fails   |
+|       | no firing is certain to load in the cancel    |            | a fire_start sampled before the third clk_ring | unless some firings load the whole    |
+|       | window.                                       |            | edge after the fall loads the whole staged     | set)                                  |
+|       |                                               |            | set, mask included.                            |                                       |
++-------+-----------------------------------------------+------------+------------------------------------------------+---------------------------------------+
+| F7    | A host that probes 0x82 to tell the releases  | minor      | The specification asks such a host to write 0  | Specification only                    |
+|       | apart leaves its probe value staged, and the  |            | to 0x82 before its next apply.                 |                                       |
+|       | next apply mutes those channels.              |            |                                                |                                       |
++-------+-----------------------------------------------+------------+------------------------------------------------+---------------------------------------+

@@ -4,9 +4,11 @@ rxcorr integration notes
 The SoC places sixteen copies of ``rxcorr`` side by side, each beamforming
 its own eight-element sub-aperture. These notes give what the top needs to
 place, feed, clock, reset, chain and time them. The ports and registers are
-specified in the interface specification, and the hand-off views are built by
-``make handoff`` into ``build/rxcorr/handoff``. Figures name the run that gave
-them in the run records.
+specified in the interface specification. ``make handoff`` builds the
+hand-off views of release 1.1 into ``build/eco/handoff``, and
+``make handoff HANDOFF_RELEASE=1.0`` those of release 1.0 into
+``build/rxcorr/handoff``. Figures name the run that gave them in the run
+records. Release 1.1 changes only what the section Release 1.1 lists.
 
 Placing the slice
 -----------------
@@ -73,7 +75,10 @@ and is not a pin layer. The top's M9 or its bumps must land on these straps.
 The block's static drop was analysed with the straps themselves as sources
 at TT and 84.6 mW: 2.34% on VDD and 1.77% on VSS (run 13), against a limit of
 3%. The two drops add, so the top's grid and bumps may drop at most 0.66% on
-VDD and 1.23% on VSS from the bumps to these straps.
+VDD and 1.23% on VSS from the bumps to these straps. The sign-off command
+adds the specification's per-macro power to each macro's Liberty power, so
+the macros stand for 65.2 of the 84.6 mW (run 15) and the drop is
+pessimistic.
 
 Clocks
 ------
@@ -210,6 +215,26 @@ and the SDC. The points that the top must follow:
 - The bounds on ``rst_n`` and ``ring_rst_n`` to their synchronizers lie
   inside the block and are not modelled.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the channel mute register 0x82 (interface specification,
+Channel mute) and is built as an ECO on release 1.0's routed database (ECO
+notes). For the top it changes these points and nothing else:
+
+- The ports, pin shapes, pin order, outline, macros, power grid and M7
+  reservation are release 1.0's, which the ECO's frozen check confirms. The
+  abstract is the same, so a top floorplanned for release 1.0 takes release
+  1.1 unchanged.
+- The host writes 0x82 with the rest of the staging set, and again after
+  every ring reset before it applies, since the ring reset clears the staged
+  mask but not the active one. A host that never writes 0x82 sees release
+  1.0's behaviour.
+- The scan chains hold 1,465 registers (chains 0 to 5), 1,460 (chain 6) and
+  1,464 (chain 7).
+- The timing views, netlist, SPEF and reports are those of the ECO layout
+  (run 19 for the figures).
+
 What rests on estimates
 -----------------------
 
@@ -217,5 +242,6 @@ What rests on estimates
   them are timed at every corner on those views, with a 10% derate.
 - The macros' power is taken as 4 mW per line buffer and 3 mW per other
   macro for the drop analysis, which puts the worst point at the smallest
-  correlator macro.
+  correlator macro. The sign-off command adds these to the macros' Liberty
+  power, so the drop it reports is pessimistic.
 - The drop was analysed with the M9 straps as ideal sources.

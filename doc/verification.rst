@@ -502,3 +502,46 @@ Not covered
 - The interval between ``adc_valid`` strobes of five to seven clk_q cycles
   just before an odd-interval firing, where the specification leaves open
   which held beams are kept, is never driven.
+
+Release 1.1
+-----------
+
+The bench of release 1.1 is the release 1.0 bench with ``eco/bench.patch``
+applied, and the model gets the mask from ``eco/model.patch``. Both were
+written from the interface specification's mute section without the
+patched RTL. The patched bench writes and checks 0x82 as a read-write
+register, and its register model clears the mute staging register on the
+third clk_ring edge after ``ring_rst_n`` rises and on no other reset. The
+only change to an existing run is in ``apply``: its reserved-address probe
+moves from 0x82 to 0x83, 0x82 must read back what was written, and it is
+written back to 0 before the run restores its set. Every other run is
+unchanged. The new run is ``mute``:
+
++----------------+------------------------------------------------------------+
+| Run            | Cases                                                      |
++================+============================================================+
+| ``mute``       | no mute after the ring's release; read-back of every bit   |
+|                | and four patterns; each single channel, all channels and a |
+|                | pattern muted over a line; a mask changed at a line        |
+|                | boundary; a line whose B firing loads another mask; a      |
+|                | write refused while an apply is pending; a ring reset with |
+|                | no write to 0x82 afterwards; a write whose header is taken |
+|                | in the first cycle after the release; a ring reset with a  |
+|                | mask staged and an apply pending and an A firing on each   |
+|                | clk_q edge 1 to 14 after the fall, at two clk_ring phases  |
++----------------+------------------------------------------------------------+
+
+Every envelope word of every case is compared with the model. The
+line-boundary case also runs a second model that has the new mask from 200
+samples before the A firing. Every word from depth 34 on must equal that
+model's word (from depth 33 on in a beam whose changed channels all have
+fraction 0), and some earlier depth must differ. The staged sets of the ring
+reset case differ from the active one in delays, weights, shift and mask, so
+a set loaded without its mask fits neither allowed outcome. The case fails
+unless both outcomes occur.
+
+The mute run must also fail on two faults planted in a copy of the patched
+RTL (``make eco-bench-case``, bad inputs in ``tests/cases/mute_rtl_faults``):
+the staging register cleared while the ring reset is asserted, which the ring
+reset case refuses, and the beamformer taking the active mask as the core
+loads it instead of at the tag's frame, which the first muted line refuses.
