@@ -545,3 +545,25 @@ RTL (``make eco-bench-case``, bad inputs in ``tests/cases/mute_rtl_faults``):
 the staging register cleared while the ring reset is asserted, which the ring
 reset case refuses, and the beamformer taking the active mask as the core
 loads it instead of at the tag's frame, which the first muted line refuses.
+
+All twelve runs pass on the patched RTL in Verilator and in the four-state
+simulator, and on the patched synthesis and the ECO's final netlist from
+three random starts and from all ones (sign-off's gatesim check in run 19).
+The release 1.0 bench still passes on release 1.0's RTL. In run 19 mutants
+were 30 of 30 and 19 of 20, with mutant 95 of release 1.0 the survivor, and
+the three mutants drawn in the mute logic (numbers 9, 13 and 101) were
+caught, number 13 by the ``mute`` run alone. Coverage was 610 of 612 lines and 239 of 241 branches;
+the two points left are release 1.0's (the decimator branch and the
+beamformer's clamp). In the line-boundary case the last depths that still
+differed from the new mask were 31 to 33, within the bound.
+
+Not covered in release 1.1:
+
+- ``BEAMS`` below 8 (review row E4), as in release 1.0.
+- The ring reset case runs at two clk_ring phases, where ``cancel`` uses
+  four.
+- The clear edge of the mute staging register cannot be seen at the ports:
+  the earliest write's data byte comes two clk_ring edges after it, so a
+  clear anywhere up to that edge looks the same.
+- The depth bound is checked as an upper limit; that depth 33 is reached is
+  only noted.

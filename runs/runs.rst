@@ -70,3 +70,23 @@ taps included. Each run has a record of its own, titled by its number.
 |     | release 1.0)      | PASS,   |             |           | shift FF|           | IR 2.34% |     |
 |     |                   | handoff |             |           |         |           |          |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 16  | 1.1 patch         | ECO     | +45.7       | 0         | +6.7 FF,| 0         | 0 router | 54% |
+|     | (ECO a37677b,     | final   |             |           | +6.0    |           |          |     |
+|     | before fixes)     |         |             |           | shift FF|           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 17  | 1.1 patch         | ECO     | +45.7;      | 0         | +10.9   | 0         | 0 beyond | 54% |
+|     | (scan by tree,    | final;  | +59.5       |           | FF,     |           | stock;   |     |
+|     | repair stage)     | sign-off| (sign-off)  |           | +8.2    |           | slew     |     |
+|     |                   | partial |             |           | shift FF|           | fails    |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 18  | 1.1 patch         | ECO     | +45.7       | 0         | +10.8   | 0         | 0 router | 54% |
+|     | (commit 42b2511)  | final   |             |           | FF,     |           |          |     |
+|     |                   |         |             |           | +7.6    |           |          |     |
+|     |                   |         |             |           | shift FF|           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 19  | 1.1 patch         | ECO     | +59.5       | 0         | +10.4   | 0         | 0 beyond | 54% |
+|     | (run 18 layout)   | sign-   | (sign-off)  |           | FF,     |           | stock;   |     |
+|     |                   | off:    |             |           | +7.9    |           | IR 2.34% |     |
+|     |                   | PASS,   |             |           | shift FF|           |          |     |
+|     |                   | recorded|             |           |         |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
