@@ -28,7 +28,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: eco eco-src eco-sim eco-bench eco-bench-ci eco-bench-case eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff-views handoff views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: eco eco-picture eco-src eco-sim eco-bench eco-bench-ci eco-bench-case eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff-views handoff views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -457,6 +457,12 @@ $(ECO)/6_final.gds: $(ECO)/6_final.odb flow/gds.py
 	python3 flow/gds.py --def $(ECO)/6_final.def --out $@ --top $(TOP) --platform $(PLATFORM_DIR)
 
 eco: $(ECO)/6_final.gds
+
+# Where the ECO added (red) and removed (blue) cells, for the ECO notes.
+$(ECO)/eco_cells.png: $(RELEASE)/6_final.def $(ECO)/6_final.gds scripts/eco/picture.py
+	python3 scripts/eco/picture.py $(RELEASE)/6_final.def $(ECO)/6_final.def --lef-dir $(PLATFORM_DIR)/lef --out $@
+
+eco-picture: $(ECO)/eco_cells.png
 
 # SIGN-OFF OF RELEASE 1.1
 # The release targets run on the ECO database in a make of their own, which

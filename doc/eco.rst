@@ -119,13 +119,31 @@ shift, run 13). An endpoint may move, but not below what the release already
 had in its mode. Both stages report the endpoints whose setup or hold slack
 fell or rose by more than 1 ps against the release, on extracted wires.
 
+.. image:: eco_cells.png
+   :width: 300
+
+The picture (``make eco-picture``, drawn by ``scripts/eco/picture.py`` from
+the two final DEFs of run 19) shows the cells that the ECO added in red and
+the release cells that it removed in blue, with the macros in grey. Most of
+them are the ring's read data cones near the ring pins on the north edge.
+
 Routing
 ~~~~~~~
 
 The router routes the changed nets on the release's wiring. It also moves
 neighbouring nets where it needs room, so the sign-off's count of rerouted
-nets is larger than the stage's count of changed nets. The clock trunks keep
-their cells and places, which the frozen check confirms.
+nets (2,022 in run 19) is larger than the stage's count of nets with changed
+pins (1,442). In run 17, 853 release nets had other wires than in release
+1.0, 12 of them clock leaves, 11 of which took a new register. No clock
+trunk moved, and the clock tree keeps its cells and places, which the frozen
+check confirms.
+
+We do not hold the unchanged wiring. Holding it would mean routing the
+changed nets in a scratch session with every other net fixed as special
+wiring and splicing the result back into the database. Instead both repair
+passes work on every endpoint, and the repair stage reports the endpoints
+that moved: in run 18, 4,470 lost more than 1 ps of setup slack and 738 more
+than 1 ps of hold slack, the worst of them at +69.8 ps and +8.5 ps.
 
 Frozen table
 ------------
