@@ -128,3 +128,42 @@ Not checked
   of the layout they were taken on. The clock check now writes one, and the
   hand-off reruns the clock and latency checks where their results are older
   than the layout.
+
+Release 1.1
+-----------
+
+``make handoff`` built release 1.1's folder (``build/eco/handoff``) from the
+ECO layout of run 19, reading the results of the project's checks on that
+layout. The abstract and the pin order are byte for byte release 1.0's, since
+the ECO changes no port, pin, outline, macro or supply shape.
+
+The view check (``make eco-check-views``, run 19)::
+
+    VIEWS CHECK PASS: slow, fast, typical; stand-alone SDC within 0.01 ps of the mode SDC,
+    models within 0.41 ps of flat timing without credit (tolerance 5 ps)
+
+The functional SS table of the model against flat timing, worst slack in
+ps::
+
+    group     check    mode SDC   hand-off  no credit      model model-flat
+    adc       setup     1615.10    1615.10    1594.76    1595.04    +0.28
+    adc       hold        67.73      67.73      47.40      47.36    -0.04
+    firing    setup     1288.35    1288.35    1268.01    1268.29    +0.28
+    div_sync  setup      248.35     248.35     248.35     248.45    +0.10
+    envelope  setup     1409.52    1409.52    1389.18    1389.58    +0.40
+    ring_in   hold        43.99      43.99      43.99      43.98    -0.01
+    scan_in   hold        51.15      51.15      51.15      51.07    -0.08
+
+The clock report (SS and FF, functional mode)::
+
+    mode       clock      sinks     min_ps     max_ps  skew_ps   slew_ps  verdict
+    func   ss  clk_f       3958      292.6      300.4      7.9      40.5  ok
+    func   ss  clk_h       2950      309.2      313.5      4.3      38.4  ok
+    func   ss  clk_q       4181      296.2      309.1     13.0      39.3  ok
+    func   ss  clk_ring     635      320.9      325.0      4.1      41.3  ok
+    func   ss  f/h         3112 pairs, worst launch minus capture   -18.7 ps  ok
+    func   ff  f/h         3112 pairs, worst launch minus capture   -16.0 ps  ok
+
+The latency report::
+
+    LATENCY CHECK PASS: 184 clk_f cycles in every run, at most 400
