@@ -15,8 +15,11 @@ against release 1.0's final DEF::
     pass placement, clock_tree, ports, pins, pin_order, outline
     figures: cells_added=692 cells_removed=483 cells_resized=0 cells_moved=0 nets_rerouted=2022
 
-The goals (at most 725 cells added, 0 moved, 2,150 nets rerouted) hold. The
-record check wrote the ECO's 17 figures to ``runs/signoff.csv``.
+The goals (at most 725 cells added, 0 moved, 2,150 nets rerouted) hold.
+They were written after run 16, from its netlist comparison (659 cells) and
+its placement stage's 1,431 nets with changed pins, not before the first ECO
+run; sign-off's counts of run 17 (677 cells, 2,013 nets) were known by then
+too. The record check wrote the ECO's 17 figures to ``runs/signoff.csv``.
 
 The project's own checks then passed on the ECO layout: equivalence of the
 final netlist with the patched RTL (equivalent, exit 0), scan flush of the
