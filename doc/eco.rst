@@ -42,8 +42,8 @@ Stages
 | synthesis               | release 1.0's synthesis      | ``1_synth.v``                  |
 |                         | script and settings          |                                |
 +-------------------------+------------------------------+--------------------------------+
-| netlist comparison      | ``scripts/eco/               | ``eco_patch.tcl``,             |
-|                         | netlist_diff.py``            | ``eco_diff.rpt``               |
+| netlist comparison      | ``netlist_diff.py`` in       | ``eco_patch.tcl``,             |
+|                         | ``scripts/eco``              | ``eco_diff.rpt``               |
 +-------------------------+------------------------------+--------------------------------+
 | ``eco-place``           | ``flow/eco_place.tcl``       | ``7_1_eco_place.odb``          |
 +-------------------------+------------------------------+--------------------------------+
