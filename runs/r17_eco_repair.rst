@@ -19,7 +19,7 @@ Sign-off on this layout, all checks but the bench group
 grid, placement, equivalence with the patched synthesis, the RTL
 comparison, crossings, parasitics, slack, corners, frozen, macros, LVS,
 routing, exceptions, constraints, clocks, power, IR (2.34%) and DRC (0
-markers beyond the stock rules). It failed electrical:
+markers beyond the stock rules). It failed electrical::
 
     fail slew/func/SS: 416 pins over; worst eco_46331_/A2 0.4737 ns (at most 0.32)
     fail port_buffers: 3 ports meet logic with no buffer or pad between:
