@@ -291,8 +291,8 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds eco
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check-cases check-floorplan-case ring16 ring16-case prove-mutant prove-mutant-case \
-	  CHECK_CHAINS=scripts/checks/scan_chains.tsv || status=1; \
+	$(MAKE) -k checks CHECK_CHAINS=scripts/checks/scan_chains.tsv || status=1; \
+	$(MAKE) -k check-cases check-floorplan-case ring16 ring16-case prove-mutant prove-mutant-case || status=1; \
 	$(MAKE) -k -j3 THREADS=1 check-views || status=1; \
 	$(MAKE) -k eco-signoff || status=1; \
 	exit $$status

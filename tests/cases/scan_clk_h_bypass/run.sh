@@ -31,7 +31,7 @@ open(sys.argv[2], 'w').write(text)
 PY
 [ $? -eq 0 ] || { echo "FAIL scan_clk_h_bypass: could not plant the fault"; exit 1; }
 
-make --no-print-directory -f scripts/checks/checks.mk check-scan \
+make --no-print-directory -f scripts/checks/checks.mk check-scan CHECK_CHAINS= \
   CHECK_NETLIST="$work/rxcorr.v" CHECK_DIR=$work > "$log" 2>&1
 status=$?
 if [ "$status" -eq 0 ]; then

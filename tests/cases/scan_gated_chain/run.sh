@@ -6,7 +6,7 @@ log=$root/build/checks/cases/scan_gated_chain.log
 mkdir -p "$(dirname "$log")"
 cd "$root"
 
-make --no-print-directory -f scripts/checks/checks.mk check-scan \
+make --no-print-directory -f scripts/checks/checks.mk check-scan CHECK_CHAINS= \
   CHECK_NETLIST="$here/rxcorr.v" CHECK_DIR=build/checks/cases/scan_gated_chain > "$log" 2>&1
 status=$?
 if [ "$status" -eq 0 ]; then
