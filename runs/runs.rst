@@ -90,3 +90,16 @@ taps included. Each run has a record of its own, titled by its number.
 |     |                   | PASS,   |             |           | shift FF|           |          |     |
 |     |                   | recorded|             |           |         |           |          |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 20  | 1.1 patch         | release | +59.5       | 0         | +10.4   | 0         | 0 beyond | 54% |
+|     | (commit 8d7de64)  | run:    | (sign-off)  |           | FF,     |           | stock;   |     |
+|     |                   | both    |             |           | +7.9    |           | IR 2.34% |     |
+|     |                   | PASS,   |             |           | shift FF|           |          |     |
+|     |                   | 1 case  |             |           |         |           |          |     |
+|     |                   | failed  |             |           |         |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 21  | 1.1 patch         | release | +59.5       | 0         | +10.4   | 0         | 0 beyond | 54% |
+|     | (commit 7cbab74,  | 1.1:    | (sign-off)  |           | FF,     |           | stock;   |     |
+|     | release 1.1)      | both    |             |           | +7.9    |           | IR 2.34% |     |
+|     |                   | PASS,   |             |           | shift FF|           |          |     |
+|     |                   | handoff |             |           |         |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
