@@ -12,7 +12,7 @@ SHIFT_SDC := constraints/rxcorr_shift.sdc
 # The view scripts only read the final layout, so they are kept out of the
 # stage stamps.
 VIEW_SCRIPTS := flow/views.tcl flow/abstract.tcl
-# The ECO stages of release 1.1 are kept out of release 1.0's stamps too.
+# The ECO stages are kept out of the release's stamps too.
 ECO_SCRIPTS := $(wildcard flow/eco_*.tcl)
 FLOW_SCRIPTS := $(filter-out $(VIEW_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/*.tcl)) flow/gds.py
 
@@ -28,7 +28,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: eco eco-picture eco-src eco-sim eco-bench eco-bench-ci eco-bench-case eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff-views handoff views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: eco eco-picture eco-src eco-sim eco-bench eco-bench-ci eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -215,18 +215,7 @@ HANDOFF_VIEWS := $(BUILD)/rxcorr.lef $(VIEW_LIBS) $(BUILD)/pin_order.tsv $(HANDO
 # The clock and latency checks take minutes, so the hand-off takes their
 # results where they are current for the final layout and runs them where
 # they are missing or older.
-# Release 1.1's views come from the ECO database, release 1.0's with
-# HANDOFF_RELEASE=1.0.
-HANDOFF_RELEASE ?= 1.1
-
-ifeq ($(HANDOFF_RELEASE),1.0)
-handoff: handoff-views
-else
-handoff: eco
-	$(MAKE) --no-print-directory $(ECO_MAKE_FLAGS) handoff-views
-endif
-
-handoff-views: $(BUILD)/6_final.gds $(BUILD)/rxcorr_lef.passed $(HANDOFF_VIEWS)
+handoff: $(BUILD)/6_final.gds $(BUILD)/rxcorr_lef.passed $(HANDOFF_VIEWS)
 	@test -f $(CLOCK_DIR)/layout.txt \
 	  && test "$$(cat $(CLOCK_DIR)/layout.txt)" = "$(BUILD)/6_final.def $(BUILD)/6_final.spef" \
 	  && test $(CLOCK_DIR)/layout.txt -nt $(BUILD)/6_final.def && test $(CLOCK_DIR)/layout.txt -nt $(BUILD)/6_final.spef \
@@ -289,12 +278,11 @@ check-floorplan: $(BUILD)/3_place.odb
 # or --release to the command.
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds eco
+signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks CHECK_CHAINS=scripts/checks/scan_chains.tsv || status=1; \
-	$(MAKE) -k check-cases check-floorplan-case ring16 ring16-case prove-mutant prove-mutant-case || status=1; \
+	$(MAKE) -k check-cases check-floorplan-case bench-case ring16 ring16-case prove-mutant prove-mutant-case || status=1; \
 	$(MAKE) -k -j3 THREADS=1 check-views || status=1; \
-	$(MAKE) -k eco-signoff || status=1; \
 	exit $$status
 
 bench:
@@ -320,6 +308,19 @@ sim:
 	  fi; \
 	done
 
+# PLANTED MUTE FAULTS
+# The mute run must fail on two faults planted in a copy of the RTL: a
+# staging clear at the reset's assertion and a mask taken before the tag's
+# frame.
+CASE_SRC := build/checks/src
+CASE_COPIED := design.json $(RTL_FILES) model/rxcorr_model.sv $(sort $(wildcard tb/*.sv tb/models/*.sv))
+
+bench-case: $(CASE_COPIED)
+	rm -rf $(CASE_SRC)
+	mkdir -p $(CASE_SRC)
+	cp --parents $(CASE_COPIED) $(CASE_SRC)/
+	sh tests/cases/mute_rtl_faults/run.sh $(CASE_SRC) $(call case_sim,+period_ns=$(PERIOD_NS))
+
 # RING OF SIXTEEN
 # Sixteen slices chained by their ring ports, in the simulator.
 RING_DIR := build/ring16
@@ -343,7 +344,7 @@ ring16: $(RING_DIR)/bench.f
 ring16-case: $(RING_DIR)/bench.f
 	sh tests/cases/ring16_late_apply/run.sh $(call ring_sim,$<,+period_ns=$(PERIOD_NS))
 
-ci: bench eco-bench-ci eco-bench-case place equivalence early layout-checks check-floorplan check-floorplan-case ring16 ring16-case
+ci: bench bench-case place equivalence early layout-checks check-floorplan check-floorplan-case ring16 ring16-case
 
 # The floorplan check must refuse a pin on the wrong side, an outline that
 # is not the frozen one and a failed grid via.
@@ -364,10 +365,12 @@ prove-mutant:
 prove-mutant-case:
 	sh $(MUTANT_CASE)/run.sh
 
-# RELEASE 1.1: CHANNEL MUTE AS AN ECO
-# Release 1.1 is built as an ECO on release 1.0's routed database. Its RTL,
-# model and bench changes are patches in eco/, applied to a copy in the build
-# folder, so that rtl/, model/ and tb/ still build release 1.0.
+# FUNCTIONAL ECO
+# An ECO is built on the release's routed database. Its RTL, model and bench
+# changes are patches in eco/, applied to a copy in the build folder, so that
+# rtl/, model/ and tb/ still build the release. Release 1.1 was built so; its
+# patches now stand in the sources. The next ECO brings its patches and its
+# own sign-off configuration, signoff/rxcorr_eco.toml.
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -379,6 +382,7 @@ $(ECO)/src.stamp: FORCE
 	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES) scripts/eco/design.py,)
 
 $(ECO_SRC)/design.json: $(ECO)/src.stamp
+	@test -n "$(ECO_PATCHES)" || { echo "make eco: no patch in eco/, so there is no ECO to build"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp --parents $(ECO_COPIED) $(ECO_SRC)/
@@ -464,7 +468,7 @@ $(ECO)/eco_cells.png: $(RELEASE)/6_final.def $(ECO)/6_final.gds scripts/eco/pict
 
 eco-picture: $(ECO)/eco_cells.png
 
-# SIGN-OFF OF RELEASE 1.1
+# SIGN-OFF OF THE ECO
 # The release targets run on the ECO database in a make of their own, which
 # takes the ECO's final database as made.
 ECO_MAKE_FLAGS = -o $(ECO)/6_final.odb -o $(ECO)/6_final.gds BUILD=$(ECO) RTL_FILES="$(ECO_RTL_FILES)" \
@@ -484,7 +488,7 @@ eco-check-views: $(ECO)/6_final.gds
 eco-signoff: $(ECO)/1_synth.v $(ECO)/6_final.gds
 	status=0; python3 scripts/eco/frozen_except.py $(ECO)/7_1_eco_place.rpt $(ECO_CONFIG) --check || status=1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco-equivalence eco-checks eco-bench-case || status=1; \
+	$(MAKE) -k eco-equivalence eco-checks || status=1; \
 	$(MAKE) -k eco-check-views || status=1; \
 	exit $$status
 
@@ -497,11 +501,6 @@ eco-bench: $(ECO_SRC)/design.json
 
 eco-bench-ci: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench
-
-# The mute run must fail on two faults planted in the patched RTL: a staging
-# clear at the reset's assertion and a mask taken before the tag's frame.
-eco-bench-case: $(ECO_SRC)/design.json
-	sh tests/cases/mute_rtl_faults/run.sh $(ECO_SRC) $(call case_sim,+period_ns=$(PERIOD_NS))
 
 clean:
 	rm -rf $(BUILD) $(ECO)

@@ -88,7 +88,8 @@
       "+test=apply",
       "+test=delays",
       "+test=saturation",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=mute"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,6 +12,7 @@ module rxc_beamformer #(
   input  logic            store_tag,
   input  logic            store_second,
   input  logic [64*9-1:0] act_delay,
+  input  logic [7:0]      act_mute,
   output logic            bf_valid,
   output logic [3:0]      bf_slot,
   output logic [18:0]     bf_data,
@@ -118,17 +119,20 @@ module rxc_beamformer #(
   logic [4*7-1:0] read_address;
   logic [4*2-1:0] rotation;
   logic [4*2-1:0] fraction;
+  logic [3:0]     muted;
 
   rxc_bf_delays #(.BEAMS(BEAMS)) u_delays (
     .clk_f         (clk_f),
     .rst_f         (rst_f),
     .load          (frame_start && written_tag),
     .act_delay     (act_delay),
+    .act_mute      (act_mute),
     .select_slot   (select_slot),
     .frame_address (frame_address),
     .read_address  (read_address),
     .rotation      (rotation),
-    .fraction      (fraction)
+    .fraction      (fraction),
+    .muted         (muted)
   );
 
   // SAMPLE STORE
@@ -150,10 +154,12 @@ module rxc_beamformer #(
   // Rotation and fraction wait for the macro read, and the partial sums take them a cycle ahead of the data.
   logic [4*2-1:0] rotation_wait;
   logic [4*2-1:0] fraction_wait;
+  logic [3:0]     muted_wait;
 
   always_ff @(posedge clk_f) begin
     rotation_wait <= rotation;
     fraction_wait <= fraction;
+    muted_wait    <= muted;
   end
 
   // PARTIAL SUMS
@@ -166,6 +172,7 @@ module rxc_beamformer #(
     .half      (stage_slot[2][0]),
     .rotation  (rotation_wait),
     .fraction  (fraction_wait),
+    .muted     (muted_wait),
     .odd       (stage_slot[4][0]),
     .sum_i     (sum_i),
     .sum_q     (sum_q)

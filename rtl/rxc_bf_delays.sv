@@ -6,11 +6,13 @@ module rxc_bf_delays #(
   input  logic            rst_f,
   input  logic            load,
   input  logic [64*9-1:0] act_delay,
+  input  logic [7:0]      act_mute,
   input  logic [3:0]      select_slot,
   input  logic [6:0]      frame_address,
   output logic [4*7-1:0]  read_address,
   output logic [4*2-1:0]  rotation,
-  output logic [4*2-1:0]  fraction
+  output logic [4*2-1:0]  fraction,
+  output logic [3:0]      muted
 );
 
   // DELAY COPY
@@ -32,6 +34,17 @@ module rxc_bf_delays #(
     end
   end
 
+  // MUTE COPY
+  logic [7:0] mute_copy;
+
+  always_ff @(posedge clk_f) begin
+    if (rst_f) begin
+      mute_copy <= '0;
+    end else if (load) begin
+      mute_copy <= act_mute;
+    end
+  end
+
   // SELECTION
   // Macro m reads channel 2m + slot[0] of beam slot[3:1].
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
@@ -47,6 +60,7 @@ module rxc_bf_delays #(
       read_address[7*macro +: 7] <= frame_address - integer_delay;
       rotation[2*macro +: 2]     <= integer_delay[1:0];
       fraction[2*macro +: 2]     <= delay[1:0];
+      muted[macro]               <= mute_copy[{2'(macro), select_slot[0]}];
     end
   end
 

@@ -5,6 +5,7 @@ module rxc_bf_partial (
   input  logic             half,
   input  logic [4*2-1:0]   rotation,
   input  logic [4*2-1:0]   fraction,
+  input  logic [3:0]       muted,
   input  logic             odd,
   output logic [4*19-1:0]  sum_i,
   output logic [4*19-1:0]  sum_q
@@ -19,7 +20,8 @@ module rxc_bf_partial (
 
   // ROTATION BY (-j)^D
   // The field selects are decoded while the macro reads, so the captured word passes a single
-  // AND-OR level before the negation.
+  // AND-OR level before the negation. A muted channel selects no field and reads as zero, which
+  // keeps the mute off the sum path.
   logic [3:0]  field [4];  // one-hot field of the word that becomes I
   logic [3:0]  negate_i;
   logic [3:0]  negate_q;
@@ -38,7 +40,7 @@ module rxc_bf_partial (
     assign swap = rotation[2*channel];
 
     always_ff @(posedge clk_f) begin
-      field[channel]    <= 4'b0001 << {half, swap};
+      field[channel]    <= muted[channel] ? 4'b0000 : 4'b0001 << {half, swap};
       negate_i[channel] <= rotation[2*channel+1];
       negate_q[channel] <= rotation[2*channel+1] ^ rotation[2*channel];
       bin[channel]      <= fraction[2*channel +: 2];

@@ -11,6 +11,7 @@ module rxc_ring #(
   output logic [64*9-1:0] stage_delay,
   output logic [3:0]      stage_weights,
   output logic [2:0]      stage_shift,
+  output logic [7:0]      stage_mute,
   output logic            apply_req,
   input  logic            apply_ack,
   input  logic            fire_error,
@@ -27,6 +28,7 @@ module rxc_ring #(
 
   localparam logic [7:0] ADDR_WEIGHTS = 8'h80;
   localparam logic [7:0] ADDR_SHIFT   = 8'h81;
+  localparam logic [7:0] ADDR_MUTE    = 8'h82;
   localparam logic [7:0] ADDR_RING    = 8'hC0;
   localparam logic [7:0] ADDR_CORE    = 8'hC1;
   localparam logic [7:0] ADDR_BEAMS   = 8'hC2;
@@ -167,6 +169,22 @@ module rxc_ring #(
     end
   end
 
+  // MUTE STAGING
+  // Unlike the rest of the staging set, the mask clears on the first clk_ring
+  // edge after the ring leaves reset, so a host that never writes it mutes
+  // nothing. Clearing it at the reset's start instead could let a firing in
+  // the cancel window load the staged set without its mask.
+  logic ring_reset_last;
+
+  always_ff @(posedge clk_r) begin
+    ring_reset_last <= ring_reset;
+    if (ring_reset_last && !ring_reset) begin
+      stage_mute <= 8'd0;
+    end else if (write_accept && address == ADDR_MUTE) begin
+      stage_mute <= ring_in_data;
+    end
+  end
+
   // RING FLAGS
   logic write_refused;
 
@@ -198,6 +216,7 @@ module rxc_ring #(
       case (address)
         ADDR_WEIGHTS: read_value = {4'd0, stage_weights};
         ADDR_SHIFT:   read_value = {5'd0, stage_shift};
+        ADDR_MUTE:    read_value = stage_mute;
         ADDR_RING:    read_value = {6'd0, write_refused, apply_pending};
         ADDR_CORE:    read_value = {2'd0, core_flags_sync};
         ADDR_BEAMS:   read_value = 8'(BEAMS);

@@ -10,11 +10,13 @@ module rxc_settings #(
   input  logic [64*9-1:0] stage_delay,
   input  logic [3:0]      stage_weights,
   input  logic [2:0]      stage_shift,
+  input  logic [7:0]      stage_mute,
   input  logic            fire_accept,
   input  logic            fire_accept_second,
   output logic [64*9-1:0] act_delay,
   output logic [3:0]      act_weights,
   output logic [2:0]      act_shift,
+  output logic [7:0]      act_mute,
   output logic            apply_on_second
 );
 
@@ -87,9 +89,11 @@ module rxc_settings #(
     if (rst_q) begin
       act_weights <= 4'd0;
       act_shift   <= 3'd3;
+      act_mute    <= 8'd0;
     end else if (load) begin
       act_weights <= stage_weights;
       act_shift   <= stage_shift;
+      act_mute    <= stage_mute;
     end
   end
 

@@ -70,11 +70,13 @@ module rxcorr #(
   logic [64*9-1:0] stage_delay;
   logic [3:0]      stage_weights;
   logic [2:0]      stage_shift;
+  logic [7:0]      stage_mute;
   logic            apply_req;
   logic            apply_ack;
   logic [64*9-1:0] act_delay;
   logic [3:0]      act_weights;
   logic [2:0]      act_shift;
+  logic [7:0]      act_mute;
   logic            fire_accept;
   logic            fire_accept_second;
   logic            fire_error;
@@ -92,6 +94,7 @@ module rxcorr #(
     .stage_delay     (stage_delay),
     .stage_weights   (stage_weights),
     .stage_shift     (stage_shift),
+    .stage_mute      (stage_mute),
     .apply_req       (apply_req),
     .apply_ack       (apply_ack),
     .fire_error      (fire_error),
@@ -111,11 +114,13 @@ module rxcorr #(
     .stage_delay        (stage_delay),
     .stage_weights      (stage_weights),
     .stage_shift        (stage_shift),
+    .stage_mute         (stage_mute),
     .fire_accept        (fire_accept),
     .fire_accept_second (fire_accept_second),
     .act_delay          (act_delay),
     .act_weights        (act_weights),
     .act_shift          (act_shift),
+    .act_mute           (act_mute),
     .apply_on_second    (apply_on_second)
   );
 
@@ -161,6 +166,7 @@ module rxcorr #(
     .store_tag    (store_tag),
     .store_second (store_second),
     .act_delay    (act_delay),
+    .act_mute     (act_mute),
     .bf_valid     (bf_valid),
     .bf_slot      (bf_slot),
     .bf_data      (bf_data),

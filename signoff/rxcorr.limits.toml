@@ -10,31 +10,33 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeram7_2048x39 = 4.0
-macro_mw.fakeregfile_128x64 = 3.0
-macro_mw.fakeram_32x46 = 3.0
-macro_mw.fakeregfile_64x64 = 3.0
-macro_mw.fakeram7_128x64 = 3.0
-macro_mw.fakeram_256x64 = 3.0
+# 4 mW per line buffer and 3 mW per other macro at 1.125 GHz, scaled to 1.28 GHz
+macro_mw.fakeram7_2048x39 = 4.56
+macro_mw.fakeregfile_128x64 = 3.42
+macro_mw.fakeram_32x46 = 3.42
+macro_mw.fakeregfile_64x64 = 3.42
+macro_mw.fakeram7_128x64 = 3.42
+macro_mw.fakeram_256x64 = 3.42
 
 # CLOCKS
+# Release 2.0 grade: clk_f 1.28 GHz, clk_h and clk_q divided by 2 and 4
 [[timing.clock]]
 name = ["clk_f"]
 modes = ["func"]
-period_ns = 0.888889
-uncertainty_ns = [0.008, 0.026667]
+period_ns = 0.78125
+uncertainty_ns = [0.008, 0.0234375]
 
 [[timing.clock]]
 name = ["clk_h"]
 modes = ["func"]
-period_ns = 1.777778
-uncertainty_ns = [0.008, 0.053333]
+period_ns = 1.5625
+uncertainty_ns = [0.008, 0.046875]
 
 [[timing.clock]]
 name = ["clk_q"]
 modes = ["func"]
-period_ns = 3.555556
-uncertainty_ns = [0.008, 0.106667]
+period_ns = 3.125
+uncertainty_ns = [0.008, 0.09375]
 
 [[timing.clock]]
 name = ["clk_ring"]
@@ -101,7 +103,8 @@ figure = "bench_envelope_rate_pct"
 min = 100                      # BEAMS = 8: eight beams per eight clk_q cycles
 
 # OUTLINE
-# 3:2 core at 52% utilization with scan, from the frozen RTL's cell area
+# 3:2 core at 52% utilization with scan, from the frozen RTL's cell area;
+# kept by the faster grade as a drop-in
 [[goal]]
 figure = "die_area_um2"
 min = 32680
@@ -115,3 +118,11 @@ max = 400
 figure = "excess_latency_spread_f"
 value = "bench_max_excess_latency_f - bench_min_excess_latency_f"
 max = 0
+
+# STATIC DROP
+# The chip's 3% per rail less the top's release 1.1 share grown with the
+# slice's current at 1.28 GHz: 2.25% on VDD. The figure is the worse rail's;
+# the specification holds VSS to 1.60%.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.25

@@ -75,8 +75,8 @@ reason = "the apply request toggle enters clk_q through a two-register synchroni
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.g_entry*", "u_ring.stage_weights*", "u_ring.stage_shift*"]
-reason = "the staging set is held while an apply is pending, and clk_q copies it only on the synchronized request"
+from = ["u_ring.g_entry*", "u_ring.stage_weights*", "u_ring.stage_shift*", "u_ring.stage_mute*"]
+reason = "the staging set, mute mask included, is held while an apply is pending, and clk_q copies it only on the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"

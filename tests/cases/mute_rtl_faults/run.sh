@@ -4,7 +4,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 cd "$root"
 
-# The first argument is the patched copy of release 1.1, the rest the command
+# The first argument is a copy of the sources, the rest the command
 # that runs a bench. Each fault is planted in a copy of it, and the mute run
 # must fail on it.
 source_copy=$1
@@ -22,11 +22,11 @@ for patch in "$here"/*.patch; do
     continue
   fi
   python3 - "$source_copy" "$work" > "$work/bench.f" <<'PY'
-import json, sys
+import json, os, sys
 source, work = sys.argv[1], sys.argv[2]
 design = json.load(open(work + "/design.json"))
 for path in design["bench"]["files"] + design["files"]:
-    print(path.replace(source, work, 1))
+    print(os.path.join(work, os.path.relpath(path, source)) if path.startswith(source) else os.path.join(work, path))
 PY
   log=$work/mute.log
   "$@" -f "$work/bench.f" +test=mute > "$log" 2>&1
