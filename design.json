@@ -36,8 +36,8 @@
   "clocks": [
     {
       "port": "clk_f",
-      "period_ns": 0.888889,
-      "target_ns": 0.888889
+      "period_ns": 0.78125,
+      "target_ns": 0.78125
     },
     {
       "port": "clk_ring",

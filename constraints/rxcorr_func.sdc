@@ -1,5 +1,5 @@
 # CLK_F
-create_clock -name clk_f -period 888.889 [get_ports clk_f]
+create_clock -name clk_f -period 781.25 [get_ports clk_f]
 
 # CLK_H AND CLK_Q
 # Declared at the bypass mux outputs, where the divided trees start, and not
@@ -21,9 +21,9 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # UNCERTAINTY
-set_clock_uncertainty -setup 26.67 [get_clocks clk_f]
-set_clock_uncertainty -setup 53.34 [get_clocks clk_h]
-set_clock_uncertainty -setup 106.67 [get_clocks clk_q]
+set_clock_uncertainty -setup 23.44 [get_clocks clk_f]
+set_clock_uncertainty -setup 46.88 [get_clocks clk_h]
+set_clock_uncertainty -setup 93.75 [get_clocks clk_q]
 set_clock_uncertainty -setup 300 [get_clocks clk_ring]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -73,10 +73,10 @@ set_input_delay -clock clk_f 0 [get_ports rst_n]
 set_input_delay {*}$ring -max 4000 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 # rst_n must reach its synchronizer within one clk_f period.
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 781.25 -ignore_clock_latency -from [get_ports rst_n]
 # ring_rst_n leaves the ring 4 ns after its edge like the other ring inputs,
 # and then has one clk_f period to reach the clk_q and ring synchronizers.
-set_max_delay 4888.889 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 4781.25 -ignore_clock_latency -from [get_ports ring_rst_n]
 # The synchronizers take either value at any edge.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -84,11 +84,11 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # clk_ring is asynchronous to the core. Its crossings are synchronizers and
 # the staging set, which stays still until the synchronized apply request
 # lets clk_q copy it. The bound keeps that copy within one clk_f period.
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks {clk_f clk_h clk_q}]
+set_max_delay 781.25 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks {clk_f clk_h clk_q}]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks {clk_f clk_h clk_q}]
 # Status flags and the apply acknowledge reach the ring through synchronizers.
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks {clk_f clk_h clk_q}] -to [get_clocks clk_ring]
+set_max_delay 781.25 -ignore_clock_latency -from [get_clocks {clk_f clk_h clk_q}] -to [get_clocks clk_ring]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks {clk_f clk_h clk_q}] -to [get_clocks clk_ring]
 

@@ -83,6 +83,7 @@ check-layout:
 # also restarts the core at offsets of 4 and 37 cycles and in every divider
 # phase. Each starts from its own random state.
 LATENCY_DIR = $(CHECK_DIR)/latency
+LATENCY_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 check-latency: $(CHECK_CELLS)/cells.f
 	rm -rf $(LATENCY_DIR)
@@ -91,8 +92,8 @@ check-latency: $(CHECK_CELLS)/cells.f
 		$(CHECK_BENCH); } > $(LATENCY_DIR)/bench.f
 	$(call check_sim_build,$(LATENCY_DIR)/bench.f,tb_rxcorr,$(LATENCY_DIR)/obj) \
 		|| { tail -20 $(LATENCY_DIR)/obj/build.log; exit 1; }
-	$(call check_sim_run,$(LATENCY_DIR)/obj,tb_rxcorr,11,+test=workload,$(LATENCY_DIR)/workload.log) & \
-	$(call check_sim_run,$(LATENCY_DIR)/obj,tb_rxcorr,23,+test=divider,$(LATENCY_DIR)/divider.log) & \
+	$(call check_sim_run,$(LATENCY_DIR)/obj,tb_rxcorr,11,+test=workload +period_ns=$(LATENCY_PERIOD_NS),$(LATENCY_DIR)/workload.log) & \
+	$(call check_sim_run,$(LATENCY_DIR)/obj,tb_rxcorr,23,+test=divider +period_ns=$(LATENCY_PERIOD_NS),$(LATENCY_DIR)/divider.log) & \
 	wait
 	python3 scripts/checks/latency_judge.py $(LATENCY_DIR)/workload.log $(LATENCY_DIR)/divider.log
 

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 module reset_tb;
 
-  localparam real PERIOD_F = 0.888889;
+  localparam real PERIOD_F = 0.78125;
   localparam real PERIOD_RING = 10.0;
   localparam real PERIOD_TEST = 10.0;
   localparam int  WATCH_CYCLES = 400;
