@@ -44,7 +44,7 @@ set_dont_touch [get_cells -hierarchical *.u_icg]
 # SYNTHESIS
 # Without -provable the equivalence check gave no answer on the FIR sums in
 # 15 minutes; with it the whole design is proved in under a minute.
-synthesize -provable -stages $out_dir/stages
+synthesize -provable -effort high -stages $out_dir/stages
 
 # RESULTS
 write_netlist $out_dir/1_synth.v
