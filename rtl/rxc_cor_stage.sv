@@ -165,21 +165,25 @@ module rxc_cor_stage #(
   // Loaded as the tag frame's first slot reaches the adder, so that every slot of the tag
   // frame, and none before it, uses the new weight.
   logic weight;
+  logic weight_next;
+
+  assign weight_next = rst ? 1'b0 : (valid_2 && tag_2) ? weight_source : weight;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      weight <= 1'b0;
-    end else if (valid_2 && tag_2) begin
-      weight <= weight_source;
-    end
+    weight <= weight_next;
   end
 
   // ADD AND SUBTRACT
+  // The branch select is registered from the values that weight and second_3 take at the next
+  // edge, so the adder's operands no longer wait for the sequence bit's fan-out.
   logic             negate;
   logic [WIDTH:0]   sum;
   logic [WIDTH:0]   difference;
 
-  assign negate     = SELECT ? weight ^ second_3 : weight;
+  always_ff @(posedge clk) begin
+    negate <= SELECT ? weight_next ^ second_2 : weight_next;
+  end
+
   assign sum        = {past[WIDTH-1], past} + {b_3[WIDTH-1], b_3};
   assign difference = {past[WIDTH-1], past} - {b_3[WIDTH-1], b_3};
 
