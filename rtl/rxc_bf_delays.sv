@@ -16,15 +16,21 @@ module rxc_bf_delays #(
 );
 
   // DELAY COPY
+  // The integer part is limited to 126 samples as it is copied, which keeps the limit off the
+  // read address path. Only bit 0 of 127 changes.
   logic [8:0] delay_copy [64];
 
   for (genvar entry = 0; entry < 64; entry++) begin : g_entry
     if (entry < 8 * BEAMS) begin : g_used
+      logic [8:0] limited;
+
+      assign limited = (&act_delay[9*entry+2 +: 7]) ? {7'd126, act_delay[9*entry +: 2]} : act_delay[9*entry +: 9];
+
       always_ff @(posedge clk_f) begin
         if (rst_f) begin
           delay_copy[entry] <= '0;
         end else if (load) begin
-          delay_copy[entry] <= act_delay[9*entry +: 9];
+          delay_copy[entry] <= limited;
         end
       end
     end else begin : g_idle
@@ -49,12 +55,10 @@ module rxc_bf_delays #(
   // Macro m reads channel 2m + slot[0] of beam slot[3:1].
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
     logic [8:0] delay;
-    logic [6:0] whole;
     logic [6:0] integer_delay;
 
     assign delay = delay_copy[{select_slot[3:1], 2'(macro), select_slot[0]}];
-    assign whole = delay[8:2];
-    assign integer_delay = (&whole) ? 7'd126 : whole;
+    assign integer_delay = delay[8:2];
 
     always_ff @(posedge clk_f) begin
       read_address[7*macro +: 7] <= frame_address - integer_delay;
