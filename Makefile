@@ -28,7 +28,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: eco eco-picture eco-src eco-sim eco-bench eco-bench-ci eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: previous-floorplan eco eco-picture eco-src eco-sim eco-bench eco-bench-ci eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -262,6 +262,21 @@ $(EQ_WORK)/passed: $(EQ_WORK).stamp
 
 equivalence: $(EQ_WORK)/passed
 
+# RELEASE 1.1 FLOORPLAN
+# Sign-off's frozen table holds the ports, pins, pin order and outline to
+# release 1.1's floorplan, which is built here from its release commit.
+RELEASE_1_1 := 7cbab74
+PREVIOUS := build/release-1.1
+PREVIOUS_DEF := $(PREVIOUS)/build/rxcorr/2_floorplan.def
+
+$(PREVIOUS_DEF):
+	rm -rf $(PREVIOUS)
+	mkdir -p $(PREVIOUS)
+	git archive $(RELEASE_1_1) | tar -x -C $(PREVIOUS)
+	$(MAKE) -C $(PREVIOUS) --no-print-directory floorplan THREADS=$(THREADS)
+
+previous-floorplan: $(PREVIOUS_DEF)
+
 # SIGN-OFF
 early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
@@ -278,7 +293,7 @@ check-floorplan: $(BUILD)/3_place.odb
 # or --release to the command.
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds
+signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds $(PREVIOUS_DEF)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks CHECK_CHAINS=scripts/checks/scan_chains.tsv || status=1; \
 	$(MAKE) -k check-cases check-floorplan-case bench-case ring16 ring16-case prove-mutant prove-mutant-case || status=1; \

@@ -12,3 +12,11 @@ layout = "build/rxcorr/6_final"
 synth = "build/rxcorr/1_synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
+
+# RELEASE 1.1 FLOORPLAN
+[frozen]
+start = "build/release-1.1/build/rxcorr/2_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = """Release 2.0 is a drop-in for release 1.1 in the slice array, so its ports, pin shapes, \
+pin order and outline must be release 1.1's. The start is release 1.1's floorplan, built by make \
+from its release commit."""
