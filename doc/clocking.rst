@@ -14,6 +14,11 @@ sets the targets, which we restate here:
 - both in the functional mode and in shift mode, where every register runs on
   clk_f through the bypass.
 
+Release 2.0 keeps these targets at 1.28 GHz, because they are set in
+picoseconds and not as parts of a period. Its trees are built anew to them on
+the new layout. The register counts and measured figures in this note are
+from release 1.0 at 1.125 GHz, and the ECO of release 1.1 kept those trees.
+
 ========= ========= ================ ==================================
 Tree      Registers Clock gates      Macro clock pins
 ========= ========= ================ ==================================
@@ -182,8 +187,12 @@ repair of slew and capacitance now follows the hold repair on global
 routes, and it resized that one buffer.
 
 The setup requirement of the view is typical too. Scaled with the cells it
-would grow by about (1.47 - 1) x 50 = 23 ps at SS, against at least 463 ps
-of setup slack into any macro input, so no setup margin is added.
+would grow by about (1.47 - 1) x 50 = 23 ps at SS. At 1.125 GHz each macro
+input had at least 463 ps of setup slack, and no setup margin is added. The
+shorter periods of release 2.0 take at most 417.6 ps of that slack on a clk_q
+path (430.6 ps of period less 12.9 ps of uncertainty) and 104.4 ps on a clk_f
+path. On a layout like that of release 1.0 this would still leave at least
+45 ps against the 23 ps.
 
 Measured figures
 ----------------
@@ -398,3 +407,23 @@ resets    setup  365.01    +264.3 602.13    +169.0 521.09    +202.3
 The model column is the model's slack less the flat one. Shift mode has no
 model. Its port budgets leave over 5.4 ns of setup slack, and the
 stand-alone shift SDC serves with the slice's netlist.
+
+These slacks are from release 1.0 at 1.125 GHz. Release 2.0 keeps the port
+budgets in nanoseconds. On the same layout each setup slack at SS would fall
+by the cut in the period of its clock less the cut in its setup uncertainty.
+That is 104.4 ps for a clk_f port (107.64 ps less 3.23 ps) and 417.6 ps for a
+clk_q port (430.56 ps less 12.92 ps). The 1.28 GHz column below is an
+estimate until the release 2.0 layout is timed.
+
+========= ======= ================ ================
+Group     Clock   1.125 GHz (ps)   1.28 GHz (ps)
+========= ======= ================ ================
+div_sync  clk_f   248.1            144
+firing    clk_q   1,267.5          850
+envelope  clk_q   1,386.4          969
+adc       clk_q   1,600.0          1,182
+========= ======= ================ ================
+
+The ring ports and shift mode run at 100 MHz as before, and hold does not
+depend on the period. The reset bounds shrink with the clk_f period, to
+781.25 ps for ``rst_n`` and 4781.25 ps for ``ring_rst_n``.

@@ -151,3 +151,53 @@ finding. Runs 16 to 19 are the ECO's runs in the run records.
 |       | apart leaves its probe value staged, and the  |            | to 0x82 before its next apply.                 |                                       |
 |       | next apply mutes those channels.              |            |                                                |                                       |
 +-------+-----------------------------------------------+------------+------------------------------------------------+---------------------------------------+
+
+Release 2.0
+-----------
+
+The 1.28 GHz speed grade of release 2.0 was reviewed by one reviewer, who
+recomputed its budgets at the new periods and raised findings G1 to G3. The
+reviewer also found the following sound at the new periods:
+
+- the port slack, with ``div_sync`` estimated to fall from about 248 to
+  about 144 ps
+- the apply window (220 ns against 150 ns of ring and 9.4 ns of
+  synchronizer)
+- the cancel window of the mute
+- the latency margin
+
+The plan was corrected for each finding. No release 2.0 layout has been run
+yet, and each row names the check that will cover it.
+
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| #   | Failing case                                | Severity | Fix                                          | Covered by                          |
++=====+=============================================+==========+==============================================+=====================================+
+| G1  | The integration notes leave the top 0.66%   | serious  | The slice holds its drop at the power of the | Static drop per rail in sign-off    |
+|     | on VDD and 1.23% on VSS, from the drop of   |          | grade to 2.25% on VDD and 1.60% on VSS. The  | (``ir``) on the release 2.0 layout, |
+|     | the slice at 84.6 mW. At 1.28 GHz the slice |          | locked limits bound the worse rail at 2.25%, | VDD against the locked 2.25% and    |
+|     | draws 1.138 times the current. With both    |          | and the VSS limit of 1.60% is set by this    | VSS against 1.60%                   |
+|     | grids unchanged the slice would drop about  |          | project and read from the per-rail item of   |                                     |
+|     | 2.66% on VDD and 2.01% on VSS and the top   |          | sign-off. The M5 and M6 straps may change,   |                                     |
+|     | 0.75% and 1.40%, which is 3.41% on each     |          | but the M8 and M9 grid may not.              |                                     |
+|     | rail, while the slice alone still passes    |          |                                              |                                     |
+|     | its 3%.                                     |          |                                              |                                     |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G2  | The frozen core holds 31,898 um2 with       | serious  | Placed utilization with scan stays within    | Area budget reported by each trial  |
+|     | 9,263 um2 of macros, and at 53% it leaves   |          | 52 +/- 1%, tracked as an area budget at each | synthesis, and the utilization band |
+|     | 312 um2 of cells over release 1.0.          |          | trial synthesis. A macro output is           | of the floorplan check (52 +/- 1%)  |
+|     | Registering every clk_f macro output (494   |          | registered only where a report shows its     | on the placed release 2.0 layout    |
+|     | flops, 180 um2) and splitting the four      |          | path failing, and only the bits used. If the |                                     |
+|     | partial sums (152 flops, 55 um2) would take |          | grade cannot fit, the outline will be        |                                     |
+|     | 75% of that. The slice plan only reported   |          | derived again and the drop-in given up.      |                                     |
+|     | utilization.                                |          |                                              |                                     |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G3  | The first placement of release 1.0, scaled  | minor    | Each clock is judged in picoseconds against  | Placed timing of each clock at SS   |
+|     | to the new periods, would have a CORDIC     |          | clk_f. A path is cut only where placed       | against -39 ps, recorded in the run |
+|     | stage at -132 ps on clk_q and the decimator |          | timing shows it failing, and the trial       | records when the trial closes       |
+|     | filter sum at -115 ps on clk_h, beside      |          | closes when the worst placed slack of each   |                                     |
+|     | -111 ps on clk_f. Judged within 10% of each |          | clock at SS is at least -39 ps (5% of        |                                     |
+|     | period, every clk_q path under 312 ps of    |          | 781.25 ps). The slice plan (Release 2.0)     |                                     |
+|     | slack would be cut, and judged within 5%,   |          | names the CORDIC and decimator paths.        |                                     |
+|     | the trial would close with the CORDIC stage |          |                                              |                                     |
+|     | at -132 ps.                                 |          |                                              |                                     |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+

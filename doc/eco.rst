@@ -2,22 +2,32 @@ rxcorr release 1.1 ECO
 ======================
 
 Release 1.1 adds the channel mute register (interface specification, Channel
-mute) to the frozen release 1.0. We build it the way a late change to a
-released block is built: as a functional ECO on release 1.0's routed
-database, with every release cell kept where it is. ``rtl/``, the
-constraints, the flow's stages, the floorplan and the grid stay as release
-1.0 has them, so ``make`` still rebuilds release 1.0's routed database bit for
-bit.
+mute) to the frozen release 1.0. We built it as a functional ECO on the
+routed database of release 1.0, the usual way for a late change to a released
+block, with every release cell kept where it is. While release 1.1 was built,
+``rtl/``, the constraints, the flow stages, the floorplan and the grid stayed
+as in release 1.0, and ``make`` still rebuilt the routed database of release
+1.0 bit for bit. This note is kept as the record of that ECO.
+
+For release 2.0 the RTL, model and bench patches of release 1.1 were applied
+to ``rtl/``, ``model/``, ``tb/`` and ``design.json``. The patches, the ECO
+sign-off configuration and its chain table are retired from ``eco/`` and
+``signoff/``, and releases 1.0 and 1.1 are rebuilt from their release
+commits, which the README names. The ECO stages below stay in the flow for a
+later ECO on release 2.0. With no patch in ``eco/``, ``make eco`` reports
+this and stops.
 
 Sources
 -------
 
-The RTL, reference model and testbench changes are patches in ``eco/``.
-``make eco-src`` copies ``rtl/``, ``model/``, ``tb/`` and ``design.json`` to
-``build/eco/src`` and applies every patch there. The ECO's sign-off
-configuration (``signoff/rxcorr_eco.toml``) reads that copy, and shares its
-macros, modes, crossings and scan settings with release 1.0's configuration
-through ``signoff/rxcorr_shared.toml``.
+For release 1.1 the RTL, reference model and testbench changes were patches
+in ``eco/``. ``make eco-src`` copies ``rtl/``, ``model/``, ``tb/`` and
+``design.json`` to ``build/eco/src`` and applies the patches there. The ECO
+sign-off configuration (``signoff/rxcorr_eco.toml`` at release 1.1) read that
+copy. It shared the macros, modes, crossings and scan settings with the
+configuration of release 1.0 through ``signoff/rxcorr_shared.toml``. The
+patches of release 1.1 are listed below, and the sources of release 2.0 now
+hold their changes.
 
 +----------------------+-----------------------------------------------------+
 | Patch                | Change                                              |
@@ -56,7 +66,7 @@ Stages
 +-------------------------+------------------------------+--------------------------------+
 
 Each stage has a content stamp like the release's stages and reruns only
-when its inputs change. The ECO stages are left out of release 1.0's
+when its inputs change. The ECO stages are left out of the release's
 stamps.
 
 Netlist comparison
@@ -97,8 +107,9 @@ stops the stage.
 - Each new register goes into a chain in front of the nearest chained flop,
   preferring a flop on its own clock tree, since a scan hop between trees of
   different latency is a hold path the release did not have. A chain takes
-  at most its share of the new registers, rounded up. The expected lengths
-  are in ``eco/scan_chains.tsv``, which the scan check compares.
+  at most its share of the new registers, rounded up. For release 1.1 the
+  expected lengths were in ``eco/scan_chains.tsv``, which the scan check
+  compared.
 - Every net whose pins changed loses its wires and is routed again
   globally. The other nets keep theirs.
 
@@ -148,10 +159,10 @@ than 1 ps of hold slack, the worst of them at +69.8 ps and +8.5 ps.
 Frozen table
 ------------
 
-The ECO's sign-off configuration compares the final layout with release
-1.0's final DEF and keeps the ports, pin shapes, pin order, outline,
-placement and clock tree. Its exceptions are the added flops, which are new
+The sign-off configuration of release 1.1 compared the final layout with the
+final DEF of release 1.0 and kept the ports, pin shapes, pin order, outline,
+placement and clock tree. The exceptions were the added flops, which are new
 sinks of the clock trees, and the removed gates of the old cones, which
 ``scripts/eco/frozen_except.py`` writes from the placement stage's report.
-``make eco-signoff`` checks that the list is the one this ECO removed before
-it signs off.
+``make eco-signoff`` checked that the list was the one the ECO removed before
+it signed off.

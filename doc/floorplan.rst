@@ -38,7 +38,8 @@ The floorplan report gives the planned utilization of the netlist it was
 given, and the floorplan check fails when the die or core differs from the
 frozen one or the planned utilization leaves 52 +/- 1 %. The band allows
 about 320 um2 of cell area either way before the outline would have to be
-derived again.
+derived again. Release 2.0 keeps this outline and is held to the same band
+(section Release 2.0).
 
 The line buffers are 166.6 um tall. With their 0.54 um halos and two rows
 they need 168.2 um of core height, which the 218.7 um core leaves with room
@@ -318,6 +319,13 @@ Timing-driven placement resizes cells, which adds 0.57 points of utilization
 before repair. The utilization as planned is the floorplan figure, since that
 is the area with scan and before any repair.
 
+These figures are from release 1.0 at 1.125 GHz. At the periods of release
+2.0 each slack would fall by the cut in its period less the cut in its setup
+uncertainty, which is 104.4 ps on clk_f, 208.8 ps on clk_h and 417.6 ps on
+clk_q. The worst setup slack of the same placement would then be about
+-111 ps on clk_f, -115 ps on clk_h and -132 ps on clk_q (slice plan, Release
+2.0).
+
 Floorplan check
 ---------------
 
@@ -373,3 +381,50 @@ tests/cases/grid_vias holds a small floorplan DEF with one channel strap and
 two failed-via reports. Its run.sh expects the check to accept a stack on the
 channel strap and to refuse a failed macro via and a failed stack on a strap
 that spans the core.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new full layout from RTL at 1.28 GHz and a drop-in for
+release 1.1 in the slice array. The outline (die 148.014 x 220.860 um, core
+145.854 x 218.700 um), the macro sites and orientations of the table under
+Macros, the pin shapes, the pin order and the M8 and M9 grid stay as in
+release 1.1, so that the grade fits the slots of the array and the grid of
+the top. Two budgets follow from this.
+
+Area
+~~~~
+
+The utilization target of 52 % still holds in the frozen core, and placed
+utilization with scan must stay within 52 +/- 1 %. At 53 % the core of
+31,898.3 um2 holds 16,906.1 um2. Less the 9,263.1 um2 of macros, this leaves
+7,643.0 um2 of cells with scan, against 7,330.4 um2 in release 1.0. Release
+2.0 may therefore add at most 312 um2 of cells over release 1.0, including the
+mute and the pipeline registers. Each trial synthesis reports this budget,
+and the band of the floorplan check judges the placed layout.
+
+If the grade cannot fit, the outline will be derived again at 52 % and the
+drop-in given up. So far this has not been needed.
+
+Static drop
+~~~~~~~~~~~
+
+The static drop of 3% per rail is shared between the slice and the top. For
+release 1.1 the integration notes (Power) left the top 0.66% on VDD and 1.23%
+on VSS, from the drop of the slice at 84.6 mW. The drop of the top grows with
+the current of the slice, which scales with the clock by 1.28 / 1.125 = 1.138.
+The top then takes 0.75% and 1.40%, and the slice must hold its drop at the
+power of the new grade to 2.25% on VDD and 1.60% on VSS. The analysis takes
+4.56 mW per line buffer and 3.42 mW per other macro, which are the specified
+4 and 3 mW scaled with the clock.
+
+The grid of release 1.0, which release 1.1 kept, dropped 2.34% on VDD and
+1.77% on VSS (runs 13 and 19). Grown by 1.138, that is about 2.66% and 2.01%.
+Both are over the limits, and that grid will not serve as it is. The M5 and
+M6 straps may change for release 2.0, but the M8 and M9 grid may not. The
+worst point of both rails is the stage 1 macro, which VSS reaches over three
+M6 straps and VDD over two (run 11).
+
+The locked sign-off limits bound only the worse rail, at 2.25%. The VSS limit
+of 1.60% is set by this project and is judged from the per-rail item in the
+static drop group of sign-off.

@@ -5,10 +5,12 @@ The SoC places sixteen copies of ``rxcorr`` side by side, each beamforming
 its own eight-element sub-aperture. These notes give what the top needs to
 place, feed, clock, reset, chain and time them. The ports and registers are
 specified in the interface specification. ``make handoff`` builds the
-hand-off views of release 1.1 into ``build/eco/handoff``, and
-``make handoff HANDOFF_RELEASE=1.0`` those of release 1.0 into
-``build/rxcorr/handoff``. Figures name the run that gave them in the run
-records. Release 1.1 changes only what the section Release 1.1 lists.
+hand-off views of release 2.0 from the sources into ``build/rxcorr/handoff``.
+The views of releases 1.0 and 1.1 are built from their release commits,
+which the README names. The measured figures below are from releases 1.0 and
+1.1, and each names the run that gave it in the run records. No figure from
+a release 2.0 layout is in yet. Release 1.1 changes only what the section
+Release 1.1 lists, and release 2.0 only what the section Release 2.0 lists.
 
 Placing the slice
 -----------------
@@ -80,6 +82,13 @@ adds the specification's per-macro power to each macro's Liberty power, so
 the macros stand for 65.2 of the 84.6 mW (run 15) and the drop is
 pessimistic.
 
+At 1.28 GHz a release 2.0 slice will draw about 1.138 times that current
+(1.28 / 1.125). With the grid and bumps of the top unchanged, the drop of the
+top grows by the same factor, to 0.75% on VDD and 1.40% on VSS. Release 2.0
+therefore holds the drop of the slice to 2.25% on VDD and 1.60% on VSS at
+the power of the new grade, and the two still add to at most 3% on each rail
+(rxcorr floorplan, Release 2.0).
+
 Clocks
 ------
 
@@ -94,6 +103,10 @@ Clocks
 +-----------+------------------+-------------------------------------------+
 | clk_ring  | south, 58.52 um  | 323 ps to the latest register             |
 +-----------+------------------+-------------------------------------------+
+
+The insertion figures are from release 1.0, and release 1.1 kept them within
+2 ps. The trees of release 2.0 are built anew to the same limits (350 ps on
+clk_f, 420 ps on clk_h and clk_q).
 
 clk_h and clk_q come from an on-block divider on clk_f, and every port on
 them is timed against the mean arrival of their trees. The top must deliver
@@ -178,6 +191,35 @@ mean arrival at the port registers, at SS and FF, with the hold side at 0.
 The clk_q ports are sampled and launched on clk_q rising edges, which are
 every fourth clk_f rising edge after ``div_sync`` has phased the divider.
 
+The budgets are given in nanoseconds and are the same in all releases, and
+the shorter periods of release 2.0 leave the slice less time. An input budget
+leaves the slice the rest of the period from the port to the first register,
+and an output budget leaves it the rest from the clock to the port.
+
++-------------------------------+-----------+-----------------+-----------------+
+| Ports                         | Budget    | Left, release   | Left, release   |
+|                               |           | 2.0             | 1.x             |
++===============================+===========+=================+=================+
+| ``adc_data``, ``adc_valid``   | 1.6 ns    | 1,525 ps of     | 1,955.6 ps of   |
+|                               |           | 3,125 ps        | 3,555.6 ps      |
++-------------------------------+-----------+-----------------+-----------------+
+| ``fire_start``,               | 1.95 ns   | 1,175 ps of     | 1,605.6 ps of   |
+| ``fire_second``               |           | 3,125 ps        | 3,555.6 ps      |
++-------------------------------+-----------+-----------------+-----------------+
+| ``div_sync``                  | 0.4 ns    | 381.25 ps of    | 488.9 ps of     |
+|                               |           | 781.25 ps       | 888.9 ps        |
++-------------------------------+-----------+-----------------+-----------------+
+| ``env_*``                     | 1.8 ns    | 1,325 ps of     | 1,755.6 ps of   |
+|                               |           | 3,125 ps        | 3,555.6 ps      |
++-------------------------------+-----------+-----------------+-----------------+
+| ring in and out               | 4 ns      | 6 ns of 10 ns   | 6 ns of 10 ns   |
++-------------------------------+-----------+-----------------+-----------------+
+
+``div_sync`` leaves the slice the least time. On a layout like that of
+release 1.0 its setup slack at SS would fall from 248 ps to about 144 ps
+(clock tree notes, Views). This is an estimate until the release 2.0 layout
+is timed.
+
 Test mode and scan
 ------------------
 
@@ -235,13 +277,55 @@ notes). For the top it changes these points and nothing else:
 - The timing views, netlist, SPEF and reports are those of the ECO layout
   (run 19 for the figures).
 
+Release 2.0
+-----------
+
+Release 2.0 has the function of release 1.1 at a speed grade of 1.28 GHz. It
+is built as a new full layout from RTL (slice plan, Release 2.0). Nothing
+changes at the pins. The ports, pin shapes, pin order, outline, macro sites,
+M8 and M9 grid and M7 reservation are those of release 1.1, and a top
+floorplanned for release 1.1 takes release 2.0 in the same slots. The
+register map, the ring frames and the mute are also unchanged. For the slice
+array it changes these points and nothing else:
+
+- clk_f runs at 1.28 GHz (781.25 ps), clk_h at 640 MHz, clk_q at 320 MHz and
+  the ADC at 80 MSPS. clk_ring and the test clock stay at 100 MHz, and the
+  port budgets stay in nanoseconds (Port budgets). The stand-alone SDCs carry
+  a setup uncertainty of 23.44 ps on clk_f, 46.88 ps on clk_h and 93.75 ps on
+  clk_q, and a hold uncertainty of 8 ps.
+- The latency in clk_f cycles differs from the 184 cycles of release 1.1,
+  because the pipeline stages that the new period needs add clk_f cycles.
+  Each stage adds the same number to every line, and the figure stays equal
+  in all runs and all slices. The scan converter aligns the slices by this
+  figure and must take it from the netlist-latency report in the release 2.0
+  hand-off folder.
+- The power per slice rises with the clock from the 84.7 mW of release 1.1.
+  Sign-off of release 2.0 will report it at TT with the static drop, taking
+  the macros at 4.56 mW per line buffer and 3.42 mW per other macro.
+- The static drop is split anew at the new current. The slice holds 2.25% on
+  VDD and 1.60% on VSS and leaves the top 0.75% and 1.40% (Power).
+- The scan chains are stitched anew on the new layout as eight chains
+  balanced by location, as in release 1.0. The chain lengths of release 1.1
+  do not apply.
+- The timing views, netlist, SPEF and reports are those of the release 2.0
+  layout.
+
+Release 2.0 will be signed off at 1.28 GHz only. A release 2.0 slice should
+also run at 1.125 GHz, because every period is then longer, the port budgets
+and hold are unchanged and the cycle ratios are the same. This follows from
+reasoning, not from a sign-off run.
+
 What rests on estimates
 -----------------------
 
 - The SRAM macros have typical Liberty views only. Paths into and out of
   them are timed at every corner on those views, with a 10% derate.
-- The macros' power is taken as 4 mW per line buffer and 3 mW per other
-  macro for the drop analysis, which puts the worst point at the smallest
-  correlator macro. The sign-off command adds these to the macros' Liberty
-  power, so the drop it reports is pessimistic.
+- For the drop analysis the macro power is taken as 4 mW per line buffer
+  and 3 mW per other macro at 1.125 GHz, and as 4.56 and 3.42 mW in release
+  2.0, scaled with the clock. The worst point is at the smallest correlator
+  macro. The sign-off command adds these to the macros' Liberty power, so the
+  drop it reports is pessimistic.
+- The current of a release 2.0 slice, and with it the split of the drop
+  between slice and top, is scaled from release 1.0 by the clock ratio of
+  1.138.
 - The drop was analysed with the M9 straps as ideal sources.

@@ -2,8 +2,15 @@ rxcorr interface specification
 ==============================
 
 This is what the slice shows at its ports and registers. The arithmetic
-behind the envelope is in the slice plan (doc/plan.rst), sections Demodulator
-to Accumulator. Everything here is testable from the ports.
+behind the envelope is in the slice plan, sections Demodulator to
+Accumulator. Everything here is testable from the ports.
+
+Release 2.0 runs clk_f at 1.28 GHz (781.25 ps), clk_h at 640 MHz and clk_q
+at 320 MHz, which gives an ADC rate of 80 MSPS. Releases 1.0 and 1.1 ran clk_f
+at 1.125 GHz. The ports, ring frames and registers of release 2.0 are those of
+release 1.1, and figures counted in cycles hold for all three releases. Times
+in nanoseconds are given for release 2.0, with those of releases 1.0 and 1.1
+beside them where they differ.
 
 Ports
 -----
@@ -11,8 +18,9 @@ Ports
 +--------------------+-------+-----+----------+-------+--------------------------------------+
 | Port               | Width | Dir | Clock    | Edge  | Meaning                              |
 +====================+=======+=====+==========+=======+======================================+
-| clk_f              | 1     | in  |          | south | 1.125 GHz main clock; test clock in  |
-|                    |       |     |          |       | shift mode (100 MHz)                 |
+| clk_f              | 1     | in  |          | south | 1.28 GHz main clock (1.125 GHz in    |
+|                    |       |     |          |       | releases 1.0 and 1.1), and test      |
+|                    |       |     |          |       | clock in shift mode (100 MHz)        |
 +--------------------+-------+-----+----------+-------+--------------------------------------+
 | clk_ring           | 1     | in  |          | south | 100 MHz ring clock, asynchronous     |
 +--------------------+-------+-----+----------+-------+--------------------------------------+
@@ -296,13 +304,17 @@ acknowledge edge, that edge reads:
 +------------------------------+----------------------------+
 
 The flag is therefore 0 at most 2 clk_q and 4 clk_ring periods after the edge
-that samples ``fire_start`` (47.1 ns in functional mode). In test mode, where
-clk_q and the ring run on clk_f, the same edge counts apply to clk_f.
+that samples ``fire_start`` (46.25 ns in functional mode, 47.1 ns in
+releases 1.0 and 1.1). In test mode, where clk_q and the ring run on clk_f,
+the same edge counts apply to clk_f.
 
 The least time from the apply header entering the first slice of the ring to
-the next ``fire_start`` is 220 ns: 16 stages of 10 ns, two cycles of decode,
-the synchronizer and margin. The host applies between lines and, before firing,
-reads ``apply_pending`` from every slice or waits that time. A ``fire_start``
+the next ``fire_start`` is 220 ns in all releases. It covers 16 stages of
+10 ns, two cycles of decode, the synchronizer and margin. The header reaches
+the last of 16 slices 150 ns after the first, and the synchronizer takes
+2 clk_q cycles and a few clk_f cycles (about 9.4 ns at 1.28 GHz and 10.7 ns
+at 1.125 GHz). The host applies between lines and, before firing, reads
+``apply_pending`` from every slice or waits that time. A ``fire_start``
 inside the window can find one slice loaded and the next not; the slice that
 loads at the following B firing then shows ``apply_on_second``.
 

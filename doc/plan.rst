@@ -6,28 +6,32 @@ to complex baseband, forms up to eight receive beams, compresses each beam with
 an efficient Golay correlator, halves the sample rate and adds the two firings
 of an image line into a 16-bit envelope stream. Sixteen slices sit side by side
 in the beamforming SoC. Each is built flat as one level, ``rxcorr``, in ASAP7
-and signed off at SS (0.63 V, 100 C) with clk_f at 1.125 GHz.
+and signed off at SS (0.63 V, 100 C), with clk_f at 1.125 GHz in releases 1.0
+and 1.1 and at 1.28 GHz in release 2.0 (section Release 2.0).
 
 The port list, register map, ring frames and the outcome of every conflict are
-in the interface specification (doc/interface.rst). This note gives the
-function, the arithmetic that the reference model follows bit for bit, the
-clocking, the floorplan and the budgets.
+in the interface specification. This note gives the function, the arithmetic
+that the reference model follows bit for bit, the clocking, the floorplan and
+the budgets.
 
 Rates
 -----
 
-We take the ADC rate fs as 70.3125 MSPS, which is clk_q/4 and clk_f/16. The
-17.6 MHz carrier is taken as fs/4 (17.578 MHz), so the mixer multiplies by 1,
+In release 2.0 we take the ADC rate fs as 80 MSPS, which is clk_q/4 and
+clk_f/16. The carrier is taken as fs/4 (20 MHz), so the mixer multiplies by 1,
 -j, -1 and j and needs no multiplier. One chip of the code is one carrier
-cycle, that is four samples.
+cycle, that is four samples. Releases 1.0 and 1.1 ran clk_f at 1.125 GHz with
+fs at 70.3125 MSPS, and took the 17.6 MHz carrier as fs/4 (17.578 MHz). The
+ratios below hold for all three releases.
 
 ========= ====================================================
-Quantity  Value
+Quantity  Value (release 2.0)
 ========= ====================================================
-clk_f     1125 MHz, 888.889 ps
-clk_h     clk_f/2, 1777.778 ps
-clk_q     clk_f/4, 3555.556 ps
-fs        clk_q/4, one ``adc_valid`` every fourth clk_q cycle
+clk_f     1280 MHz, 781.25 ps
+clk_h     clk_f/2, 640 MHz, 1562.5 ps
+clk_q     clk_f/4, 320 MHz, 3125 ps
+fs        clk_q/4, 80 MSPS, one ``adc_valid`` every fourth
+          clk_q cycle
 frame     16 clk_f cycles, one ADC sample
 chip      4 samples, 64 clk_f cycles
 code      16 chips, 64 samples, 1024 clk_f cycles
@@ -485,6 +489,10 @@ delay. The limit is 400 cycles and it must be the same on every run.
 
 The bench measures the figure in every run (``FIGURE excess_latency_f``).
 
+The rows are the estimate for releases 1.0 and 1.1, and the bench measured
+184 cycles in all runs of both. The pipeline stages that release 2.0 adds
+change this figure (section Release 2.0, Timing plan).
+
 Size
 ----
 
@@ -513,3 +521,92 @@ to bring the synthesized count nearest 50,000 cells. Hold buffers at the macro
 inputs and the clock trees add cells in the layout, reported beside that count.
 Utilization is taken at global placement with scan inserted, before the tree
 and repair, and the final figure is reported too.
+
+The table is the estimate for release 1.0. Release 2.0 is held instead to an
+area budget in the frozen core, which each trial synthesis reports (section
+Release 2.0).
+
+Release 2.0
+-----------
+
+Release 2.0 is a faster speed grade of the same slice. It is built as a new
+full layout from RTL and is a drop-in for release 1.1 in the slice array. The
+function is that of release 1.1, channel mute included, and the reference
+model and testbench are the same. The RTL, model and bench patches of release
+1.1 are now part of the sources.
+
+Rates and periods
+~~~~~~~~~~~~~~~~~
+
+========= ===================== =======================
+Quantity  Release 2.0           Releases 1.0 and 1.1
+========= ===================== =======================
+clk_f     1.28 GHz, 781.25 ps   1.125 GHz, 888.889 ps
+clk_h     640 MHz, 1562.5 ps    562.5 MHz, 1777.778 ps
+clk_q     320 MHz, 3125 ps      281.25 MHz, 3555.556 ps
+fs        80 MSPS               70.3125 MSPS
+carrier   20 MHz                17.578 MHz
+========= ===================== =======================
+
+Because fs is still clk_q/4 and clk_f/16 and the carrier fs/4, no cycle ratio
+of the function changes. This covers the frame of 16 clk_f slots, the chip of
+four samples, the depths of the delay macros and the duty of the correlator.
+clk_ring and the shift clock stay at 100 MHz.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Setup uncertainty is 3% of each new period (23.44 ps on clk_f, 46.88 ps on
+  clk_h and 93.75 ps on clk_q), and hold uncertainty stays at 8 ps. The SDC
+  bounds ``rst_n`` and the ring crossings to one clk_f period (781.25 ps) and
+  ``ring_rst_n`` to 4781.25 ps.
+- The port budgets stay in nanoseconds as in release 1.0, now against the
+  shorter periods (integration notes, Port budgets).
+- The macro power for the drop analysis is scaled with the clock, to 4.56 mW
+  per line buffer and 3.42 mW per other macro (4 and 3 mW at 1.125 GHz).
+- The other targets are unchanged: insertion delay, skew and crossing skew,
+  the SLVT share, a latency of at most 400 clk_f cycles that is equal in all
+  runs, and M7 with every third track free.
+- The outline, macro sites and orientations, pin shapes, pin order and M8 and
+  M9 grid are those of release 1.1. Placed utilization with scan must stay
+  within 52 +/- 1% of the frozen core (31,898 um2 with 9,263 um2 of macros).
+  This leaves at most 312 um2 of cells over release 1.0, and each trial
+  synthesis reports that budget (rxcorr floorplan, Release 2.0).
+- If the grade cannot fit, the outline will be derived again and the drop-in
+  given up. So far this has not been needed.
+- The static drop of 3% per rail is shared between the slice and the top. At
+  the current of the new grade the slice must hold its drop to 2.25% on VDD
+  and 1.60% on VSS (rxcorr floorplan, Release 2.0). The M5 and M6 straps may
+  change for this, but the M8 and M9 grid may not.
+
+Timing plan
+~~~~~~~~~~~
+
+At 1.125 GHz the worst sign-off path was the beamformer partial sum from the
+sample-store read. Scaled to the new periods, the first placement of release
+1.0 would have its worst paths at about -111 ps on clk_f (the beamformer
+rotation select), -115 ps on clk_h (the decimator filter sum) and -132 ps on
+clk_q (a CORDIC stage). Cuts are therefore needed on all clocks, not on clk_f
+alone.
+
+- Each clock is judged in picoseconds against the clk_f period, not as a part
+  of its period.
+- A path is cut in the RTL only where placed timing shows it failing. A macro
+  output is registered before its logic only where a report shows the path
+  from it failing, and only the bits that are used.
+- The trial closes when the worst placed slack of each clock at SS, with
+  scan, OCV and uncertainty in, is at least -39 ps (5% of 781.25 ps).
+- No stage is added across a clock crossing. The coincident-edge crossings
+  keep their load phase and hold, which the assertions check.
+- Each added stage must add the same number of clk_f cycles to every line, to
+  keep the excess latency equal in all runs. The latency table will be
+  updated with each stage.
+
+RTL freeze for release 2.0 is declared after its first full pass through the
+flow. Later RTL changes need a reason from a report, a review or a failing
+test.
+
+Release 2.0 is signed off at 1.28 GHz only. A release 2.0 slice should also
+run at 1.125 GHz, because every period is then longer, the port budgets and
+hold are unchanged and the cycle ratios are the same. This follows from
+reasoning, not from a sign-off run.
