@@ -28,7 +28,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: previous-floorplan eco eco-picture eco-src eco-sim eco-bench eco-bench-ci eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: previous-floorplan bench-cancel bench-long-period eco eco-picture eco-src eco-sim eco-bench eco-bench-ci eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -296,7 +296,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds $(PREVIOUS_DEF)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks CHECK_CHAINS=scripts/checks/scan_chains.tsv || status=1; \
-	$(MAKE) -k check-cases check-floorplan-case bench-case ring16 ring16-case prove-mutant prove-mutant-case || status=1; \
+	$(MAKE) -k check-cases check-floorplan-case bench-case bench-cancel ring16 ring16-case prove-mutant prove-mutant-case || status=1; \
 	$(MAKE) -k -j3 THREADS=1 check-views || status=1; \
 	exit $$status
 
@@ -336,6 +336,28 @@ bench-case: $(CASE_COPIED)
 	cp --parents $(CASE_COPIED) $(CASE_SRC)/
 	sh tests/cases/mute_rtl_faults/run.sh $(CASE_SRC) $(call case_sim,+period_ns=$(PERIOD_NS))
 
+# CANCEL CASES AT THE GRADE
+# The locked bench's cancel run stops at the 1.28 GHz period on a negative
+# wait of its own. A copy with the ring edge search started 1 ns later runs
+# its ring reset cases, and must fail on a ring reset that keeps the request.
+bench-cancel: $(CASE_COPIED)
+	sh tests/cases/cancel_grade/run.sh $(call case_sim,+period_ns=$(PERIOD_NS))
+
+# COVERAGE AND MUTANTS AT THE LONGER PERIOD
+# With the locked bench's cancel run stopped at 0.78125 ns, sign-off judges
+# neither coverage nor mutants. The same bench and RTL are judged here at
+# the 0.888889 ns period of releases 1.0 and 1.1, where every run completes.
+LONG_PERIOD_DESIGN := build/checks/design_long_period.json
+
+$(LONG_PERIOD_DESIGN): design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); d["clocks"][0].update(period_ns=0.888889, target_ns=0.888889); json.dump(d, sys.stdout, indent=2)' > $@
+
+# The run takes a name of its own, which the grade's pending rows do not name.
+bench-long-period: $(LONG_PERIOD_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) -D design_file=$(LONG_PERIOD_DESIGN) -D stage=long-period \
+	  --only lock,design,bench,mutants,coverage --out build/signoff/long-period
+
 # RING OF SIXTEEN
 # Sixteen slices chained by their ring ports, in the simulator.
 RING_DIR := build/ring16
@@ -359,7 +381,7 @@ ring16: $(RING_DIR)/bench.f
 ring16-case: $(RING_DIR)/bench.f
 	sh tests/cases/ring16_late_apply/run.sh $(call ring_sim,$<,+period_ns=$(PERIOD_NS))
 
-ci: bench bench-case place equivalence early layout-checks check-floorplan check-floorplan-case ring16 ring16-case
+ci: bench bench-case bench-cancel place equivalence early layout-checks check-floorplan check-floorplan-case ring16 ring16-case
 
 # The floorplan check must refuse a pin on the wrong side, an outline that
 # is not the frozen one and a failed grid via.

@@ -1,10 +1,12 @@
 include = ["signoff/rxcorr.limits.toml", "signoff/rxcorr_shared.toml"]
-design = "design.json"
+design = "$design_file"
 name = "rxcorr-$stage"
 
 # The layout stage that the layout checks read: final for sign-off, place
-# for the checks that the build runs after placement.
+# for the checks that the build runs after placement. The design file can be
+# a copy at another period (make bench-long-period).
 [vars]
+design_file = "design.json"
 stage = "final"
 layout = "build/rxcorr/6_final"
 
