@@ -113,6 +113,43 @@ proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The centre x of the net's core M5 strap nearest to a point, among the
+# straps that pass the point's height. Straps over a macro and its halo are
+# left out, since no cell can stand there.
+proc nearest_strap_x {net_name x y} {
+  set block [ord::get_db_block]
+  set halo [um $::flow(macro_halo)]
+  set macro_spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_spans [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] [$box yMin] [$box yMax]]
+    }
+  }
+  set best $x
+  set best_distance inf
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5" || [$sbox yMin] > $y || [$sbox yMax] < $y} {
+        continue
+      }
+      set centre [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set over_macro 0
+      foreach span $macro_spans {
+        lassign $span left right bottom top
+        if {$centre >= $left && $centre <= $right && $y >= $bottom && $y <= $top} {
+          set over_macro 1
+        }
+      }
+      if {!$over_macro && abs($centre - $x) < $best_distance} {
+        set best $centre
+        set best_distance [expr {abs($centre - $x)}]
+      }
+    }
+  }
+  return $best
+}
+
 # The leaf net whose driver stands nearest to an instance pin.
 proc nearest_leaf {leaves iterm} {
   lassign [box_centre [$iterm getBBox]] x y

@@ -165,7 +165,10 @@ foreach iterm $held_root {
 # MACRO CLOCK PINS
 # Each pin gets a copy of the leaf buffer nearest to it, driven from that
 # leaf's own input, so that it sees the latency of the registers around it
-# and the leaf itself keeps its load.
+# and the leaf itself keeps its load. The copy stands on the row beside the
+# pin, over the ground strap nearest to it. Left at the row's end by the
+# macro's halo, it drew its current along 3.7 um of M2 rail and set the
+# ground's worst drop (run 25).
 set mux_nets [dict create]
 set tree_roots [dict create clk_f [list clk_f $root_net]]
 foreach {clock mux} {clk_h u_mux_h clk_q u_mux_q clk_ring u_mux_r} {
@@ -192,7 +195,7 @@ foreach entry $held_macro {
   [$copy findITerm Y] connect $copy_net
   $iterm connect $copy_net
   lassign [box_centre [$iterm getBBox]] x y
-  $copy setLocation $x $y
+  $copy setLocation [nearest_strap_x VSS $x $y] $y
   $copy setPlacementStatus PLACED
   lappend macro_report [list $pin_name $clock [$leaf getName] $distance]
 }

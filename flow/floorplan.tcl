@@ -249,6 +249,78 @@ if {![file exists $via_report]} {
   close [open $via_report w]
 }
 
+# STRAPS OVER THE SMALL CORRELATOR MACROS
+# The correlator's first two delay macros draw 3.42 mW each on 68 and 234 um2,
+# the densest of the ten, and their current rises through the few M6 to M9
+# stacks above them, which set the block's worst drop on both nets (run 25).
+# Under each M8 strap that crosses such a macro an M6 strap of the same net is
+# laid, joined to the macro's M5 straps below and to the M8 strap above by
+# stacks on free M7 tracks.
+proc block_via {pattern} {
+  foreach via [[ord::get_db_block] getVias] {
+    if {[string match $pattern [$via getName]]} {
+      return $via
+    }
+  }
+  error "no grid via named $pattern"
+}
+
+set via_m5_m6 [block_via via5_6_120_288_*]
+set via_m6_m7 [block_via via6_7_32_288_*]
+set via_m7_m8 [block_via via7_8_32_288_*]
+set m7_tracks [[$block findTrackGrid [$tech findLayer M7]] getGridX]
+set stack_gap [um 0.576]
+set dense_report {}
+foreach inst [concat [macro_insts fakeram_32x46] [macro_insts fakeregfile_64x64]] {
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set m8_centres {}
+    set m5_boxes {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          continue
+        }
+        set layer [[$sbox getTechLayer] getName]
+        set centre_x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set centre_y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        if {$layer eq "M8" && $centre_y > [$box yMin] + [um 0.5] && $centre_y < [$box yMax] - [um 0.5]} {
+          lappend m8_centres $centre_y
+        } elseif {$layer eq "M5" && $centre_x > [$box xMin] && $centre_x < [$box xMax]} {
+          lappend m5_boxes [list $centre_x [$sbox yMin] [$sbox yMax]]
+        }
+      }
+    }
+    set strap_wire [odb::dbSWire_create $net ROUTED]
+    set half [expr {[um [lindex $flow(m6_strap) 0]] / 2}]
+    foreach y $m8_centres {
+      odb::dbSBox_create $strap_wire [$tech findLayer M6] [$box xMin] [expr {$y - $half}] [$box xMax] [expr {$y + $half}] STRIPE
+      set m5_vias {}
+      foreach m5_box $m5_boxes {
+        lassign $m5_box x bottom top
+        if {$bottom <= $y - $half && $top >= $y + $half && $x ni $m5_vias} {
+          odb::dbSBox_create $strap_wire $via_m5_m6 $x $y STRIPE
+          lappend m5_vias $x
+        }
+      }
+      set last -1000000
+      set stacks 0
+      foreach x $m7_tracks {
+        if {$x < [$box xMin] + [um 0.2] || $x > [$box xMax] - [um 0.2] || $x - $last < $stack_gap} {
+          continue
+        }
+        odb::dbSBox_create $strap_wire $via_m6_m7 $x $y STRIPE
+        odb::dbSBox_create $strap_wire $via_m7_m8 $x $y STRIPE
+        set last $x
+        incr stacks
+      }
+      lappend dense_report [format "%s %s M6 strap at y %.3f: %d M5 vias, %d stacks to M8" \
+        [$inst getName] $net_name [to_um $y] [llength $m5_vias] $stacks]
+    }
+  }
+}
+
 # SCAN REGISTERS
 # Each scan flop keeps the D, CLK and QN of the flop it replaces. SE goes to
 # scan_en now, and SI is stitched by location after global placement. The
@@ -297,6 +369,10 @@ foreach line $unscanned {
 }
 puts $report "macros (lower left, um)"
 foreach line $macro_report {
+  puts $report "  $line"
+}
+puts $report "straps over the small correlator macros"
+foreach line $dense_report {
   puts $report "  $line"
 }
 close $report
