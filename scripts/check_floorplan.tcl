@@ -204,6 +204,8 @@ proc route_shapes {text special} {
   regsub -all {[()]} $text { & } text
   regsub {^\s*\+?\s*(ROUTED|FIXED|COVER|SHIELD\s+\S+)\s+} [string trim $text] {} text
   regsub -all {\sNEW\s} $text "\n" text
+  # A net may hold several wiring statements, each opened by its own ROUTED.
+  regsub -all {\s\+\s*(ROUTED|FIXED|COVER)\s} $text "\n" text
   foreach piece [split $text "\n"] {
     set tokens [regexp -all -inline {\S+} $piece]
     set layer [lindex $tokens 0]
