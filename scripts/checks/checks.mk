@@ -16,11 +16,11 @@ CHECK_FLOORPLAN ?=
 CHECK_SDC_func := constraints/rxcorr_func.sdc
 CHECK_SDC_shift := constraints/rxcorr_shift.sdc
 CHECK_CASES := scan_gated_chain scan_chain_table scan_clk_h_bypass reset_unknown_valid clock_crossing_skew layout_slvt_share latency_offsets \
-	abstract_m7 pin_order_swap
+	abstract_m7 pin_order_swap drop_split
 
-.PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-cases
+.PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-drop check-cases
 
-checks: check-scan check-reset check-clocks check-layout check-latency
+checks: check-scan check-reset check-clocks check-layout check-latency check-drop
 
 # CELL MODELS
 $(CHECK_CELLS)/cells.f: scripts/checks/cell_models.sh
@@ -96,6 +96,15 @@ check-latency: $(CHECK_CELLS)/cells.f
 	$(call check_sim_run,$(LATENCY_DIR)/obj,tb_rxcorr,23,+test=divider +period_ns=$(LATENCY_PERIOD_NS),$(LATENCY_DIR)/divider.log) & \
 	wait
 	python3 scripts/checks/latency_judge.py $(LATENCY_DIR)/workload.log $(LATENCY_DIR)/divider.log
+
+# DROP SPLIT WITH THE TOP
+# The chip's 3% per rail is shared with the top, which leaves the slice 2.25%
+# on VDD and 1.60% on VSS at 1.28 GHz. Sign-off bounds the worse rail by the
+# first, and the figures of both rails are read from its drop analysis.
+CHECK_SIGNOFF_REPORT ?= build/signoff/rxcorr-final/report.json
+
+check-drop:
+	python3 scripts/checks/drop_split.py $(CHECK_SIGNOFF_REPORT) --limit VDD=2.25 --limit VSS=1.60
 
 # BAD INPUTS
 # Each case runs one check on an input that it must refuse.
