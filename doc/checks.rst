@@ -2,10 +2,11 @@ rxcorr own checks
 =================
 
 The sign-off command judges the bench, gate simulation, equivalence,
-crossings, timing, layout and decks. Five short checks of our own cover the
+crossings, timing, layout and decks. Six short checks of our own cover the
 targets that it does not measure: scan shift, a four-state reset, the clock
 trees and crossing skew, the cell and floorplan figures of the final layout,
-and the latency at two reset-to-``div_sync`` offsets. Each ends with a
+the latency at two reset-to-``div_sync`` offsets, and the static drop of each
+rail, where sign-off bounds only the worse one. Each ends with a
 non-zero exit and a line that names the fault, and each has a bad input in
 ``tests/cases`` that it must refuse.
 
@@ -13,6 +14,7 @@ The checks read the final layout in ``build/rxcorr``: the netlist
 ``6_final.v``, the DEF ``6_final.def`` and the parasitics ``6_final.spef``
 written after routing. Make variables ``CHECK_NETLIST``, ``CHECK_DEF`` and
 ``CHECK_SPEF`` point them at another stage, for example the placed netlist.
+The drop check reads the report of sign-off instead (section Drop per rail).
 Scratch output goes to ``build/checks``. Tool versions and the tool behind
 each step are listed in the README of the tools folder.
 
@@ -32,7 +34,10 @@ Running
 +-------------------+-------------------------------------------+--------------+
 | ``check-latency`` | equal latency at two reset offsets        | 3 min        |
 +-------------------+-------------------------------------------+--------------+
-| ``checks``        | all five                                  |              |
+| ``check-drop``    | static drop of each rail against the      | 1 s          |
+|                   | slice's share                             |              |
++-------------------+-------------------------------------------+--------------+
+| ``checks``        | all six                                   |              |
 +-------------------+-------------------------------------------+--------------+
 | ``check-cases``   | every check on its bad input              | 5 s          |
 +-------------------+-------------------------------------------+--------------+
@@ -159,6 +164,18 @@ Bad input ``floorplan_outline``: the built floorplan with its die and one row
 10.8 um wider, which the check refuses for the outline and for a planned
 utilization of 48.4 %.
 
+The reservation test reads each wiring statement of a supply net on its own.
+Since release 2.0 the straps over the stage 1 and stage 2 correlator macros
+open a second statement in each supply net. The check first read it as part
+of the first statement and took it for an M7 wire across reserved tracks
+(run 26).
+
+Bad input ``reserved_track``: two wiring statements of one supply net, with
+their pads on free tracks, which the check must pass, and the same DEF with
+one pad moved onto the reserved track at 77.328 um, which it must refuse.
+This case runs in ``make check-floorplan-case`` with the other cases of the
+floorplan check.
+
 Latency at two offsets
 ----------------------
 
@@ -175,6 +192,26 @@ rather than one test at two offsets. The four-state simulator cannot run this
 bench: the data path starts unknown and stays so.
 
 Bad input ``latency_offsets``: two bench logs with figures of 184 and 188.
+
+Drop per rail
+-------------
+
+The chip allows a static drop of 3% on each rail, which the slice shares with
+the top. At 1.28 GHz the slice's share is 2.25% on VDD and 1.60% on VSS, as
+derived in the integration notes (Power). Sign-off's own goal bounds only the
+worse rail, at 2.25%, so a ground rail over its share would pass there.
+
+``scripts/checks/drop_split.py`` reads the per-rail drop items from the report
+of sign-off's drop analysis (``build/signoff/rxcorr-final/report.json``, or
+``CHECK_SIGNOFF_REPORT``) and holds VDD to 2.25% and VSS to 1.60%. A report
+without a figure for either rail fails, as from a sign-off run that left out
+the drop analysis. The check must therefore run after sign-off, which is the
+order of ``make signoff``.
+
+Bad input ``drop_split``: three reports that must each be refused. The first
+holds the drop items of run 25 (2.652% on VDD and 2.003% on VSS). In the
+second only the ground rail is over its share (VDD 2.1%, VSS 1.7%), and the
+check must pass VDD and fail VSS. The third has no ground figure.
 
 Results
 -------
@@ -221,7 +258,7 @@ rest of the output stage (commit 74db2e4).
 Release 1.1
 -----------
 
-``make eco-checks`` runs the five checks on the ECO layout in ``build/eco``,
+``make eco-checks`` runs the checks on the ECO layout in ``build/eco``,
 with the chain table of release 1.1, release 1.0's floorplan DEF for the
 planned utilization, and the patched bench for the latency runs. Scratch
 output goes to ``build/eco/checks``. ``make eco-check-views`` runs the view

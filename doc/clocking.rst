@@ -67,6 +67,15 @@ driven from that leaf's input. The pin so sees the latency of the registers
 around it, and the leaf keeps its load. Hanging the pins straight on a leaf
 made that leaf up to 35 ps late, with its registers.
 
+Each copy stands in the row beside its pin, over the core ground strap
+nearest to the pin outside the macro's halo. Until release 2.0 the copies
+stood at the end of the row by the halo. At the power of the grade the stage
+2 copy there drew its current along 3.7 um of M2 rail from the nearest
+ground strap and reached 1.90% on VSS (run 25). On the straps the copies
+stand about 3 to 4 um from their old sites, and the macro clock latencies
+stayed within 2 ps of their old values (315.6 ps at the stage 1 macro at SS,
+run 26).
+
 Clock wires are estimated on M5 (set_wire_rc -clock -layer M5) and routed on
 M4 to M7.
 

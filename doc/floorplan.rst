@@ -187,6 +187,9 @@ M9           1.6          1.088      5.376      centred on M7 tracks with k mod 
   The block's supply pins are the M9 straps.
 - M8 and M9 get a sheet resistance of 0.0084 and 0.0089 ohm for drop
   analysis, which the kit leaves out.
+- Over the stage 1 and stage 2 correlator macros an M6 strap of each net lies
+  under every M8 strap, with vias down to the macro's M5 straps and stacks up
+  to the M8 strap (section Release 2.0).
 
 The grid generator lists every via that it could not make in the floorplan's
 failed-via report. Two settings of the macro grid keep that list free of
@@ -427,4 +430,45 @@ M6 straps and VDD over two (run 11).
 
 The locked sign-off limits bound only the worse rail, at 2.25%. The VSS limit
 of 1.60% is set by this project and is judged from the per-rail item in the
-static drop group of sign-off.
+static drop group of sign-off (rxcorr own checks, Drop per rail).
+
+Straps over the correlator macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The correlator's stage 1 and stage 2 delay macros (fakeram_32x46 and
+fakeregfile_64x64) draw 3.42 mW each on 68 and 234 um2, which makes them the
+densest of the ten macros. Their current rose to M9 through few M6 to M9
+stacks. With the grid of release 1.1 the drop reached 2.652% on VDD and
+2.003% on VSS, both at the stage 1 macro (run 25).
+
+Under every M8 strap that crosses either macro, the floorplan script now lays
+an M6 strap of the same net across the macro. The M8 straps lie in the gaps
+between the core's M6 pairs, so the new straps stay clear of the core's M6.
+Each new strap takes a via from every macro M5 strap of its net that it
+crosses. V6 and V7 stacks join it to the M8 strap above on every ninth M7
+track, 0.576 um apart, which always falls on a free track. This gives 10
+stacks a strap over the stage 1 macro and 14 over the stage 2 macro. The
+script finds the macros by master and the M8 straps over them by a query of
+the grid, and the floorplan report lists every new strap with its vias and
+stacks. The M8 and M9 grid is unchanged, as the drop-in requires.
+
+Two other fixes were tried first and dropped:
+
+- Every M6 strap at twice the width (0.576 um). This left 18 grid vias
+  unbuilt at macro edges, and the floorplan stage stopped.
+- A macro grid of the grid generator with M6 straps of its own over the
+  stage 1 macro. It cut the core's M6 straps in two at its edge, and 10 of
+  its own vias failed.
+
+Run 26 took the netlist of run 25 to the final layout with these straps, and
+with the copies of the macro clock leaves moved onto ground straps (rxcorr
+clock trees, Trees). The figures of both runs are from the sign-off command's
+drop analysis alone (``--only ir``), with the macros at 4.56 and 3.42 mW.
+Both rails of run 26 are within the slice's share.
+
+====== ======================== ============================================== ======
+Rail   Run 25                   Run 26                                         Share
+====== ======================== ============================================== ======
+VDD    2.652%, stage 1 macro    1.251%, stage 1 macro                          2.25%
+VSS    2.003%, stage 1 macro    1.393%, clk_f trunk buffer at (49.0, 113.9) um 1.60%
+====== ======================== ============================================== ======

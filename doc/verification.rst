@@ -130,7 +130,8 @@ side takes back its request, lies 0.35, 1.1, 1.85 or 2.6 ns (within 0.25 ns)
 before a clk_q edge. The ADC strobe before the A firing is moved so that its
 ``fire_start`` is sampled on the wanted clk_q edge after the fall, from the
 first to three past the cancel edge. The cancel edge is the third clk_q edge
-after that clk_ring edge, and here it is always the eleventh after the fall.
+after that clk_ring edge, and at the 0.888889 ns period it is always the
+eleventh after the fall (the twelfth or thirteenth at 0.78125 ns).
 The B firing follows 128 samples later and another A firing 128 after that,
 so each case is a line of 64 depths.
 
@@ -567,3 +568,89 @@ Not covered in release 1.1:
   clear anywhere up to that edge looks the same.
 - The depth bound is checked as an upper limit; that depth 33 is reached is
   only noted.
+
+Release 2.0
+-----------
+
+Release 2.0 uses the bench and reference model of release 1.1. Both are
+locked for this release and stay unchanged. The design file gives clk_f a
+period of 0.78125 ns, and every bench run of sign-off takes that period.
+
+At 0.78125 ns eleven of the twelve runs pass, in Verilator as sign-off builds
+the bench and in the four-state simulator. The ``cancel`` run stops in the
+seventh of its 56 ring reset cases. For that case the bench picks a ring edge
+0.257 ns after the current sample, and the wait before the ring reset (ring
+edge less current time less 0.5 ns) comes to -0.243 ns. Verilator stops with
+``Missed a time slot``, and the four-state simulator runs on into the 2 ms
+watchdog. The six cases before it complete, and in all of them the slice
+loads the staged set, which is allowed. The design takes no part in the
+failure, since both times come from the schedule of the bench itself.
+
+We leave the locked bench as it is. The bench, coverage, mutant and
+gate-level items that depend on the ``cancel`` run are rows of the pending
+list (``tb/pending``) with this cause.
+
+The ring reset cases run in full on a copy of the bench. A one-line patch in
+``tests/cases/cancel_grade`` starts the search for the ring edge 1 ns after
+the sample and is applied to the copy at run time. ``make bench-cancel``,
+which is part of CI and of ``make signoff``, runs the copy's ``cancel`` run at
+0.78125 ns in the four-state simulator. All 56 cases pass. The copy takes
+the cancel edge and the allowed outcomes from the interface specification
+(section Resets), as the locked bench does.
+
++------------------------------------+--------------------------------------+
+| clk_q edge of the firing after     | Outcome at the four clk_ring phases  |
+| ``ring_rst_n`` falls               |                                      |
++====================================+======================================+
+| 1 to 9                             | loaded at all four                   |
++------------------------------------+--------------------------------------+
+| 10                                 | loaded at one, kept at three         |
++------------------------------------+--------------------------------------+
+| 11 to 14                           | kept at all four                     |
++------------------------------------+--------------------------------------+
+
+In all, 37 cases load the staged set and 19 keep the previous one.
+
+The copy must also fail on a planted fault. With
+``tests/cases/cancel_grade/kept_request.patch`` applied to a copy of the RTL,
+a ring reset keeps the apply request instead of taking back the core's
+acknowledge. The bench copy then fails at 5,857 ns on a read of register 0xC0
+that gives 00 where 01 is expected, before its first ring reset case.
+
+Sign-off judges coverage and mutants only when all of its runs pass, so it
+cannot judge them at 0.78125 ns. ``make bench-long-period`` runs the bench,
+coverage and mutant checks of sign-off on the same bench and RTL at
+0.888889 ns, the period of releases 1.0 and 1.1, where every run passes:
+
++-------------------+-------------------------------------------------------+
+| Item              | At 0.888889 ns                                        |
++===================+=======================================================+
+| Runs              | 12 of 12 pass                                         |
++-------------------+-------------------------------------------------------+
+| General mutants   | 30 of 30 caught                                       |
++-------------------+-------------------------------------------------------+
+| Control mutants   | 19 of 20 caught, mutant 95 survives                   |
++-------------------+-------------------------------------------------------+
+| Line coverage     | 609 of 611 (99.7%)                                    |
++-------------------+-------------------------------------------------------+
+| Branch coverage   | 240 of 242 (99.2%)                                    |
++-------------------+-------------------------------------------------------+
+
+Mutant 95 is the survivor of release 1.0, which ``make prove-mutant`` proves
+equivalent (section Mutant 95 proof). The two points that coverage leaves are
+also those of release 1.0. One is the decimator branch at
+``rtl/rxc_decimator.sv`` line 97. The other is the beamformer's limit on the
+integer delay, which release 2.0 applies as the delays are copied (the
+then-arm at ``rtl/rxc_bf_delays.sv`` line 27). It never sees 127, because the
+settings already limit the delay when they load.
+
+The excess latency is 184 clk_f cycles in every run, as in releases 1.0 and
+1.1. Neither RTL change of release 2.0 adds a cycle. The correlator registers
+its branch select one cycle ahead from the values it will see, and the delay
+limit moved to the copy.
+
+Not covered in release 2.0:
+
+- The locked bench's ``cancel`` run at 0.78125 ns, which stops on its own
+  negative wait. Its ring reset cases run only in the copy.
+- ``BEAMS`` below 8 (review row E4), as in releases 1.0 and 1.1.

@@ -10,8 +10,8 @@ under each M8 strap that crosses the macro, on the M8 strap's net. The M8
 straps lie in the gaps between the core's M6 pairs, so the new straps keep
 clear of them, and the stacks from the new straps to M8 need no M8 pad of
 their own. Each new strap takes a via from every macro M5 strap of its net
-it crosses and a V6 and V7 stack on every ninth free M7 track, which keeps
-the cuts 0.576 um apart and leaves eight of nine free tracks open to the
+it crosses and a V6 and V7 stack every 0.576 um (nine M7 pitches), always
+on a free track, which leaves five of every six free tracks open to the
 router::
 
     straps over the small correlator macros
