@@ -63,9 +63,10 @@ its own pseudo-random stream, and the bit sent before clock edge k must
 appear on ``scan_out``, inverted where the chain inverts, after edge
 k + length - 1. The 96 bits after the first full pass are compared on
 every chain. With ``CHECK_CHAINS`` set, the traced lengths must also equal
-a table of the release: ``scripts/checks/scan_chains.tsv`` for release 1.0
-and ``eco/scan_chains.tsv`` for release 1.1, where the ECO put its 33 new
-registers into the chains. ``make signoff`` passes the table of each release.
+the table ``scripts/checks/scan_chains.tsv``, which ``make signoff`` passes.
+It holds the lengths of release 2.0 (1,464 on chains 0 and 4, 1,465 on the
+others). Release 1.0 had 1,460 and 1,461, and the ECO of release 1.1 added its
+33 new registers to them.
 
 Bad input ``scan_gated_chain``: chain 6 is clocked through a clock gate
 whose test enable is tied low, so it never shifts.
@@ -258,7 +259,7 @@ rest of the output stage (commit 74db2e4).
 Release 1.1
 -----------
 
-``make eco-checks`` runs the checks on the ECO layout in ``build/eco``,
+``make eco-checks`` ran the checks on the ECO layout in ``build/eco``,
 with the chain table of release 1.1, release 1.0's floorplan DEF for the
 planned utilization, and the patched bench for the latency runs. Scratch
 output goes to ``build/eco/checks``. ``make eco-check-views`` runs the view

@@ -305,8 +305,8 @@ array it changes these points and nothing else:
 - The static drop is split anew at the new current. The slice holds 2.25% on
   VDD and 1.60% on VSS and leaves the top 0.75% and 1.40% (Power).
 - The scan chains are stitched anew on the new layout as eight chains
-  balanced by location, as in release 1.0. The chain lengths of release 1.1
-  do not apply.
+  balanced by location, as in release 1.0. They hold 1,464 registers (chains
+  0 and 4) and 1,465 (chains 1 to 3 and 5 to 7), 11,718 in all (run 27).
 - The timing views, netlist, SPEF and reports are those of the release 2.0
   layout.
 
