@@ -166,38 +166,37 @@ reviewer also found the following sound at the new periods:
 - the cancel window of the mute
 - the latency margin
 
-The plan was corrected for each finding. No release 2.0 layout has been run
-yet, and each row names the check that will cover it.
+The plan was corrected for each finding, and each row names the run or check
+that covers it.
 
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 | #   | Failing case                                | Severity | Fix                                          | Covered by                          |
 +=====+=============================================+==========+==============================================+=====================================+
-| G1  | The integration notes leave the top 0.66%   | serious  | The slice holds its drop at the power of the | Static drop per rail in sign-off    |
-|     | on VDD and 1.23% on VSS, from the drop of   |          | grade to 2.25% on VDD and 1.60% on VSS. The  | (``ir``) on the release 2.0 layout, |
-|     | the slice at 84.6 mW. At 1.28 GHz the slice |          | locked limits bound the worse rail at 2.25%, | VDD against the locked 2.25% and    |
-|     | draws 1.138 times the current. With both    |          | and the VSS limit of 1.60% is set by this    | VSS against 1.60%                   |
-|     | grids unchanged the slice would drop about  |          | project and read from the per-rail item of   |                                     |
-|     | 2.66% on VDD and 2.01% on VSS and the top   |          | sign-off. The M5 and M6 straps may change,   |                                     |
-|     | 0.75% and 1.40%, which is 3.41% on each     |          | but the M8 and M9 grid may not.              |                                     |
+| G1  | The integration notes leave the top 0.66%   | serious  | The slice holds its drop at the power of the | Sign-off of run 27: 1.25% on VDD    |
+|     | on VDD and 1.23% on VSS, from the drop of   |          | grade to 2.25% on VDD and 1.60% on VSS. The  | (goal 2.25%) and 1.39% on VSS, read |
+|     | the slice at 84.6 mW. At 1.28 GHz the slice |          | locked limits bound the worse rail at 2.25%, | by the drop split check against     |
+|     | draws 1.138 times the current. With both    |          | and the specification gives VSS 1.60%, which | 1.60%; run 25 showed the miss       |
+|     | grids unchanged the slice would drop about  |          | is read from the per-rail item of sign-off.  | before the straps (2.65% and 2.00%) |
+|     | 2.66% on VDD and 2.01% on VSS and the top   |          | The M5 and M6 straps may change, but the M8  |                                     |
+|     | 0.75% and 1.40%, which is 3.41% on each     |          | and M9 grid may not.                         |                                     |
 |     | rail, while the slice alone still passes    |          |                                              |                                     |
 |     | its 3%.                                     |          |                                              |                                     |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
-| G2  | The frozen core holds 31,898 um2 with       | serious  | Placed utilization with scan stays within    | Area budget reported by each trial  |
-|     | 9,263 um2 of macros, and at 53% it leaves   |          | 52 +/- 1%, tracked as an area budget at each | synthesis, and the utilization band |
-|     | 312 um2 of cells over release 1.0.          |          | trial synthesis. A macro output is           | of the floorplan check (52 +/- 1%)  |
-|     | Registering every clk_f macro output (494   |          | registered only where a report shows its     | on the placed release 2.0 layout    |
-|     | flops, 180 um2) and splitting the four      |          | path failing, and only the bits used. If the |                                     |
-|     | partial sums (152 flops, 55 um2) would take |          | grade cannot fit, the outline will be        |                                     |
-|     | 75% of that. The slice plan only reported   |          | derived again and the drop-in given up.      |                                     |
-|     | utilization.                                |          |                                              |                                     |
+| G2  | The frozen core holds 31,898 um2 with 9,263 | serious  | Placed utilization with scan stays within 52 | Placed utilization of each trial:   |
+|     | um2 of macros, and at 53% it leaves 312 um2 |          | +/- 1%, tracked as an area budget at each    | 52.62%, 52.56% and 52.59% in runs   |
+|     | of cells over release 1.0. Registering      |          | trial synthesis. A macro output is           | 22 to 24, 182 um2 over release 1.0; |
+|     | every clk_f macro output (494 flops, 180    |          | registered only where a report shows its     | the floorplan check's band (52 +/-  |
+|     | um2) and splitting the four partial sums    |          | path failing, and only the bits used. If the | 1%) on run 27                       |
+|     | (152 flops, 55 um2) would take 75% of that. |          | grade cannot fit, the outline will be        |                                     |
+|     | The slice plan only reported utilization.   |          | derived again and the drop-in given up.      |                                     |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
-| G3  | The first placement of release 1.0, scaled  | minor    | Each clock is judged in picoseconds against  | Placed timing of each clock at SS   |
-|     | to the new periods, would have a CORDIC     |          | clk_f. A path is cut only where placed       | against -39 ps, recorded in the run |
-|     | stage at -132 ps on clk_q and the decimator |          | timing shows it failing, and the trial       | records when the trial closes       |
-|     | filter sum at -115 ps on clk_h, beside      |          | closes when the worst placed slack of each   |                                     |
-|     | -111 ps on clk_f. Judged within 10% of each |          | clock at SS is at least -39 ps (5% of        |                                     |
-|     | period, every clk_q path under 312 ps of    |          | 781.25 ps). The slice plan (Release 2.0)     |                                     |
-|     | slack would be cut, and judged within 5%,   |          | names the CORDIC and decimator paths.        |                                     |
+| G3  | The first placement of release 1.0, scaled  | minor    | Each clock is judged in picoseconds against  | Runs 22 to 24: the CORDIC and the   |
+|     | to the new periods, would have a CORDIC     |          | clk_f. A path is cut only where placed       | decimator passed at placement (+292 |
+|     | stage at -132 ps on clk_q and the decimator |          | timing shows it failing, and the trial       | and +13 ps) and were not cut; the   |
+|     | filter sum at -115 ps on clk_h, beside -111 |          | closes when the worst placed slack of each   | trial closed at -30.1, -23.1 and    |
+|     | ps on clk_f. Judged within 10% of each      |          | clock at SS is at least -39 ps (5% of 781.25 | +79.8 ps                            |
+|     | period, every clk_q path under 312 ps of    |          | ps). The slice plan (Release 2.0) names the  |                                     |
+|     | slack would be cut, and judged within 5%,   |          | CORDIC and decimator paths.                  |                                     |
 |     | the trial would close with the CORDIC stage |          |                                              |                                     |
 |     | at -132 ps.                                 |          |                                              |                                     |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+

@@ -7,10 +7,9 @@ place, feed, clock, reset, chain and time them. The ports and registers are
 specified in the interface specification. ``make handoff`` builds the
 hand-off views of release 2.0 from the sources into ``build/rxcorr/handoff``.
 The views of releases 1.0 and 1.1 are built from their release commits,
-which the README names. The measured figures below are from releases 1.0 and
-1.1, and each names the run that gave it in the run records. No figure from
-a release 2.0 layout is in yet. Release 1.1 changes only what the section
-Release 1.1 lists, and release 2.0 only what the section Release 2.0 lists.
+which the README names. Each measured figure names the run that gave it in
+the run records. Release 1.1 changes only what the section Release 1.1
+lists, and release 2.0 only what the section Release 2.0 lists.
 
 Placing the slice
 -----------------
@@ -293,24 +292,25 @@ array it changes these points and nothing else:
   port budgets stay in nanoseconds (Port budgets). The stand-alone SDCs carry
   a setup uncertainty of 23.44 ps on clk_f, 46.88 ps on clk_h and 93.75 ps on
   clk_q, and a hold uncertainty of 8 ps.
-- The latency in clk_f cycles differs from the 184 cycles of release 1.1,
-  because the pipeline stages that the new period needs add clk_f cycles.
-  Each stage adds the same number to every line, and the figure stays equal
-  in all runs and all slices. The scan converter aligns the slices by this
-  figure and must take it from the netlist-latency report in the release 2.0
-  hand-off folder.
-- The power per slice rises with the clock from the 84.7 mW of release 1.1.
-  Sign-off of release 2.0 will report it at TT with the static drop, taking
-  the macros at 4.56 mW per line buffer and 3.42 mW per other macro.
+- The latency is 184 clk_f cycles beyond the code length and beam delay, as
+  in release 1.1, in every bench run and in the netlist at two
+  reset-to-``div_sync`` offsets (run 27). The two RTL changes of release 2.0
+  add no cycle. In time it is 143.75 ns at 1.28 GHz, against 163.6 ns in
+  release 1.1, and the scan converter aligns the slices by the cycle count.
+- The power per slice is 96.8 mW at TT on the bench's workload (run 27),
+  against 84.7 mW in release 1.1. Of it 74.1 mW are the macros, taken at
+  their Liberty power plus the specification's 4.56 mW per line buffer and
+  3.42 mW per other macro.
 - The static drop is split anew at the new current. The slice holds 2.25% on
-  VDD and 1.60% on VSS and leaves the top 0.75% and 1.40% (Power).
+  VDD and 1.60% on VSS and leaves the top 0.75% and 1.40% (Power). Run 27
+  drops 1.25% on VDD and 1.39% on VSS.
 - The scan chains are stitched anew on the new layout as eight chains
   balanced by location, as in release 1.0. They hold 1,464 registers (chains
   0 and 4) and 1,465 (chains 1 to 3 and 5 to 7), 11,718 in all (run 27).
 - The timing views, netlist, SPEF and reports are those of the release 2.0
   layout.
 
-Release 2.0 will be signed off at 1.28 GHz only. A release 2.0 slice should
+Release 2.0 is timed and judged at 1.28 GHz only. A release 2.0 slice should
 also run at 1.125 GHz, because every period is then longer, the port budgets
 and hold are unchanged and the cycle ratios are the same. This follows from
 reasoning, not from a sign-off run.

@@ -489,9 +489,9 @@ delay. The limit is 400 cycles and it must be the same on every run.
 
 The bench measures the figure in every run (``FIGURE excess_latency_f``).
 
-The rows are the estimate for releases 1.0 and 1.1, and the bench measured
-184 cycles in all runs of both. The pipeline stages that release 2.0 adds
-change this figure (section Release 2.0, Timing plan).
+The rows are the estimate, and the bench measured 184 cycles in all runs of
+releases 1.0, 1.1 and 2.0. Release 2.0 adds no stage (section Release 2.0,
+Timing plan).
 
 Size
 ----
@@ -599,12 +599,19 @@ alone.
 - No stage is added across a clock crossing. The coincident-edge crossings
   keep their load phase and hold, which the assertions check.
 - Each added stage must add the same number of clk_f cycles to every line, to
-  keep the excess latency equal in all runs. The latency table will be
-  updated with each stage.
+  keep the excess latency equal in all runs.
 
-RTL freeze for release 2.0 is declared after its first full pass through the
-flow. Later RTL changes need a reason from a report, a review or a failing
-test.
+Two changes were needed, and neither adds a stage (runs 22 to 24). The
+correlator registers its branch select one cycle ahead from the values that
+the weight and the sequence bit take at the next edge, and the beamformer
+limits the integer delay to 126 samples as it copies the delays at the tag.
+The latency table therefore stands, and the bench measures 184 cycles in
+every run at 1.28 GHz as before. The trial closed at -30.1 ps on clk_f,
+-23.1 ps on clk_h and +79.8 ps on clk_q.
+
+RTL freeze for release 2.0 is declared at commit 54c8eb0, whose RTL made the
+first full pass through the flow (run 27). Later RTL changes need a reason
+from a report, a review or a failing test.
 
 Release 2.0 is signed off at 1.28 GHz only. A release 2.0 slice should also
 run at 1.125 GHz, because every period is then longer, the port budgets and

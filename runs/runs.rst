@@ -103,3 +103,35 @@ taps included. Each run has a record of its own, titled by its number.
 |     |                   | PASS,   |             |           | shift FF|           |          |     |
 |     |                   | handoff |             |           |         |           |          |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 22  | 1.1 folded        | place   | -97.3 clk_f | -443      |         | 0         |          | 53% |
+|     | (commit f9dc0fa), |         | (ideal)     |           |         |           |          |     |
+|     | 1.28 GHz          |         |             |           |         |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 23  | correlator select | place;  | -40.0       | -478      | +10.3   | 0         | 0 router | 54% |
+|     | (adf0bb5), high   | final   | placed;     |           | FF      |           |          |     |
+|     | effort            |         | +48.7 final |           |         |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 24  | delay limit       | place   | -30.1       | -270      |         | 0         |          | 53% |
+|     | (54c8eb0)         |         | clk_f,      |           |         |           |          |     |
+|     |                   |         | -23.1 clk_h |           |         |           |          |     |
+|     |                   |         | (ideal)     |           |         |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 25  | 54c8eb0           | final;  | +40.6       | 0         | +6.9    | 0         | 0        | 54% |
+|     |                   | ir      |             |           | FF,     |           | router;  |     |
+|     |                   |         |             |           | +11.5   |           | IR 2.65% |     |
+|     |                   |         |             |           | shift   |           | VDD,     |     |
+|     |                   |         |             |           | FF      |           | 2.00%    |     |
+|     |                   |         |             |           |         |           | VSS      |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 26  | 54c8eb0 (grid     | final;  | +40.1       | 0         | +10.1   | 0         | 0        | 54% |
+|     | b7c5615)          | ir      |             |           | FF      |           | router;  |     |
+|     |                   |         |             |           |         |           | IR       |     |
+|     |                   |         |             |           |         |           | 1.25%,   |     |
+|     |                   |         |             |           |         |           | 1.39%    |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 27  | 54c8eb0 (flow     | sign-   | +43.9       | 0         | +9.8    | 0         | 0 beyond | 54% |
+|     | a1d8bd2)          | off:    | (sign-off)  |           | FF,     |           | stock;   |     |
+|     |                   | OPEN    |             |           | +10.8   |           | IR       |     |
+|     |                   |         |             |           | shift   |           | 1.25%,   |     |
+|     |                   |         |             |           | FF      |           | 1.39%    |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
