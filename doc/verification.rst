@@ -390,20 +390,22 @@ including resets shorter than the specification's least lengths.
 |             |                                               | k-induction,   |        |
 |             |                                               | 16 steps       |        |
 +-------------+-----------------------------------------------+----------------+--------+
-| reach       | A witness that the copies' sum registers      | ABC pdr        | 29 s,  |
-|             | hold different sequence bits for a kept beam  |                | 107 s  |
-|             | 7 outside a reset (step 103), and one of the  |                |        |
-|             | producers giving slot 15 directly followed by |                |        |
+| reach       | A witness that the copies' sum registers      | ABC pdr; ABC   | 29 s,  |
+|             | hold different sequence bits for a kept beam  | bmc3 to 800    | 6 s    |
+|             | 7 outside a reset (step 103), and one of the  | steps for the  |        |
+|             | producers giving slot 15 directly followed by | producers      |        |
 |             | a tag slot 0 with the other bit (step 183).   |                |        |
 +-------------+-----------------------------------------------+----------------+--------+
 
 The times are from one run of the target on a shared machine, with the feed
 checks beside the others (4 minutes 16 seconds in all, and 2 minutes in an
 earlier run). A step is half a clk_f cycle. The producers' witness (feed
-reach) varied most: 21 s and 82 s in two runs of the target, and over
-14 minutes in a CI trial, where sby's 900 s limit would have failed it. The
-proof therefore runs in ``make signoff`` and not in CI, and a witness search
-by bounded model checking would be the steadier engine for it.
+reach) varied most on ABC's pdr: 21 s and 82 s in two runs of the target,
+over 14 minutes in a CI trial, and on release 2.0's RTL it ran into sby's
+900 s limit in run 27. It is a search for a counterexample, so it now runs
+as bounded model checking (ABC's bmc3 to 800 steps), which finds the
+witness at step 183 in 6 s. The proof still runs in ``make signoff`` and not
+in CI.
 
 The stream rules are asserted on the producers and assumed at the decimator.
 They hold from the cycle after the first clk_f edge that takes ``rst_f`` once

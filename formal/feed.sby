@@ -3,12 +3,15 @@ prove
 reach
 
 [options]
-mode prove
+prove: mode prove
+reach: mode bmc
+reach: depth 800
 multiclock on
 timeout 900
 
 [engines]
-abc pdr
+prove: abc pdr
+reach: abc bmc3
 
 [script]
 read_slang -F clocks.f
