@@ -421,17 +421,27 @@ These slacks are from release 1.0 at 1.125 GHz. Release 2.0 keeps the port
 budgets in nanoseconds. On the same layout each setup slack at SS would fall
 by the cut in the period of its clock less the cut in its setup uncertainty.
 That is 104.4 ps for a clk_f port (107.64 ps less 3.23 ps) and 417.6 ps for a
-clk_q port (430.56 ps less 12.92 ps). The 1.28 GHz column below is an
-estimate until the release 2.0 layout is timed.
+clk_q port (430.56 ps less 12.92 ps). The estimate column below was made
+before the release 2.0 layout, and the last column is run 27's flat timing
+at SS with the mode SDC.
 
-========= ======= ================ ================
-Group     Clock   1.125 GHz (ps)   1.28 GHz (ps)
-========= ======= ================ ================
-div_sync  clk_f   248.1            144
-firing    clk_q   1,267.5          850
-envelope  clk_q   1,386.4          969
-adc       clk_q   1,600.0          1,182
-========= ======= ================ ================
+========= ======= ================ ================ ================
+Group     Clock   1.125 GHz (ps)   1.28 GHz (ps),   1.28 GHz (ps),
+                                   estimate         run 27
+========= ======= ================ ================ ================
+div_sync  clk_f   248.1            144              162.0
+firing    clk_q   1,267.5          850              880.4
+envelope  clk_q   1,386.4          969              977.2
+adc       clk_q   1,600.0          1,182            1,198.5
+========= ======= ================ ================ ================
+
+On run 27 the model agreed with flat timing within 0.51 ps in every group
+but one. The hold arc of ``ring_in_valid`` is pessimistic by 6.23 ps at
+SS, 3.36 ps at TT and 1.03 ps at FF, so the check fails at SS (model
+52.65 ps against 58.88 ps flat). The difference grows with the corner's
+delay, and that port's early path to the ring registers carries hold
+buffers, but its cause was not found. The top reads that input with less
+hold slack than it has.
 
 The ring ports and shift mode run at 100 MHz as before, and hold does not
 depend on the period. The reset bounds shrink with the clk_f period, to

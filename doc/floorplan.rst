@@ -327,7 +327,18 @@ These figures are from release 1.0 at 1.125 GHz. At the periods of release
 uncertainty, which is 104.4 ps on clk_f, 208.8 ps on clk_h and 417.6 ps on
 clk_q. The worst setup slack of the same placement would then be about
 -111 ps on clk_f, -115 ps on clk_h and -132 ps on clk_q (slice plan, Release
-2.0).
+2.0). Release 2.0's own placements differed (runs 22 to 24):
+
+================================================ =================================
+Figure at placement, release 2.0 (run 24)        Value
+================================================ =================================
+Utilization after global placement, with scan    52.59 % (7,512.8 um2 of cells)
+Utilization after repair_design                  52.65 % (53.18 % with taps)
+Scan registers                                   11,718, chains of 1,464 and 1,465
+Worst setup slack, clk_f                         -30.1 ps (u_bf.u_weight_i.sum_vector)
+Worst setup slack, clk_h and clk_q               -23.1 ps and +79.8 ps
+Global route overflow                            none, 7.5 % of the tracks used
+================================================ =================================
 
 Floorplan check
 ---------------
@@ -404,10 +415,13 @@ utilization with scan must stay within 52 +/- 1 %. At 53 % the core of
 7,643.0 um2 of cells with scan, against 7,330.4 um2 in release 1.0. Release
 2.0 may therefore add at most 312 um2 of cells over release 1.0, including the
 mute and the pipeline registers. Each trial synthesis reports this budget,
-and the band of the floorplan check judges the placed layout.
+and the band of the floorplan check judges the placed layout. The trials
+placed 7,521.7, 7,503.9 and 7,512.8 um2 of cells (runs 22 to 24), and
+release 2.0 keeps the last, 182.4 um2 over release 1.0 and 130 um2 inside the
+budget.
 
-If the grade cannot fit, the outline will be derived again at 52 % and the
-drop-in given up. So far this has not been needed.
+If the grade could not fit, the outline would be derived again at 52 % and
+the drop-in given up. It fits.
 
 Static drop
 ~~~~~~~~~~~

@@ -214,10 +214,9 @@ and an output budget leaves it the rest from the clock to the port.
 | ring in and out               | 4 ns      | 6 ns of 10 ns   | 6 ns of 10 ns   |
 +-------------------------------+-----------+-----------------+-----------------+
 
-``div_sync`` leaves the slice the least time. On a layout like that of
-release 1.0 its setup slack at SS would fall from 248 ps to about 144 ps
-(clock tree notes, Views). This is an estimate until the release 2.0 layout
-is timed.
+``div_sync`` leaves the slice the least time. Its setup slack at SS fell
+from 248.1 ps in release 1.0 to 162.0 ps in release 2.0 (run 27, clock tree
+notes, Views).
 
 Test mode and scan
 ------------------
@@ -225,9 +224,10 @@ Test mode and scan
 ``test_mode`` high bypasses the divider and the ring clock: every register
 then runs on clk_f, which is the test clock at 100 MHz in shift mode.
 ``scan_en`` high shifts the eight chains from ``scan_in[7:0]`` to
-``scan_out[7:0]``. Chains 0 to 6 hold 1,460 registers each and pass the bits
-unchanged. Chain 7 holds 1,461 and gives the complement of the bit shifted
-in. The divider registers are not on the chains, and the scan check flushes
+``scan_out[7:0]``. In release 2.0 chains 0 and 4 hold 1,464 registers and
+pass the bits unchanged, and chains 1 to 3 and 5 to 7 hold 1,465 and give
+the complement of the bit shifted in. Release 1.0 had 1,460 on chains 0 to
+6 and 1,461 on chain 7. The divider registers are not on the chains, and the scan check flushes
 every chain on the final netlist.
 
 Views
