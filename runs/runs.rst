@@ -135,3 +135,10 @@ taps included. Each run has a record of its own, titled by its number.
 |     |                   |         |             |           | shift   |           | 1.25%,   |     |
 |     |                   |         |             |           | FF      |           | 1.39%    |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 28  | 54c8eb0 (commit   | release | +43.9       | 0         | +9.8    | 0         | 0 beyond | 54% |
+|     | a61a224, release  | run:    | (sign-off)  |           | FF,     |           | stock;   |     |
+|     | 2.0)              | FAIL    |             |           | +10.8   |           | IR       |     |
+|     |                   | (locked |             |           | shift   |           | 1.25%,   |     |
+|     |                   | bench), |             |           | FF      |           | 1.39%    |     |
+|     |                   | handoff |             |           |         |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
