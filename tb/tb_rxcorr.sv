@@ -1808,7 +1808,7 @@ module tb_rxcorr;
     next_slot();
     index = next_fire;
     wait_sample(index);
-    ring_edge = ring_edge_after($realtime, 1);
+    ring_edge = ring_edge_after($realtime + 1.0, 1);
     forever begin
       fall = ring_edge + 1.0;
       taken_back = ring_edge_after(fall, CANCEL_RING_EDGES);
