@@ -28,7 +28,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: previous-floorplan bench-cancel bench-long-period eco eco-picture eco-src eco-sim eco-bench eco-bench-ci eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: previous-floorplan bench-cancel eco eco-picture eco-src eco-sim eco-bench eco-bench-ci eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -336,27 +336,11 @@ bench-case: $(CASE_COPIED)
 	cp --parents $(CASE_COPIED) $(CASE_SRC)/
 	sh tests/cases/mute_rtl_faults/run.sh $(CASE_SRC) $(call case_sim,+period_ns=$(PERIOD_NS))
 
-# CANCEL CASES AT THE GRADE
-# The locked bench's cancel run stops at the 1.28 GHz period on a negative
-# wait of its own. A copy with the ring edge search started 1 ns later runs
-# its ring reset cases, and must fail on a ring reset that keeps the request.
+# PLANTED CANCEL FAULT
+# The cancel run must pass on the design and fail on a ring reset that keeps
+# the apply request, planted in a copy of the RTL.
 bench-cancel: $(CASE_COPIED)
-	sh tests/cases/cancel_grade/run.sh $(call case_sim,+period_ns=$(PERIOD_NS))
-
-# COVERAGE AND MUTANTS AT THE LONGER PERIOD
-# With the locked bench's cancel run stopped at 0.78125 ns, sign-off judges
-# neither coverage nor mutants. The same bench and RTL are judged here at
-# the 0.888889 ns period of releases 1.0 and 1.1, where every run completes.
-LONG_PERIOD_DESIGN := build/checks/design_long_period.json
-
-$(LONG_PERIOD_DESIGN): design.json
-	@mkdir -p $(@D)
-	python3 -c 'import json, sys; d = json.load(open("design.json")); d["clocks"][0].update(period_ns=0.888889, target_ns=0.888889); json.dump(d, sys.stdout, indent=2)' > $@
-
-# The run takes a name of its own, which the grade's pending rows do not name.
-bench-long-period: $(LONG_PERIOD_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) -D design_file=$(LONG_PERIOD_DESIGN) -D stage=long-period \
-	  --only lock,design,bench,mutants,coverage --out build/signoff/long-period
+	sh tests/cases/cancel_kept_request/run.sh $(call case_sim,+period_ns=$(PERIOD_NS))
 
 # RING OF SIXTEEN
 # Sixteen slices chained by their ring ports, in the simulator.

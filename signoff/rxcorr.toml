@@ -1,12 +1,10 @@
 include = ["signoff/rxcorr.limits.toml", "signoff/rxcorr_shared.toml"]
-design = "$design_file"
+design = "design.json"
 name = "rxcorr-$stage"
 
 # The layout stage that the layout checks read: final for sign-off, place
-# for the checks that the build runs after placement. The design file can be
-# a copy at another period (make bench-long-period).
+# for the checks that the build runs after placement.
 [vars]
-design_file = "design.json"
 stage = "final"
 layout = "build/rxcorr/6_final"
 
