@@ -16,21 +16,16 @@ module rxc_bf_delays #(
 );
 
   // DELAY COPY
-  // The integer part is limited to 126 samples as it is copied, which keeps the limit off the
-  // read address path. Only bit 0 of 127 changes.
+  // The settings have already limited the integer part to 126 samples.
   logic [8:0] delay_copy [64];
 
   for (genvar entry = 0; entry < 64; entry++) begin : g_entry
     if (entry < 8 * BEAMS) begin : g_used
-      logic [8:0] limited;
-
-      assign limited = (&act_delay[9*entry+2 +: 7]) ? {7'd126, act_delay[9*entry +: 2]} : act_delay[9*entry +: 9];
-
       always_ff @(posedge clk_f) begin
         if (rst_f) begin
           delay_copy[entry] <= '0;
         end else if (load) begin
-          delay_copy[entry] <= limited;
+          delay_copy[entry] <= act_delay[9*entry +: 9];
         end
       end
     end else begin : g_idle
