@@ -28,7 +28,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: previous-floorplan bench-cancel eco eco-picture eco-src eco-sim eco-bench eco-bench-ci eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: previous-floorplan bench-cancel eco eco-picture eco-src eco-sim eco-bench eco-bench-ci eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -175,7 +175,7 @@ port_table = $(4) VIEW_CORNER=$(1) PORT_SDC=$(2) PORT_TABLE=$(3) \
 # $(1) corner, $(2) Liberty, $(3) table
 model_table = python3 scripts/views/model_top.py $(2) $(basename $(3))_top.v && \
 	$(call port_table,$(1),$(HANDOFF_SDC_DIR)/rxcorr_func_$(1)_model.sdc,$(3), \
-	MODEL_LIB=$(2) MODEL_LEF=$(BUILD)/rxcorr.lef MODEL_TOP=$(basename $(3))_top.v)
+	MODEL_LIB=$(2) MODEL_LEF=$(BUILD)/rxcorr.lef MODEL_TOP=$(basename $(3))_top.v PORT_DETAIL=$(basename $(3))_ports.tsv)
 
 define mode_tables
 $(VIEWS_DIR)/$(1)_%_mode.tsv: $(BUILD)/6_final.odb $(2) scripts/views/port_slack.tcl
@@ -184,7 +184,7 @@ $(VIEWS_DIR)/$(1)_%_mode.tsv: $(BUILD)/6_final.odb $(2) scripts/views/port_slack
 
 $(VIEWS_DIR)/$(1)_%_handoff.tsv: $(HANDOFF_SDC_DIR)/rxcorr_$(1)_%.sdc scripts/views/port_slack.tcl
 	@mkdir -p $$(@D)
-	$$(call port_table,$$*,$$<,$$@,NOCREDIT_TABLE=$$(@:.tsv=_nocredit.tsv))
+	$$(call port_table,$$*,$$<,$$@,NOCREDIT_TABLE=$$(@:.tsv=_nocredit.tsv) NOCREDIT_DETAIL=$$(@:.tsv=_nocredit_ports.tsv))
 endef
 $(eval $(call mode_tables,func,$(FUNC_SDC)))
 $(eval $(call mode_tables,shift,$(SHIFT_SDC)))
@@ -199,7 +199,49 @@ VIEW_TABLES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/func_$(corner)_mode
 
 check-views: $(VIEW_TABLES)
 	python3 scripts/views/compare.py --dir $(VIEWS_DIR) --corners $(VIEW_CORNERS) --tolerance $(VIEW_TOLERANCE_PS)
+
+# The check must refuse a model with a scaled arc.
+check-views-case: $(VIEW_TABLES)
 	sh tests/cases/views_scaled_arc/run.sh
+
+# The model writer gives some port arcs beyond the view check's tolerance
+# (pending list). Until it is mended, each of them must at least lie on the
+# safe side, with less slack in the model than in flat timing.
+check-view-side: $(VIEW_TABLES)
+	python3 scripts/views/safe_side.py --dir $(VIEWS_DIR) --corners $(VIEW_CORNERS) --tolerance $(VIEW_TOLERANCE_PS)
+	sh tests/cases/view_side_optimistic/run.sh
+
+# UNIT DERATES
+# The timing model written and the flat timing read with every derate at
+# 1.0. A gap that stays is not a derate counted twice.
+UNIT_DIR := $(BUILD)/views_unit
+UNIT_TABLES := $(foreach corner,$(VIEW_CORNERS),$(UNIT_DIR)/func_$(corner)_pair.tsv)
+UNIT_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(UNIT_DIR)/rxcorr_$(corner).lib $(UNIT_DIR)/func_$(corner)_model.sdc)
+.SECONDARY: $(UNIT_VIEWS)
+
+$(UNIT_DIR)/func.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed -E 's/(set_timing_derate -(early|late) -(cell|net)_delay) [0-9.]+/\1 1.0/' $< > $@
+	@test $$(grep -c 'set_timing_derate.* 1.0' $@) -eq 6
+
+$(UNIT_DIR)/rxcorr_%.lib: $(UNIT_DIR)/func.sdc $(BUILD)/6_final.odb flow/views.tcl
+	VIEW_CORNER=$* VIEW_SDC=$< VIEW_OUT=$(UNIT_DIR) $(call layout,flow/views.tcl,views_unit/views_$*,$(BUILD)/6_final.odb)
+
+$(UNIT_DIR)/func_%_model.sdc: $(UNIT_DIR)/func.sdc $(BUILD)/6_final.odb scripts/handoff_sdc.tcl
+	HANDOFF_MODE=func MODE_SDC=$< VIEW_CORNER=$* HANDOFF_SDC=$(UNIT_DIR)/func_$*.sdc BOUNDARY_SDC=$@ \
+	  $(call timer,scripts/handoff_sdc.tcl,$(UNIT_DIR)/func_$*_sdc.log)
+
+$(UNIT_DIR)/func_%_pair.tsv: $(UNIT_DIR)/rxcorr_%.lib $(UNIT_DIR)/func_%_model.sdc $(BUILD)/rxcorr.lef \
+		scripts/views/port_slack.tcl scripts/views/model_top.py scripts/views/pair.py
+	$(call port_table,$*,$(UNIT_DIR)/func.sdc,$(UNIT_DIR)/func_$*_flat.tsv, \
+	  NOCREDIT_TABLE=$(UNIT_DIR)/func_$*_flat_nocredit.tsv NOCREDIT_DETAIL=$(UNIT_DIR)/func_$*_flat_ports.tsv)
+	python3 scripts/views/model_top.py $< $(UNIT_DIR)/func_$*_model_top.v
+	$(call port_table,$*,$(UNIT_DIR)/func_$*_model.sdc,$(UNIT_DIR)/func_$*_model.tsv, \
+	  MODEL_LIB=$< MODEL_LEF=$(BUILD)/rxcorr.lef MODEL_TOP=$(UNIT_DIR)/func_$*_model_top.v PORT_DETAIL=$(UNIT_DIR)/func_$*_model_ports.tsv)
+	python3 scripts/views/pair.py $(UNIT_DIR)/func_$*_flat_ports.tsv $(UNIT_DIR)/func_$*_model_ports.tsv > $@
+
+view-unit-derate: $(UNIT_TABLES)
+	@for table in $(UNIT_TABLES); do echo "$$table"; awk -F'\t' 'NR == 1 || $$5 + 0 > 2 || $$5 + 0 < -2' $$table; done
 
 # One model against the flat tables, without rebuilding them: VIEW_CORNER,
 # MODEL_LIB and MODEL_TABLE.
@@ -298,6 +340,7 @@ signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds $(PREVIOUS_DEF)
 	$(MAKE) -k checks CHECK_CHAINS=scripts/checks/scan_chains.tsv || status=1; \
 	$(MAKE) -k check-cases check-floorplan-case bench-case bench-cancel ring16 ring16-case prove-mutant prove-mutant-case || status=1; \
 	$(MAKE) -k -j3 THREADS=1 check-views || status=1; \
+	$(MAKE) -k check-views-case check-view-side || status=1; \
 	exit $$status
 
 bench:

@@ -25,6 +25,40 @@ def read_table(path):
     return rows
 
 
+def read_port_table(path):
+    rows = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["group", "check", "slack_ps", "port"]:
+            raise ValueError("%s: not a port table" % path)
+        for line in handle:
+            group, check, slack, port = line.rstrip("\n").split("\t")
+            rows[(port, check)] = (group, float(slack))
+    if not rows:
+        raise ValueError("%s: no rows" % path)
+    return rows
+
+
+def compare_ports(reference, candidate, tolerance, corner, errors):
+    """Port by port, the model against flat; the largest difference judged."""
+    worst = 0.0
+    for key, (group, first) in sorted(reference.items()):
+        if group in UNJUDGED:
+            continue
+        if key not in candidate:
+            errors.append("%s port %s %s: no row in the model's port table" % (corner, key[0], key[1]))
+            continue
+        difference = candidate[key][1] - first
+        worst = max(worst, abs(difference))
+        if abs(difference) > tolerance:
+            errors.append("%s port %s %s: model %.2f ps against %.2f ps flat, %+.2f ps, over %g ps" % (
+                corner, key[0], key[1], candidate[key][1], first, difference, tolerance))
+    for key, (group, _) in sorted(candidate.items()):
+        if group not in UNJUDGED and key not in reference:
+            errors.append("%s port %s %s: the model has paths that flat timing has not" % (corner, key[0], key[1]))
+    return worst
+
+
 def log_problems(path):
     with open(path, errors="replace") as handle:
         return [line.strip() for line in handle if re.search(r"\b(WARNING|ERROR)\b", line)]
@@ -69,6 +103,7 @@ def main():
 
     errors = []
     worst_model = 0.0
+    worst_port = 0.0
     worst_sdc = 0.0
     for corner in args.corners:
         tables = {}
@@ -79,6 +114,8 @@ def main():
                 for problem in log_problems(os.path.join(args.dir, "%s_%s_handoff.log" % (mode, corner))):
                     errors.append("%s %s: the stand-alone SDC was read with: %s" % (corner, mode, problem))
             tables["func", "model"] = read_table(os.path.join(model_dir, "func_%s_model.tsv" % corner))
+            flat_ports = read_port_table(os.path.join(args.dir, "func_%s_handoff_nocredit_ports.tsv" % corner))
+            model_ports = read_port_table(os.path.join(model_dir, "func_%s_model_ports.tsv" % corner))
             for problem in log_problems(os.path.join(model_dir, "func_%s_model.log" % corner)):
                 errors.append("%s: the model was timed with: %s" % (corner, problem))
         except (OSError, ValueError) as error:
@@ -94,6 +131,7 @@ def main():
         model = compare(tables["func", "handoff_nocredit"], tables["func", "model"], args.tolerance,
                         "model", corner, errors, skip=UNJUDGED)
         worst_model = max([worst_model] + [abs(value) for key, value in model.items() if key[0] not in UNJUDGED])
+        worst_port = max(worst_port, compare_ports(flat_ports, model_ports, args.tolerance, corner, errors))
 
         print("Functional mode, %s (%s), worst slack in ps" % (corner, CORNERS.get(corner, corner)))
         print("%-9s %-6s %10s %10s %10s %10s %8s" % (
@@ -124,8 +162,8 @@ def main():
     if errors:
         return 1
     print("VIEWS CHECK PASS: %s; stand-alone SDC within %.2f ps of the mode SDC, models within %.2f ps "
-          "of flat timing without credit (tolerance %g ps)" % (
-              ", ".join(args.corners), worst_sdc, worst_model, args.tolerance))
+          "of flat timing without credit by group and %.2f ps by port (tolerance %g ps)" % (
+              ", ".join(args.corners), worst_sdc, worst_model, worst_port, args.tolerance))
     return 0
 
 

@@ -95,11 +95,50 @@ proc write_table {path} {
   puts "wrote $path"
 }
 
+# EVERY PORT
+# A group's worst port can hide a larger error on another port of the group,
+# so the model is also compared port by port.
+proc port_slack {port side} {
+  set pin [sta::get_port_pin $port]
+  if {[sta::is_clock_src $pin] || [sta::pin_sim_logic_value $pin] in {0 1}} {
+    return ""
+  }
+  set slack [get_property $port slack_$side]
+  if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e20} {
+    return ""
+  }
+  return $slack
+}
+
+proc write_port_table {path} {
+  global groups
+  set out [open $path w]
+  puts $out "group\tcheck\tslack_ps\tport"
+  foreach {group patterns} $groups {
+    foreach port [get_ports -quiet $patterns] {
+      foreach {side check} {max setup min hold} {
+        set slack [port_slack $port $side]
+        if {$slack ne ""} {
+          puts $out [format "%s\t%s\t%.2f\t%s" $group $check $slack [get_full_name $port]]
+        }
+      }
+    }
+  }
+  close $out
+  puts "wrote $path"
+}
+
 write_table $table
+if {[env_or PORT_DETAIL ""] ne ""} {
+  write_port_table $::env(PORT_DETAIL)
+}
 
 # A reference pin earns its ports a reconvergence credit on the block's own
 # tree, which a top does not share. The second table leaves it out.
 if {[env_or NOCREDIT_TABLE ""] ne ""} {
   sta::set_crpr_enabled 0
   write_table $::env(NOCREDIT_TABLE)
+  if {[env_or NOCREDIT_DETAIL ""] ne ""} {
+    write_port_table $::env(NOCREDIT_DETAIL)
+  }
 }

@@ -28,7 +28,14 @@ if ! grep -q '^VIEWS CHECK FAIL: slow div_sync setup: model' "$log"; then
   echo "FAIL views_scaled_arc: the check did not name the div_sync setup arc"
   exit 1
 fi
-if grep '^VIEWS CHECK FAIL' "$log" | grep -qv 'div_sync setup'; then
+# Apart from the scaled arc, the check must refuse what it refuses in the
+# unchanged model, and nothing more.
+python3 "$root/scripts/views/compare.py" --dir "$root/build/rxcorr/views" --corners slow --tolerance 5 \
+  > "$work/unchanged.log" 2>&1
+grep '^VIEWS CHECK FAIL' "$work/unchanged.log" | sort > "$work/unchanged.fail"
+grep '^VIEWS CHECK FAIL' "$log" | grep -v 'div_sync setup' | sort > "$work/scaled.fail"
+if ! cmp -s "$work/unchanged.fail" "$work/scaled.fail"; then
+  diff "$work/unchanged.fail" "$work/scaled.fail"
   echo "FAIL views_scaled_arc: the check refused more than the scaled arc"
   exit 1
 fi
