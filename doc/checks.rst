@@ -267,3 +267,53 @@ check on the ECO's views, and ``make eco-bench-case`` plants two faults in a
 copy of the patched RTL that the bench's ``mute`` run must refuse (verification
 notes, Release 1.1). ``make eco-signoff`` runs all of them after the ECO's
 sign-off.
+
+Release 2.0
+-----------
+
+``make signoff`` runs the checks on the release 2.0 layout with the chain
+table of release 2.0 (``scripts/checks/scan_chains.tsv``) and release 1.1's
+floorplan for the frozen outline. On run 30:
+
++------------+--------+------------------------------------------------------+
+| Check      | Result | Detail                                               |
++============+========+======================================================+
+| scan       | pass   | chains 0 and 4 of 1,464 flops and six of 1,465, 96   |
+|            |        | bits checked a chain, none wrong                     |
++------------+--------+------------------------------------------------------+
+| reset      | pass   | no control output unknown after the reset            |
++------------+--------+------------------------------------------------------+
+| clocks     | pass   | SS: latest arrival 302.1, 290.9, 317.9 and 297.0 ps  |
+|            |        | (``clk_f``, ``clk_h``, ``clk_q``, ``clk_ring``),     |
+|            |        | skew at most 30.2 ps, crossing skew at most 10.3 ps; |
+|            |        | FF: at most 6.6 ps; shift: at most 11.2 ps           |
++------------+--------+------------------------------------------------------+
+| layout     | pass   | SLVT 3.9%, the frozen outline, utilization 52.03% at |
+|            |        | the floorplan and 53.22% after placement and repair, |
+|            |        | 161 pins on their sides, 7,027 M7 shapes clear of    |
+|            |        | the reserved tracks                                  |
++------------+--------+------------------------------------------------------+
+| latency    | pass   | 184 cycles in both runs and in each of their lines   |
++------------+--------+------------------------------------------------------+
+| drop       | pass   | 1.25% against 2.25% on VDD, 1.21% against 1.60% on   |
+|            |        | VSS                                                  |
++------------+--------+------------------------------------------------------+
+| cases      | pass   | each bad input refused, with ``drop_split`` and      |
+|            |        | ``reserved_track`` besides those of release 1.0      |
++------------+--------+------------------------------------------------------+
+
+The view check (clock tree notes, Check) compares the timing models port by
+port as well as by group from release 2.0 on. The model writer gives a few
+ring input arcs less slack than flat timing, beyond the check's 5 ps, so
+the check fails and stands in the pending list. ``make check-view-side``
+stands in for it. ``scripts/views/safe_side.py`` reads the same port
+tables and requires every arc that is over the tolerance to have less slack
+in the model than in flat timing, so that no top passes a path on the model
+that fails flat. On run 30's layout it passes with six such arcs, all
+pessimistic. Bad input ``view_side_optimistic``: the slow model's table with
+the hold slack of ``div_sync`` raised 6 ps over the flat one, which must be
+refused.
+
+``make view-unit-derate`` writes the models and reads flat timing with every
+derate at 1.0 and prints each port that differs by over 2 ps (run 31). It
+is a diagnostic run, not a check.

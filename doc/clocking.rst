@@ -380,8 +380,9 @@ Check
 timer. It compares the stand-alone SDC with the mode SDC on the flat layout,
 with and without the reconvergence credit, in both modes. Both must agree
 within 0.1 ps and be read with no warning. It then compares each model,
-in a top of its own with its SDC, with the flat timing without the credit.
-They must agree within 5 ps. This is far above the interpolation error of
+in a top of its own with its SDC, with the flat timing without the credit,
+by group and, from release 2.0 on, port by port. They must agree within
+5 ps. This is far above the interpolation error of
 the model's tables, under 1 ps here, and below the 8 ps hold uncertainty, so
 an arc that is off by part of a hold margin fails. The reset bounds are
 printed and not judged. The check then times a copy of the slow model whose
@@ -422,26 +423,44 @@ budgets in nanoseconds. On the same layout each setup slack at SS would fall
 by the cut in the period of its clock less the cut in its setup uncertainty.
 That is 104.4 ps for a clk_f port (107.64 ps less 3.23 ps) and 417.6 ps for a
 clk_q port (430.56 ps less 12.92 ps). The estimate column below was made
-before the release 2.0 layout, and the last column is run 27's flat timing
-at SS with the mode SDC.
+before the release 2.0 layout, and the last columns are the flat timing at
+SS with the mode SDC of run 27 and of run 30, the signed-off layout.
 
-========= ======= ================ ================ ================
-Group     Clock   1.125 GHz (ps)   1.28 GHz (ps),   1.28 GHz (ps),
-                                   estimate         run 27
-========= ======= ================ ================ ================
-div_sync  clk_f   248.1            144              162.0
-firing    clk_q   1,267.5          850              880.4
-envelope  clk_q   1,386.4          969              977.2
-adc       clk_q   1,600.0          1,182            1,198.5
-========= ======= ================ ================ ================
+========= ======= ============== ============== ============== ==============
+Group     Clock   1.125 GHz (ps) 1.28 GHz (ps), 1.28 GHz (ps), 1.28 GHz (ps),
+                                 estimate       run 27         run 30
+========= ======= ============== ============== ============== ==============
+div_sync  clk_f   248.1          144            162.0          154.3
+firing    clk_q   1,267.5        850            880.4          896.1
+envelope  clk_q   1,386.4        969            977.2          924.3
+adc       clk_q   1,600.0        1,182          1,198.5        1,203.4
+========= ======= ============== ============== ============== ==============
 
 On run 27 the model agreed with flat timing within 0.51 ps in every group
-but one. The hold arc of ``ring_in_valid`` is pessimistic by 6.23 ps at
-SS, 3.36 ps at TT and 1.03 ps at FF, so the check fails at SS (model
-52.65 ps against 58.88 ps flat). The difference grows with the corner's
-delay, and that port's early path to the ring registers carries hold
-buffers, but its cause was not found. The top reads that input with less
-hold slack than it has.
+but one. The hold arc of ``ring_in_valid`` was pessimistic by 6.23 ps at
+SS, 3.36 ps at TT and 1.03 ps at FF (model 52.65 ps against 58.88 ps flat
+at SS). With every derate at 1.0 the gap stays (run 31), so the derates are
+not counted twice. It is the model writer's: on run 27's layout that one
+rising hold arc was 11.5 ps over flat timing at every data slew.
+
+On run 30, the signed-off layout, every group agrees within 4.32 ps, but
+port by port the writer's errors sit on other ring inputs. The check fails
+there, and the miss stands in the pending list:
+
+=================== ====== ======== ======== ========
+Port                Check  Corner   Flat     Model
+=================== ====== ======== ======== ========
+``ring_in_data[1]`` hold   SS       69.85    -9.80
+``ring_in_data[0]`` hold   SS       79.89    -6.63
+``ring_in_data[1]`` setup  SS       5,103.65 -5.48
+``ring_in_data[0]`` setup  SS       5,041.68 -5.38
+``ring_in_data[2]`` setup  SS       5,132.82 -5.35
+``ring_in_data[1]`` hold   TT       41.45    -7.25
+=================== ====== ======== ======== ========
+
+Each of these gives the top less slack than the block has.
+``make check-view-side`` holds that: every arc over the tolerance must lie
+on the safe side. Every other port agrees within 2.8 ps.
 
 The ring ports and shift mode run at 100 MHz as before, and hold does not
 depend on the period. The reset bounds shrink with the clk_f period, to

@@ -200,3 +200,40 @@ that covers it.
 |     | the trial would close with the CORDIC stage |          |                                              |                                     |
 |     | at -132 ps.                                 |          |                                              |                                     |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+
+Release 2.0 as first laid out
+-----------------------------
+
+The first release 2.0 layout (runs 27 and 28) was read against the slice
+plan and the requirements, with its documents, run records, constraints,
+RTL changes, layout picture, worst paths and pending list. No flow was run
+for the review. Three findings followed, each with its failing case.
+
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| #   | Failing case                                | Severity | Fix                                          | Covered by                          |
++=====+=============================================+==========+==============================================+=====================================+
+| H1  | The bench's ``cancel`` run searches for the | serious  | The bench starts the search 1 ns after the   | Sign-off of run 30 and the release  |
+|     | first clk_ring edge after the current       |          | sample. The pending rows of the bench,       | run 32: every bench run on the RTL  |
+|     | sample and waits until 0.5 ns before it. At |          | coverage, mutant and gate-level items go,    | and both netlists, the cancel run   |
+|     | 0.78125 ns the seventh of 56 ring reset     |          | and so do the stand-ins for them (a patched  | with 56 cases (37 loaded, 19 kept), |
+|     | cases finds an edge 0.257 ns away, the wait |          | copy of the bench and the runs at the longer | mutants 30 of 30 and 19 of 20;      |
+|     | is -0.243 ns and the simulator stops, so    |          | period). The planted fault of a ring reset   | ``make bench-cancel`` refuses the   |
+|     | bench, coverage, mutants and gate-level     |          | that keeps the apply request stays, as a     | kept request                        |
+|     | simulation cannot pass.                     |          | case on the bench itself.                    |                                     |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| H2  | The settings clamp an integer delay of 127  | moderate | The second limit is removed, and the         | Coverage of run 30 (only the        |
+|     | to 126 when they load, so the beamformer's  |          | settings keep the only one, which the slice  | decimator's branch for fewer than   |
+|     | limit at the delay copy never acts.         |          | plan and the interface specification name.   | eight beams is left), the bench's   |
+|     | Coverage leaves its then-arm, and its cells |          | A new layout follows under the RTL freeze,   | delay extremes, equivalence and the |
+|     | serve no function.                          |          | with 191 cells and 23.8 um2 fewer (run 29).  | latency of 184 cycles (run 30)      |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| H3  | The view check finds the timing model's     | minor    | A run with every derate at 1.0, in the model | The unit-derate run (run 31). The   |
+|     | hold arc of ``ring_in_valid`` 6.2 ps        |          | and in the flat timing, tells the causes     | view check now also compares port   |
+|     | pessimistic at SS (3.4 ps at TT and 1.0 ps  |          | apart. The gap stays at 1.0, so no derate is | by port and fails on the ring       |
+|     | at FF) against flat timing, while every     |          | counted twice, and the check arcs hold the   | inputs (9.8 ps at SS on run 29's    |
+|     | other port group agrees within 0.5 ps. The  |          | block's derate while the delay arcs do not,  | layout). The row stays in the       |
+|     | gap grows with corner delay, which would    |          | as the boundary SDC assumes. The model       | pending list as a fault of the      |
+|     | fit the 5% early derate counted twice.      |          | writer gives some ring input arcs too little | model writer, and the view side     |
+|     |                                             |          | slack. The check's 5 ps stays, and the       | check stands in: every arc over the |
+|     |                                             |          | integration notes give the figures.          | tolerance lies on the safe side     |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+

@@ -215,7 +215,7 @@ and an output budget leaves it the rest from the clock to the port.
 +-------------------------------+-----------+-----------------+-----------------+
 
 ``div_sync`` leaves the slice the least time. Its setup slack at SS fell
-from 248.1 ps in release 1.0 to 162.0 ps in release 2.0 (run 27, clock tree
+from 248.1 ps in release 1.0 to 154.3 ps in release 2.0 (run 30, clock tree
 notes, Views).
 
 Test mode and scan
@@ -243,16 +243,20 @@ and the SDC. The points that the top must follow:
   serves only checks made at TT (clock slew, power).
 - The models carry no driving cell. The top's own drivers and its plain
   cell and net derates act on the instance, and no check derate may be set
-  on it.
+  on it. The setup and hold arcs already hold the block's 5% derate (early
+  0.95, late 1.05), while the clock-to-output arcs are nominal, so the top
+  derates those with its own ``set_timing_derate -cell_delay`` and
+  ``-net_delay`` and leaves ``-cell_check`` at 1.0 (run 31).
 - Every arc relates to clk_f or clk_ring. The top declares clk_h and clk_q on
   the instance's clk_f pin with the block's edges ({1 3 5} and {1 5 9}) and
   cuts each port from the clocks it does not reach, as the boundary SDC
   does.
-- The models agree with flat timing of the routed layout within 1 ps for
-  every port group at all three corners (``make check-views``, tolerance
-  5 ps). The clk_q ports lose the 20 ps (SS) of reconvergence credit that
-  the flat timing gives through the divider, so the models are that much
-  pessimistic there.
+- In releases 1.0 and 1.1 the models agreed with flat timing of the routed
+  layout within 1 ps for every port group at all three corners (``make
+  check-views``, tolerance 5 ps). The clk_q ports lose the 20 ps (SS) of
+  reconvergence credit that the flat timing gives through the divider, so
+  the models are that much pessimistic there. Release 2.0 is judged port by
+  port as well (below).
 - The bounds on ``rst_n`` and ``ring_rst_n`` to their synchronizers lie
   inside the block and are not modelled.
 
@@ -294,21 +298,32 @@ array it changes these points and nothing else:
   clk_q, and a hold uncertainty of 8 ps.
 - The latency is 184 clk_f cycles beyond the code length and beam delay, as
   in release 1.1, in every bench run and in the netlist at two
-  reset-to-``div_sync`` offsets (run 27). The two RTL changes of release 2.0
+  reset-to-``div_sync`` offsets (run 30). The RTL changes of release 2.0
   add no cycle. In time it is 143.75 ns at 1.28 GHz, against 163.6 ns in
   release 1.1, and the scan converter aligns the slices by the cycle count.
-- The power per slice is 96.8 mW at TT on the bench's workload (run 27),
+- The power per slice is 96.0 mW at TT on the bench's workload (run 30),
   against 84.7 mW in release 1.1. Of it 74.1 mW are the macros, taken at
   their Liberty power plus the specification's 4.56 mW per line buffer and
   3.42 mW per other macro.
 - The static drop is split anew at the new current. The slice holds 2.25% on
-  VDD and 1.60% on VSS and leaves the top 0.75% and 1.40% (Power). Run 27
-  drops 1.25% on VDD and 1.39% on VSS.
+  VDD and 1.60% on VSS and leaves the top 0.75% and 1.40% (Power). Run 30
+  drops 1.25% on VDD and 1.21% on VSS.
 - The scan chains are stitched anew on the new layout as eight chains
   balanced by location, as in release 1.0. They hold 1,464 registers (chains
-  0 and 4) and 1,465 (chains 1 to 3 and 5 to 7), 11,718 in all (run 27).
+  0 and 4) and 1,465 (chains 1 to 3 and 5 to 7), 11,718 in all (runs 27 and
+  30).
 - The timing views, netlist, SPEF and reports are those of the release 2.0
   layout.
+- The model writer gives a few ring input arcs less slack than flat timing,
+  beyond the view check's 5 ps (runs 30 and 31). At SS the hold of
+  ``ring_in_data[1]`` reads 60.05 ps in the model against 69.85 ps flat and
+  that of ``ring_in_data[0]`` 73.26 against 79.89 ps, and the setup of
+  ``ring_in_data[0]`` to ``ring_in_data[2]`` 5.4 ps less. At TT the hold of
+  ``ring_in_data[1]`` reads 34.20 against 41.45 ps. Every such error lies on
+  the safe side, which ``make check-view-side`` holds, so a top timed on the
+  models is never optimistic there. A top whose ring hold fails on the model
+  by less than these figures should be judged in flat timing. Every other
+  port agrees within 2.8 ps (``div_sync``) and most within 0.5 ps.
 
 Release 2.0 is timed and judged at 1.28 GHz only. A release 2.0 slice should
 also run at 1.125 GHz, because every period is then longer, the port budgets

@@ -204,7 +204,7 @@ Registers
 
 Delay entry e holds the delay of beam b = e/8 and channel c = e mod 8 in
 quarter samples (0 to 507). An integer part of 127 is taken as 126 when it is
-loaded. Entries of beams at or above BEAMS read 0 and ignore writes. Every
+loaded into the active set, and the beamformer uses the loaded value as it is. Entries of beams at or above BEAMS read 0 and ignore writes. Every
 other address reads 0 and ignores writes.
 
 The staging registers 0x00 to 0x81 are not reset by either reset, so they

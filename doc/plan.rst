@@ -140,7 +140,8 @@ the slots of the missing beams read nothing.
 
 Each of the 64 beam and channel delays is a 9-bit value v (quarter samples,
 0 to 507). The integer delay is D = min(v/4, 126) and the fraction is
-f = v mod 4. The slice uses, for beam b at sample n:
+f = v mod 4. The limit to 126 is applied once, by the settings as they load
+the active set. The slice uses, for beam b at sample n:
 
 1. For each channel c, the baseband sample at n-D, rotated by (-j)^D:
 
@@ -603,15 +604,19 @@ alone.
 
 Two changes were needed, and neither adds a stage (runs 22 to 24). The
 correlator registers its branch select one cycle ahead from the values that
-the weight and the sequence bit take at the next edge, and the beamformer
-limits the integer delay to 126 samples as it copies the delays at the tag.
-The latency table therefore stands, and the bench measures 184 cycles in
-every run at 1.28 GHz as before. The trial closed at -30.1 ps on clk_f,
--23.1 ps on clk_h and +79.8 ps on clk_q.
+the weight and the sequence bit take at the next edge, and the beamformer's
+read address no longer passes a limit on the integer delay. The latency
+table therefore stands, and the bench measures 184 cycles in every run at
+1.28 GHz as before. The trial closed at -30.1 ps on clk_f, -23.1 ps on clk_h
+and +79.8 ps on clk_q.
 
 RTL freeze for release 2.0 is declared at commit 54c8eb0, whose RTL made the
 first full pass through the flow (run 27). Later RTL changes need a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. There has been one. At the freeze
+the beamformer limited the integer delay again as it copied the delays, but
+the settings had already limited it, so that arm never acted (review row
+H2). Commit bd3cc57 removed it, which takes 191 cells and 23.8 um2 at global
+placement (run 29) and adds or removes no register.
 
 Release 2.0 is signed off at 1.28 GHz only. A release 2.0 slice should also
 run at 1.125 GHz, because every period is then longer, the port budgets and

@@ -575,30 +575,16 @@ Release 2.0
 -----------
 
 Release 2.0 uses the bench and reference model of release 1.1. Both are
-locked for this release and stay unchanged. The design file gives clk_f a
-period of 0.78125 ns, and every bench run of sign-off takes that period.
+locked for this release. The design file gives clk_f a period of
+0.78125 ns, and every bench run of sign-off takes that period.
 
-At 0.78125 ns eleven of the twelve runs pass, in Verilator as sign-off builds
-the bench and in the four-state simulator. The ``cancel`` run stops in the
-seventh of its 56 ring reset cases. For that case the bench picks a ring edge
-0.257 ns after the current sample, and the wait before the ring reset (ring
-edge less current time less 0.5 ns) comes to -0.243 ns. Verilator stops with
-``Missed a time slot``, and the four-state simulator runs on into the 2 ms
-watchdog. The six cases before it complete, and in all of them the slice
-loads the staged set, which is allowed. The design takes no part in the
-failure, since both times come from the schedule of the bench itself.
-
-We leave the locked bench as it is. The bench, coverage, mutant and
-gate-level items that depend on the ``cancel`` run are rows of the pending
-list (``tb/pending``) with this cause.
-
-The ring reset cases run in full on a copy of the bench. A one-line patch in
-``tests/cases/cancel_grade`` starts the search for the ring edge 1 ns after
-the sample and is applied to the copy at run time. ``make bench-cancel``,
-which is part of CI and of ``make signoff``, runs the copy's ``cancel`` run at
-0.78125 ns in the four-state simulator. All 56 cases pass. The copy takes
-the cancel edge and the allowed outcomes from the interface specification
-(section Resets), as the locked bench does.
+The locked bench of the first release 2.0 layout (runs 27 and 28) stopped
+in its ``cancel`` run. For the seventh of 56 ring reset cases it searched
+for a clk_ring edge from the current sample, found one 0.257 ns away, and
+its wait before the ring reset (ring edge less current time less 0.5 ns)
+came to -0.243 ns. Verilator stopped with ``Missed a time slot``. The bench
+now starts that search 1 ns after the sample, and with that line every run
+passes (review row H1). The outcome of each ring reset case is:
 
 +------------------------------------+--------------------------------------+
 | clk_q edge of the firing after     | Outcome at the four clk_ring phases  |
@@ -611,21 +597,21 @@ the cancel edge and the allowed outcomes from the interface specification
 | 11 to 14                           | kept at all four                     |
 +------------------------------------+--------------------------------------+
 
-In all, 37 cases load the staged set and 19 keep the previous one.
+In all, 37 cases load the staged set and 19 keep the previous one, as the
+interface specification allows (section Resets).
 
-The copy must also fail on a planted fault. With
-``tests/cases/cancel_grade/kept_request.patch`` applied to a copy of the RTL,
-a ring reset keeps the apply request instead of taking back the core's
-acknowledge. The bench copy then fails at 5,857 ns on a read of register 0xC0
-that gives 00 where 01 is expected, before its first ring reset case.
+The ``cancel`` run must also fail on a planted fault. ``make bench-cancel``,
+which is part of CI and of ``make signoff``, runs it on the design and on a
+copy of the RTL with ``tests/cases/cancel_kept_request/kept_request.patch``,
+whose ring reset keeps the apply request instead of taking back the core's
+acknowledge. The run fails there at 5,857.2 ns on a read of register 0xC0
+that gives 00 where 01 is expected.
 
-Sign-off judges coverage and mutants only when all of its runs pass, so it
-cannot judge them at 0.78125 ns. ``make bench-long-period`` runs the bench,
-coverage and mutant checks of sign-off on the same bench and RTL at
-0.888889 ns, the period of releases 1.0 and 1.1, where every run passes:
+Sign-off's bench, mutant and coverage checks on release 2.0's RTL at
+0.78125 ns (commit bd3cc57, the RTL of runs 29 and 30):
 
 +-------------------+-------------------------------------------------------+
-| Item              | At 0.888889 ns                                        |
+| Item              | Result                                                |
 +===================+=======================================================+
 | Runs              | 12 of 12 pass                                         |
 +-------------------+-------------------------------------------------------+
@@ -633,26 +619,22 @@ coverage and mutant checks of sign-off on the same bench and RTL at
 +-------------------+-------------------------------------------------------+
 | Control mutants   | 19 of 20 caught, mutant 95 survives                   |
 +-------------------+-------------------------------------------------------+
-| Line coverage     | 609 of 611 (99.7%)                                    |
+| Line coverage     | 608 of 610 (99.7%)                                    |
 +-------------------+-------------------------------------------------------+
-| Branch coverage   | 240 of 242 (99.2%)                                    |
+| Branch coverage   | 239 of 240 (99.6%)                                    |
 +-------------------+-------------------------------------------------------+
 
 Mutant 95 is the survivor of release 1.0, which ``make prove-mutant`` proves
-equivalent (section Mutant 95 proof). The two points that coverage leaves are
-also those of release 1.0. One is the decimator branch at
-``rtl/rxc_decimator.sv`` line 97. The other is the beamformer's limit on the
-integer delay, which release 2.0 applies as the delays are copied (the
-then-arm at ``rtl/rxc_bf_delays.sv`` line 27). It never sees 127, because the
-settings already limit the delay when they load.
+equivalent (section Mutant 95 proof). Coverage leaves only the decimator's
+branch for fewer than eight beams (``rtl/rxc_decimator.sv`` line 97 and the
+line after it). The first release 2.0 layout also left the then-arm of a
+second limit on the integer delay in the beamformer, which never saw 127,
+because the settings limit the delay when they load. That limit was removed
+(review row H2), so the settings hold the only one.
 
 The excess latency is 184 clk_f cycles in every run, as in releases 1.0 and
-1.1. Neither RTL change of release 2.0 adds a cycle. The correlator registers
-its branch select one cycle ahead from the values it will see, and the delay
-limit moved to the copy.
+1.1. No RTL change of release 2.0 adds a cycle.
 
 Not covered in release 2.0:
 
-- The locked bench's ``cancel`` run at 0.78125 ns, which stops on its own
-  negative wait. Its ring reset cases run only in the copy.
 - ``BEAMS`` below 8 (review row E4), as in releases 1.0 and 1.1.

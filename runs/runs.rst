@@ -142,3 +142,19 @@ taps included. Each run has a record of its own, titled by its number.
 |     |                   | bench), |             |           | FF      |           | 1.39%    |     |
 |     |                   | handoff |             |           |         |           |          |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 29  | bd3cc57           | final   | -33.0       | -516.7    | +9.0    | 2 tracks  | 0 router | 54% |
+|     |                   |         | placed;     | placed; 0 | FF,     | (global), |          |     |
+|     |                   |         | +35.2 final | final     | +11.1   | 0 final   |          |     |
+|     |                   |         |             |           | shift   |           |          |     |
+|     |                   |         |             |           | FF      |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 30  | bd3cc57 (flow     | sign-   | +40.8       | 0         | +8.1    | 0         | 0 beyond | 54% |
+|     | a1d8bd2)          | off:    | (sign-off)  |           | FF,     |           | stock;   |     |
+|     |                   | PASS    |             |           | +9.9    |           | IR       |     |
+|     |                   |         |             |           | shift   |           | 1.25%,   |     |
+|     |                   |         |             |           | FF      |           | 1.21%    |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 31  | bd3cc57           | views   |             |           |         |           |          |     |
+|     | (unit-derate      | at unit |             |           |         |           |          |     |
+|     | run)              | derates |             |           |         |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
