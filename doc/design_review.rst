@@ -172,12 +172,12 @@ that covers it.
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 | #   | Failing case                                | Severity | Fix                                          | Covered by                          |
 +=====+=============================================+==========+==============================================+=====================================+
-| G1  | The integration notes leave the top 0.66%   | serious  | The slice holds its drop at the power of the | Sign-off of run 27: 1.25% on VDD    |
-|     | on VDD and 1.23% on VSS, from the drop of   |          | grade to 2.25% on VDD and 1.60% on VSS. The  | (goal 2.25%) and 1.39% on VSS, read |
-|     | the slice at 84.6 mW. At 1.28 GHz the slice |          | locked limits bound the worse rail at 2.25%, | by the drop split check against     |
-|     | draws 1.138 times the current. With both    |          | and the specification gives VSS 1.60%, which | 1.60%; run 25 showed the miss       |
-|     | grids unchanged the slice would drop about  |          | is read from the per-rail item of sign-off.  | before the straps (2.65% and 2.00%) |
-|     | 2.66% on VDD and 2.01% on VSS and the top   |          | The M5 and M6 straps may change, but the M8  |                                     |
+| G1  | The integration notes leave the top 0.66%   | serious  | The slice holds its drop at the power of the | Sign-off of runs 27 and 30: 1.25%   |
+|     | on VDD and 1.23% on VSS, from the drop of   |          | grade to 2.25% on VDD and 1.60% on VSS. The  | on VDD (goal 2.25%) and 1.39% and   |
+|     | the slice at 84.6 mW. At 1.28 GHz the slice |          | locked limits bound the worse rail at 2.25%, | 1.21% on VSS, read by the drop      |
+|     | draws 1.138 times the current. With both    |          | and the specification gives VSS 1.60%, which | split check against 1.60%; run 25   |
+|     | grids unchanged the slice would drop about  |          | is read from the per-rail item of sign-off.  | showed the miss before the straps   |
+|     | 2.66% on VDD and 2.01% on VSS and the top   |          | The M5 and M6 straps may change, but the M8  | (2.65% and 2.00%)                   |
 |     | 0.75% and 1.40%, which is 3.41% on each     |          | and M9 grid may not.                         |                                     |
 |     | rail, while the slice alone still passes    |          |                                              |                                     |
 |     | its 3%.                                     |          |                                              |                                     |
@@ -185,9 +185,9 @@ that covers it.
 | G2  | The frozen core holds 31,898 um2 with 9,263 | serious  | Placed utilization with scan stays within 52 | Placed utilization of each trial:   |
 |     | um2 of macros, and at 53% it leaves 312 um2 |          | +/- 1%, tracked as an area budget at each    | 52.62%, 52.56% and 52.59% in runs   |
 |     | of cells over release 1.0. Registering      |          | trial synthesis. A macro output is           | 22 to 24, 182 um2 over release 1.0; |
-|     | every clk_f macro output (494 flops, 180    |          | registered only where a report shows its     | the floorplan check's band (52 +/-  |
-|     | um2) and splitting the four partial sums    |          | path failing, and only the bits used. If the | 1%) on run 27                       |
-|     | (152 flops, 55 um2) would take 75% of that. |          | grade cannot fit, the outline will be        |                                     |
+|     | every clk_f macro output (494 flops, 180    |          | registered only where a report shows its     | 52.52% in run 29, 159 um2 over; the |
+|     | um2) and splitting the four partial sums    |          | path failing, and only the bits used. If the | floorplan check's band (52 +/- 1%)  |
+|     | (152 flops, 55 um2) would take 75% of that. |          | grade cannot fit, the outline will be        | on runs 27 and 30                   |
 |     | The slice plan only reported utilization.   |          | derived again and the drop-in given up.      |                                     |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 | G3  | The first placement of release 1.0, scaled  | minor    | Each clock is judged in picoseconds against  | Runs 22 to 24: the CORDIC and the   |

@@ -158,3 +158,9 @@ taps included. Each run has a record of its own, titled by its number.
 |     | (unit-derate      | at unit |             |           |         |           |          |     |
 |     | run)              | derates |             |           |         |           |          |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 32  | bd3cc57 (commit   | release | +40.8       | 0         | +8.1    | 0         | 0 beyond | 54% |
+|     | f89ca81, release  | run:    | (sign-off)  |           | FF,     |           | stock;   |     |
+|     | 2.0)              | PASS,   |             |           | +9.9    |           | IR       |     |
+|     |                   | handoff |             |           | shift   |           | 1.25%,   |     |
+|     |                   |         |             |           | FF      |           | 1.21%    |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
