@@ -28,7 +28,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: previous-floorplan bench-cancel eco eco-picture eco-src eco-sim eco-bench eco-bench-ci eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: spares previous-floorplan bench-cancel eco eco-picture eco-src eco-sim eco-bench eco-bench-ci eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -65,12 +65,21 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 
 floorplan: $(BUILD)/2_floorplan.odb
 
+# SPARE CELLS
+$(BUILD)/spares.stamp: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/2_floorplan.odb $(FLOW_SCRIPTS),)
+
+$(BUILD)/2_spares.odb: $(BUILD)/spares.stamp
+	$(call layout,flow/spares.tcl,2_spares,$(BUILD)/2_floorplan.odb)
+
+spares: $(BUILD)/2_spares.odb
+
 # PLACEMENT
-$(BUILD)/place.stamp: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/2_floorplan.odb $(FUNC_SDC) $(FLOW_SCRIPTS),)
+$(BUILD)/place.stamp: $(BUILD)/2_spares.odb FORCE
+	$(call stamp,$(BUILD)/2_spares.odb $(FUNC_SDC) $(FLOW_SCRIPTS),)
 
 $(BUILD)/3_place.odb: $(BUILD)/place.stamp
-	$(call layout,flow/place.tcl,3_place,$(BUILD)/2_floorplan.odb)
+	$(call layout,flow/place.tcl,3_place,$(BUILD)/2_spares.odb)
 
 place: $(BUILD)/3_place.odb
 

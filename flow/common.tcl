@@ -78,6 +78,10 @@ proc macro_insts {master} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+proc is_spare {inst} {
+  return [string match $::flow(spare_prefix)* [$inst getName]]
+}
+
 proc is_clock_pin {iterm} {
   set mterm [$iterm getMTerm]
   if {[$mterm getSigType] eq "CLOCK"} {
@@ -101,6 +105,9 @@ proc master_kind {master} {
 proc clock_source_registers {} {
   set frontier {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_spare $inst]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && ![$iterm isOutputSignal] && [is_clock_pin $iterm]} {
         dict set frontier [[$iterm getNet] getName] [$iterm getNet]

@@ -65,7 +65,7 @@ clock_table $report "register clock latency, shift mode, ps" clk_f {shift_slow s
 set_mode func
 
 # CELLS
-set counts [dict create logic 0 tree 0 hold 0 fill 0 tap 0 macro 0]
+set counts [dict create logic 0 tree 0 hold 0 spare 0 fill 0 tap 0 macro 0]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
@@ -75,6 +75,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict incr counts fill
   } elseif {[$master getName] eq $flow(tap_cell)} {
     dict incr counts tap
+  } elseif {[is_spare $inst]} {
+    dict incr counts spare
   } elseif {[regexp {^(clkbuf_|clk_f_root|clk_[a-z]+_pad|clk_[a-z]+_shift_pad|clk_[hq]_divider_inverter)} $name]} {
     dict incr counts tree
   } elseif {[regexp {^hold[0-9]} $name]} {
@@ -84,7 +86,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts $report "cells: [dict get $counts logic] logic and registers, [dict get $counts tree] clock tree,\
-  [dict get $counts hold] hold buffers, [dict get $counts macro] macros, [dict get $counts tap] taps, [dict get $counts fill] fillers"
+  [dict get $counts hold] hold buffers, [dict get $counts spare] spare cells, [dict get $counts macro] macros, [dict get $counts tap] taps, [dict get $counts fill] fillers"
 with_output_to_variable area {report_design_area}
 puts $report [string trim $area]
 close $report

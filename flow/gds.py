@@ -85,7 +85,11 @@ def main():
     if errors:
         sys.exit("\n".join(errors))
 
-    merged.write(arguments.out)
+    # No dates in the header, so that one DEF always gives the same bytes.
+    save_options = kdb.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    merged.write(arguments.out, save_options)
     print(f"wrote {arguments.out}: {sum(1 for _ in merged.each_cell())} cells")
 
 

@@ -4,7 +4,7 @@ set_thread_count $threads
 set start_time [clock seconds]
 
 # READ
-read_db [env_or IN_DB $out_dir/2_floorplan.odb]
+read_db [env_or IN_DB $out_dir/2_spares.odb]
 read_kit_liberty
 read_sdc $::env(SDC)
 set_kit_rc

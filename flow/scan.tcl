@@ -87,10 +87,11 @@ proc synchronizer_first_stages {} {
   return $found
 }
 
+# Scan flops on the chains: the spare flops stay off them.
 proc scan_registers {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
+    if {[$inst findITerm SI] ne "NULL" && ![is_spare $inst]} {
       lappend found $inst
     }
   }
@@ -216,13 +217,16 @@ proc remove_dead_driver {inst} {
   }
 }
 
-# Cells that drive clock pins, what feeds them back to the clk_f port and the
+# Cells that drive clock pins (the spare flops' tied ones left out), what feeds them back to the clk_f port and the
 # divider, and the divider's next-state logic.
 proc clock_root_cluster {} {
   set block [ord::get_db_block]
   set cluster {}
   set frontier {}
   foreach inst [$block getInsts] {
+    if {[is_spare $inst]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] eq "NULL" || [$iterm isOutputSignal] || ![is_clock_pin $iterm]} {
         continue

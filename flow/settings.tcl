@@ -69,3 +69,21 @@ set flow(clock_roots) {
 # Cells the repairs may not choose, as in synthesis but for the scan flops.
 set flow(dont_use)           {*x1p*_ASAP7* *xp*_ASAP7* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set flow(place_density)      0.62
+
+# SPARE CELLS
+# One mix a group, in two rows: the flops and tie cells, then the gates.
+# The flops are the design's own scan flop; no master is SLVT.
+set flow(spare_prefix)       spare_
+set flow(spare_rows)         {
+  {flop_a SDFHx1_ASAP7_75t_R flop_b SDFHx1_ASAP7_75t_R tie_lo TIELOx1_ASAP7_75t_R tie_hi TIEHIx1_ASAP7_75t_R}
+  {inv_1 INVx1_ASAP7_75t_R inv_2 INVx2_ASAP7_75t_R buf_2 BUFx2_ASAP7_75t_R buf_4 BUFx4_ASAP7_75t_R
+   nand2 NAND2xp5_ASAP7_75t_R nor2 NOR2xp33_ASAP7_75t_R aoi21 AOI21xp5_ASAP7_75t_R oai21 OAI21xp5_ASAP7_75t_R
+   ao22 AO22x1_ASAP7_75t_R xor2 XOR2xp5_ASAP7_75t_R xnor2 XNOR2xp5_ASAP7_75t_R}
+}
+# Cells whose inputs the tie-high cell drives; the tie-low cell drives the
+# rest, the flops' SE among them. The split keeps each tie net near 15 pins.
+set flow(spare_tie_high)     {nand2 nor2 aoi21 oai21 ao22}
+set flow(spare_reach)        16.0   ;# farthest a cell centre may be from the nearest spare of each master
+set flow(spare_margin)       0.2    ;# kept below that by the placing stage
+set flow(spare_pitch)        18.0   ;# grid pitch in open area
+set flow(spare_port_clearance) 3.24 ;# strip kept clear inside the core at each pin, for the port buffers

@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--plusargs", required=True)
     parser.add_argument("--lengths", help="table of the expected length of each chain")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, which stay off the chains")
     args = parser.parse_args()
 
     expected = {}
@@ -77,7 +78,10 @@ def main():
             raise SystemExit("scan_chains: %s does not list chains 0 to %d" % (args.lengths, args.chains - 1))
 
     netlist = Netlist(args.netlist, args.top)
-    scan_flops = [i.name for i in netlist.instances if SCAN_FLOP.match(i.cell)]
+    spare_name = re.compile(r"^%s(\d+)_" % re.escape(args.spare_prefix))
+    spare_groups = {spare_name.match(i.name).group(1) for i in netlist.instances if spare_name.match(i.name)}
+    spare_flops = [i.name for i in netlist.instances if SCAN_FLOP.match(i.cell) and spare_name.match(i.name)]
+    scan_flops = [i.name for i in netlist.instances if SCAN_FLOP.match(i.cell) and not spare_name.match(i.name)]
     other_flops = [i.name for i in netlist.instances if FLOP.match(i.cell) and not SCAN_FLOP.match(i.cell)
                    and not i.cell.startswith("ICG")]
 
@@ -104,6 +108,15 @@ def main():
     loose = [name for name in scan_flops if name not in chained]
     if loose:
         errors.append("%d scan flops are on no chain, such as %s" % (len(loose), loose[0]))
+
+    # Spare flops are scan flops that must stay off the chains, two a group.
+    spares_chained = [name for name in spare_flops if name in chained]
+    if spares_chained:
+        errors.append("%d spare flops are on a chain, such as %s" % (len(spares_chained), spares_chained[0]))
+    if len(spare_flops) != 2 * len(spare_groups):
+        errors.append("%d spare flops left out of the chains, not twice the %d spare groups" % (
+            len(spare_flops), len(spare_groups)))
+    print("spare groups %d, spare flops left out %d" % (len(spare_groups), len(spare_flops)))
     print("scan flops %d, on chains %d, other flops %d %s" % (
         len(scan_flops), len(chained), len(other_flops), " ".join(other_flops[:4])))
     if lengths:
