@@ -17,6 +17,6 @@ gds = "$layout.gds"
 [frozen]
 start = "build/release-1.1/build/rxcorr/2_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = """Release 2.0 is a drop-in for release 1.1 in the slice array, so its ports, pin shapes, \
+reason = """Releases 2.0 and 2.1 are drop-ins for release 1.1 in the slice array, so their ports, pin shapes, \
 pin order and outline must be release 1.1's. The start is release 1.1's floorplan, built by make \
 from its release commit."""
