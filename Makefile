@@ -28,7 +28,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: spares previous-floorplan bench-cancel eco eco-picture eco-src eco-sim eco-bench eco-bench-ci eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: spares spares-picture check-spares-place previous-floorplan bench-cancel eco eco-picture eco-src eco-sim eco-bench eco-bench-ci eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -115,9 +115,14 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/picture.tcl
 	DEF=$(BUILD)/6_final.def PICTURE=$@ OUT_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/6_final_png.log 2>&1
 
+$(BUILD)/spares.png: $(BUILD)/6_final.odb scripts/spares_picture.py
+	python3 scripts/spares_picture.py $(BUILD)/6_final.def --lef-dir $(PLATFORM_DIR)/lef --out $@
+
 finish: $(BUILD)/6_final.gds
 
 picture: $(BUILD)/6_final.png
+
+spares-picture: $(BUILD)/spares.png
 
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own, so that the
@@ -338,6 +343,10 @@ layout-checks: $(BUILD)/3_place.odb
 check-floorplan: $(BUILD)/3_place.odb
 	tclsh scripts/check_floorplan.tcl $(BUILD)/3_place.def -floorplan $(BUILD)/2_floorplan.def
 
+# The spare check and its cases on the placed layout, for CI.
+check-spares-place: $(BUILD)/3_place.odb
+	$(MAKE) --no-print-directory check-spares check-spares-case CHECK_DEF=$(BUILD)/3_place.def CHECK_DIR=build/checks/place
+
 # The sign-off command, then the project's own checks, which run even when
 # the command fails so that one run shows every open item. The view check
 # runs three one-thread timers side by side. SIGNOFF_FLAGS passes --record
@@ -346,8 +355,8 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds $(PREVIOUS_DEF)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks CHECK_CHAINS=scripts/checks/scan_chains.tsv || status=1; \
-	$(MAKE) -k check-cases check-floorplan-case bench-case bench-cancel ring16 ring16-case prove-mutant prove-mutant-case || status=1; \
+	$(MAKE) -k checks check-spares CHECK_CHAINS=scripts/checks/scan_chains.tsv || status=1; \
+	$(MAKE) -k check-cases check-spares-case check-floorplan-case bench-case bench-cancel ring16 ring16-case prove-mutant prove-mutant-case || status=1; \
 	$(MAKE) -k -j3 THREADS=1 check-views || status=1; \
 	$(MAKE) -k check-views-case check-view-side || status=1; \
 	exit $$status
@@ -417,7 +426,7 @@ ring16: $(RING_DIR)/bench.f
 ring16-case: $(RING_DIR)/bench.f
 	sh tests/cases/ring16_late_apply/run.sh $(call ring_sim,$<,+period_ns=$(PERIOD_NS))
 
-ci: bench bench-case bench-cancel place equivalence early layout-checks check-floorplan check-floorplan-case ring16 ring16-case
+ci: bench bench-case bench-cancel place equivalence early layout-checks check-floorplan check-floorplan-case check-spares-place ring16 ring16-case
 
 # The floorplan check must refuse a pin on the wrong side, an outline that
 # is not the frozen one, a failed grid via and a supply pad on a reserved

@@ -85,6 +85,21 @@ foreach blockage [$block getBlockages] {
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] band]
   lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+# The M6 channel straps in the gaps between stacked macros reach M9 only
+# through the core straps beside them, so no group stands under one. They
+# are the M6 straps shorter than half the core.
+set core [$block getCoreArea]
+set gap_reach [um [expr {$flow(column_gap) / 2}]]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M6" || [$sbox dx] >= [$core dx] / 2} {
+        continue
+      }
+      lappend keepouts [list [$sbox xMin] [expr {[$sbox yMin] - $gap_reach}] [$sbox xMax] [expr {[$sbox yMax] + $gap_reach}] channel]
+    }
+  }
+}
 set port_clearance [um [expr {$flow(core_margin) + $flow(spare_port_clearance)}]]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -285,7 +300,6 @@ proc centres_of {groups} {
 # GRID
 set places [group_spans]
 set groups {}
-set core [$block getCoreArea]
 set pitch [um $flow(spare_pitch)]
 set snap_search [expr {$pitch / 3}]
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {

@@ -16,9 +16,9 @@ CHECK_FLOORPLAN ?=
 CHECK_SDC_func := constraints/rxcorr_func.sdc
 CHECK_SDC_shift := constraints/rxcorr_shift.sdc
 CHECK_CASES := scan_gated_chain scan_chain_table scan_clk_h_bypass reset_unknown_valid clock_crossing_skew layout_slvt_share latency_offsets \
-	abstract_m7 pin_order_swap drop_split
+	abstract_m7 pin_order_swap drop_split scan_spare_count
 
-.PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-drop check-cases
+.PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-drop check-cases check-spares check-spares-case
 
 checks: check-scan check-reset check-clocks check-layout check-latency check-drop
 
@@ -111,4 +111,21 @@ check-drop:
 check-cases:
 	@status=0; for case in $(CHECK_CASES); do \
 		sh tests/cases/$$case/run.sh || status=1; \
+	done; exit $$status
+
+# SPARE CELLS
+# An ECO names the spares it takes in the used list. Every other spare must
+# stay tied off, open and fixed, and each master within reach of every cell.
+SPARE_USED ?= flow/spares_used.txt
+SPARE_CASES := spare_untied_input spare_loaded_output spare_on_chain spare_not_fixed spare_group_removed \
+	spare_used_still_tied
+
+check-spares:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/checks/spares.py --def $(CHECK_DEF) --lef-dir $(PLATFORM_DIR)/lef --used $(SPARE_USED) \
+		--report $(CHECK_DIR)/spares.rpt
+
+check-spares-case:
+	@status=0; for case in $(SPARE_CASES); do \
+		PLATFORM_DIR=$(PLATFORM_DIR) sh tests/cases/$$case/run.sh $(CHECK_DEF) || status=1; \
 	done; exit $$status
