@@ -343,9 +343,10 @@ layout-checks: $(BUILD)/3_place.odb
 check-floorplan: $(BUILD)/3_place.odb
 	tclsh scripts/check_floorplan.tcl $(BUILD)/3_place.def -floorplan $(BUILD)/2_floorplan.def
 
-# The spare check and its cases on the placed layout, for CI.
+# The spare and endpoint checks on the placed layout, for CI.
 check-spares-place: $(BUILD)/3_place.odb
-	$(MAKE) --no-print-directory check-spares check-spares-case CHECK_DEF=$(BUILD)/3_place.def CHECK_DIR=build/checks/place
+	$(MAKE) --no-print-directory check-spares check-spares-case check-endpoints CHECK_DEF=$(BUILD)/3_place.def \
+	  CHECK_DIR=build/checks/place
 
 # The sign-off command, then the project's own checks, which run even when
 # the command fails so that one run shows every open item. The view check
@@ -355,7 +356,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds $(PREVIOUS_DEF)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check-spares CHECK_CHAINS=scripts/checks/scan_chains.tsv || status=1; \
+	$(MAKE) -k checks check-spares check-endpoints CHECK_CHAINS=scripts/checks/scan_chains.tsv || status=1; \
 	$(MAKE) -k check-cases check-spares-case check-floorplan-case bench-case bench-cancel ring16 ring16-case prove-mutant prove-mutant-case || status=1; \
 	$(MAKE) -k -j3 THREADS=1 check-views || status=1; \
 	$(MAKE) -k check-views-case check-view-side || status=1; \

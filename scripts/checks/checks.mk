@@ -16,9 +16,9 @@ CHECK_FLOORPLAN ?=
 CHECK_SDC_func := constraints/rxcorr_func.sdc
 CHECK_SDC_shift := constraints/rxcorr_shift.sdc
 CHECK_CASES := scan_gated_chain scan_chain_table scan_clk_h_bypass reset_unknown_valid clock_crossing_skew layout_slvt_share latency_offsets \
-	abstract_m7 pin_order_swap drop_split scan_spare_count
+	abstract_m7 pin_order_swap drop_split scan_spare_count endpoint_spare_count
 
-.PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-drop check-cases check-spares check-spares-case
+.PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-drop check-cases check-spares check-spares-case check-endpoints
 
 checks: check-scan check-reset check-clocks check-layout check-latency check-drop
 
@@ -129,3 +129,19 @@ check-spares-case:
 	@status=0; for case in $(SPARE_CASES); do \
 		PLATFORM_DIR=$(PLATFORM_DIR) sh tests/cases/$$case/run.sh $(CHECK_DEF) || status=1; \
 	done; exit $$status
+
+# ENDPOINTS
+# No register without a clock and no unconstrained endpoint in either mode,
+# but for the spare flops' tied clock pins.
+ENDPOINT_DIR = $(CHECK_DIR)/endpoints
+
+endpoint_check = DEF=$(CHECK_DEF) SDC=$(CHECK_SDC_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call check_layout_tcl,scripts/checks/endpoints.tcl,$(ENDPOINT_DIR)/$(1).log) \
+	&& python3 scripts/checks/endpoint_judge.py $(ENDPOINT_DIR)/$(1).log --def $(CHECK_DEF) --mode $(1)
+
+check-endpoints:
+	@mkdir -p $(ENDPOINT_DIR)
+	@status=0; \
+	$(call endpoint_check,func) || status=1; \
+	$(call endpoint_check,shift) || status=1; \
+	exit $$status
