@@ -237,3 +237,46 @@ for the review. Three findings followed, each with its failing case.
 |     |                                             |          | slack. The check's 5 ps stays, and the       | check stands in: every arc over the |
 |     |                                             |          | integration notes give the figures.          | tolerance lies on the safe side     |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+
+Release 2.1: spare cells
+------------------------
+
+The spare-cell plan of release 2.1 was read by one reviewer with the
+requirements and the whole plan. The reviewer worked a later metal-only fix
+through it and computed the area and the spread again in the frozen outline.
+Four findings followed, and the plan was corrected for each before the
+layout work began. They are numbered S1 to S4 within this section, apart
+from the first round's S rows above.
+
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| #   | Failing case                                | Severity | Fix                                          | Covered by                          |
++=====+=============================================+==========+==============================================+=====================================+
+| S1  | Fifty groups of two flops with clock and D  | serious  | The tie cells hold the clock pins at a       | Sign-off's constraint checks with   |
+|     | tied give 100 registers with no clock. The  |          | constant, which sign-off's constraint checks | the spares in (runs 33 and 34),     |
+|     | flow's check through global placement fails |          | accept, so the mode constraints stay as      | the scan chain check on the final   |
+|     | on unconstrained endpoints in both modes,   |          | they are. The scan chain check leaves the    | netlist (166 spare flops, 83        |
+|     | an exception in the mode constraints fails  |          | spare flops out by prefix and fails unless   | groups), its case                   |
+|     | synthesis, and the top sees 1,600           |          | they number twice the groups. The            | ``scan_spare_count``                |
+|     | unclocked registers.                        |          | integration notes tell the top.              |                                     |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| S2  | A regular 22 um grid leaves a grid square's | serious  | Groups are placed from the rule: an 18 um    | The spare check on the final layout |
+|     | centre 15.6 um from its groups, and the     |          | grid, lines beside each hold-buffer band and | (run 34) and its case               |
+|     | master a fix needs up to 2.6 um further.    |          | down the accumulator channel, and fill-in    | ``spare_group_removed``             |
+|     | About 19 of 66 grid points fall in macros,  |          | groups until every row is within reach. The  |                                     |
+|     | so cells at the macro pin bands are up to   |          | check measures each standard cell to the     |                                     |
+|     | 24.6 um away. The check reported the        |          | nearest spare of each master and fails above |                                     |
+|     | distance but did not fail on it.            |          | 16 um.                                       |                                     |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| S3  | A fix that adds a clk_q register takes a    | serious  | The spare flops are the design's scan flop   | The spare check's used list and its |
+|     | plain spare flop, which has no scan pins,   |          | (SDFHx1) with SE tied low and SI tied. The   | case ``spare_used_still_tied``; the |
+|     | so the register stays off the chains for    |          | check takes a list of used spares, and for   | cases ``spare_on_chain``,           |
+|     | good. A stitched scan flop fails the rule   |          | those requires every input driven, the       | ``spare_untied_input`` and          |
+|     | that a spare is on no chain, and every used |          | output loaded and a used flop clocked and on | ``spare_loaded_output``             |
+|     | spare fails "input tied" and "output open". |          | a chain.                                     |                                     |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| S4  | The mix lists 15 cells, not about ten, and  | minor    | The group is stated as 15 cells, and the     | The spare stage's report and the    |
+|     | 1.55 um2 with scan flops, so 50 groups are  |          | number of groups follows from the spread     | spare check (run 34): 83 groups,    |
+|     | 750 cells and 70 um2. Sizing by 1% of the   |          | rule. The plan expects about 85 groups and   | 1,245 cells, 145.2 um2 (1.750 um2   |
+|     | cells gives a pitch near 29 um, which the   |          | 130 um2, about 290 of the 312 um2 budget     | a group), 305 of the 312 um2 budget |
+|     | spread rule forbids.                        |          | with release 2.0's 159 um2.                  | and 52.98% at global placement      |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+

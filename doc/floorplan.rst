@@ -486,3 +486,34 @@ Rail   Run 25                   Run 26                                         S
 VDD    2.652%, stage 1 macro    1.251%, stage 1 macro                          2.25%
 VSS    2.003%, stage 1 macro    1.393%, clk_f trunk buffer at (49.0, 113.9) um 1.60%
 ====== ======================== ============================================== ======
+
+Release 2.1: spare cells
+------------------------
+
+Release 2.1 keeps release 2.0's outline, macro sites, pins, grid and straps,
+and adds 83 fixed groups of spare cells (slice plan, Release 2.1). The stage
+``flow/spares.tcl`` runs between the floorplan and global placement and
+finds every object it avoids by query:
+
+- the rows, which the floorplan cut at the macro halos,
+- the tap cells,
+- the hold-buffer bands, which are the soft blockages at the pin edges,
+- the M6 channel straps, taken as the M6 straps shorter than half the core,
+  with 1.08 um of rows above and below,
+- every signal pin, with a strip 3.24 um deep into the core for its port
+  buffer.
+
+.. image:: spares.png
+   :width: 300
+
+The picture (``make spares-picture``, run 33) marks each group in red over
+the die and the macros. The grid of 18 um fills the open area. One line of
+groups stands east of the store column's band, one down the accumulator
+channel between the line buffers, and a few groups beside the correlator
+flanks and along the north edge fill what the grid leaves out of reach.
+Every point of every row lies within 14.147 um of a group centre.
+
+The groups take 145.2 um2. Placed utilization with scan rises from 52.52% to
+52.98%, which is 307 of the 312 um2 that the frozen core allows over release
+1.0 (section Release 2.0, Area). Little is left for a later RTL change that
+adds cells, about 5 um2 at global placement.

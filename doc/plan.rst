@@ -622,3 +622,98 @@ Release 2.0 is signed off at 1.28 GHz only. A release 2.0 slice should also
 run at 1.125 GHz, because every period is then longer, the port budgets and
 hold are unchanged and the cycle ratios are the same. This follows from
 reasoning, not from a sign-off run.
+
+Release 2.1: spare cells
+------------------------
+
+Release 2.0 has no spare cells, so any fix after tape-out would change the
+base layers. Release 2.1 is release 2.0's function and grade laid out again
+with spare cells, so that the next release can be a fix in the metal and via
+layers alone. The RTL, constraints, limits, outline, macro sites, pin shapes,
+pin order and M8 and M9 grid are those of release 2.0, and release 2.1 stays
+a drop-in for it. The metal-only fix that uses the spares is the next
+release, on release 2.1's routed database.
+
+Group
+~~~~~
+
+The layout scripts add the spares, not the RTL. Each group holds one fixed
+mix of 15 cells, all RVT, in two rows of 3.456 um:
+
+============================== ===================================
+Cells                          Masters
+============================== ===================================
+Two flops                      SDFHx1 (the design's scan flop)
+Tie-high and tie-low           TIEHIx1, TIELOx1
+Inverters                      INVx1, INVx2
+Buffers                        BUFx2, BUFx4
+Gates                          NAND2xp5, NOR2xp33, AOI21xp5,
+                               OAI21xp5, AO22x1, XOR2xp5, XNOR2xp5
+============================== ===================================
+
+A group takes 1.750 um2. The mix was first estimated at 1.55 um2, but the
+kit's smallest AO22, XOR2 and XNOR2 are 0.486 um wide. The small gates are
+the xp masters that synthesis leaves in the netlist by the thousand, so their
+pin access is proven in this layout. No SLVT master is used.
+
+Every input is tied through the group's own tie cells, and every output but
+theirs is left open, so the cells never switch and draw only leakage. The
+tie-low cell drives the flops (CLK, D, SE and SI), the inverters, buffers,
+XOR2 and XNOR2, and the tie-high cell the NAND2, NOR2, AOI21, OAI21 and
+AO22, which keeps each tie net to 14 to 16 pins. A fix cuts a tie in metal
+and wires the input where it needs it. The flops stay off the scan chains,
+so that a fix that takes one stitches it into the nearest chain in metal, as
+release 1.1's rule for a new register asks. Because they are scan flops, a
+used flop keeps scan.
+
+Spread
+~~~~~~
+
+The number of groups follows from a spread rule, not from a share of the
+cells. The straight-line distance from the centre of every standard cell to
+the nearest spare of each master must be at most 16 um, which allows about
+23 um of routed wire and a few picoseconds. No master lies more than 1.653 um
+from its group's centre, so the layout stage keeps every point of every row
+within 14.147 um of a group centre, with 0.2 um to spare.
+
+The stage lays the groups in four passes and then removes those that the
+others already cover:
+
+- a grid at an 18 um pitch, each point moved to the nearest free place
+  within 6 um, and dropped where it falls in a macro;
+- a line beside each hold-buffer band, on the side away from its macro;
+- a line down the accumulator channel between the line buffers;
+- groups placed one by one where rows are still out of reach, each where it
+  covers most of what is left.
+
+Groups keep off the macro halos (the rows are cut there), the hold-buffer
+bands, the tap cells and each other. They also keep off the rows in the gaps
+between stacked macros, under the M6 channel straps (rxcorr floorplan, Power
+grid), and a strip 3.24 um deep inside every pin, where the port buffers are
+placed later. The groups are placed and fixed after the floorplan and before
+global placement, so placement and repair flow around them.
+
+The plan expected about 85 groups and 130 um2. The stage keeps 83 groups,
+1,245 cells and 145.2 um2. With release 2.0's 159 um2 over release 1.0,
+that is about 305 of the 312 um2 budget, and utilization at global placement
+is 52.98%, inside 52 +/- 1% (run 33).
+
+Checks
+~~~~~~
+
+- Equivalence with the RTL must still pass, with the spare outputs open.
+- The spare flops must not make sign-off or the project's checks report an
+  unclocked register or an unconstrained endpoint. A constant reaches their
+  clock pins from the tie cells, and sign-off's constraint checks pass with
+  them in. The scan chain check leaves them out by their name prefix and
+  fails unless there are exactly twice as many as groups. The mode
+  constraints do not change.
+- The spare check reads the layout. It reports the groups, the cells by
+  master and the largest distance from a standard cell to the nearest spare
+  of each master, and fails where that distance is over 16 um, where an
+  unused spare has an input not tied, a loaded output or a place on a chain,
+  or where a spare is not fixed. It takes the list of spares that an ECO has
+  used, empty in this release. A used spare must have every input driven and
+  its output loaded, and a used flop must be clocked and on a chain.
+- Timing, drop, SLVT share, clocks and every other figure of release 2.0 are
+  signed off again on the new layout.

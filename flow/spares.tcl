@@ -460,7 +460,7 @@ foreach group $groups {
           $iterm connect [dict get $nets [string range $role 4 end]]
         }
       }
-      # A dont_touch flop stops the clock tree builder, so the flops stay free.
+      # A dont_touch flop can stop the clock tree builder, so the flops stay free.
       if {![string match flop* $role]} {
         $inst setDoNotTouch 1
       }
