@@ -321,20 +321,41 @@ close $report
 # inputs on logic, and setup repair would take port buffers out, so they are
 # added where missing and kept. Clock ports have their trees, and test_mode
 # is static in both modes.
+# An input's buffer must also stand at its pin. Hold repair later buffers an
+# input net at its loads, and run 33 left div_sync on a 101 um wire to a
+# hold buffer, which the timing model, seeing only a pin capacitance, read
+# 5 ps optimistic for hold at SS.
 set port_buffer BUFx4_ASAP7_75t_R
 set port_buffers {}
+set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk_f clk_ring test_mode}} {
     continue
   }
+  set far 0
   if {[$bterm getIoType] eq "INPUT"} {
     set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+    lassign [box_centre [$bterm getBBox]] pin_x pin_y
+    foreach inst $cells {
+      lassign [$inst getLocation] cell_x cell_y
+      if {abs($cell_x - $pin_x) + abs($cell_y - $pin_y) > [um $flow(port_buffer_reach)]} {
+        set far 1
+      }
+    }
   } else {
     set cells [list [[net_driver $net] getInst]]
   }
-  if {[llength [lsearch -all -regexp -not [lmap inst $cells {[$inst getMaster] getName}] {^BUF}]] > 0} {
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+  if {$far || [llength [lsearch -all -regexp -not [lmap inst $cells {[$inst getMaster] getName}] {^BUF}]] > 0} {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set inside [um 1.0]
+      set x [expr {min(max($pin_x, [$core xMin] + $inside), [$core xMax] - $inside)}]
+      set y [expr {min(max($pin_y, [$core yMin] + $inside), [$core yMax] - $inside)}]
+      insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net \
+        -location [list [to_um $x] [to_um $y]]
+    } else {
+      insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+    }
     if {[$bterm getIoType] eq "INPUT"} {
       set cells [lmap iterm [$net getITerms] {$iterm getInst}]
     } else {

@@ -48,6 +48,7 @@ set flow(m9_rc)              8.9e-3
 set flow(pin_layer_h)        M4     ;# west and east edges
 set flow(pin_layer_v)        M5     ;# north and south edges
 set flow(pin_pitch)          1.2
+set flow(port_buffer_reach)  10.0   ;# farthest an input's first cell may stand from its pin
 
 # SCAN
 set flow(scan_chains)        8
