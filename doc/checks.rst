@@ -6,7 +6,9 @@ crossings, timing, layout and decks. Six short checks of our own cover the
 targets that it does not measure: scan shift, a four-state reset, the clock
 trees and crossing skew, the cell and floorplan figures of the final layout,
 the latency at two reset-to-``div_sync`` offsets, and the static drop of each
-rail, where sign-off bounds only the worse one. Each ends with a
+rail, where sign-off bounds only the worse one. Release 2.1 adds two more,
+on the spare cells and on unclocked registers and unconstrained endpoints.
+Each ends with a
 non-zero exit and a line that names the fault, and each has a bad input in
 ``tests/cases`` that it must refuse.
 
@@ -40,6 +42,14 @@ Running
 | ``checks``        | all six                                   |              |
 +-------------------+-------------------------------------------+--------------+
 | ``check-cases``   | every check on its bad input              | 5 s          |
++-------------------+-------------------------------------------+--------------+
+| ``check-spares``  | spare groups, their reach and tie-offs    | 10 s         |
++-------------------+-------------------------------------------+--------------+
+| ``check-spares-   | the spare check on its six bad inputs     | 2.5 min      |
+| case``            |                                           |              |
++-------------------+-------------------------------------------+--------------+
+| ``check-          | no unclocked register or unconstrained    | 15 s         |
+| endpoints``       | endpoint but the spare flops              |              |
 +-------------------+-------------------------------------------+--------------+
 
 The targets are defined in ``scripts/checks/checks.mk``, which the Makefile
@@ -213,6 +223,60 @@ Bad input ``drop_split``: three reports that must each be refused. The first
 holds the drop items of run 25 (2.652% on VDD and 2.003% on VSS). In the
 second only the ground rail is over its share (VDD 2.1%, VSS 1.7%), and the
 check must pass VDD and fail VSS. The third has no ground figure.
+
+Spare cells
+-----------
+
+``scripts/checks/spares.py`` reads a layout's DEF and the kit's LEFs. It
+reports the spare groups, the spare cells by master, and for each master the
+largest straight-line distance from the centre of a standard cell to the
+centre of the nearest spare of that master. Fillers, taps and macros are
+left out of the standard cells. The check fails when:
+
+- any such distance is over 16 um,
+- an unused spare has an input that no spare tie cell drives, or an output
+  that drives anything (a tie cell may drive only unused spares' inputs),
+- an unused spare flop has SI or SE on a net other than a tie net, or its
+  QN drives anything, which would place it on a chain,
+- a spare is not FIXED,
+- a group lacks a role that the others have, or a spare's name does not
+  follow ``spare_NNN_ROLE``.
+
+``flow/spares_used.txt`` lists the spares that an ECO has taken, one name a
+line, and is empty in release 2.1. A used spare must have every input driven
+and its output loaded, and a used flop must also be clocked from something
+other than a tie cell and have SI and SE off the tie nets. Not checked: that
+a used flop's SE reaches ``scan_en`` and where in a chain it sits, the
+routing itself (only the DEF's connections are read), and the positions
+against those that the spare stage chose. A used gate whose spare input stays
+on its group's tie net fails the tie cell's rule, so the ECO must list that
+tie cell as used too.
+
+CI runs the check and its cases on the placed DEF, and ``make signoff`` on
+the final one. Bad inputs, each derived from the layout under test after
+that layout has passed: ``spare_untied_input`` (a NAND2 input moved to a
+floating net), ``spare_loaded_output`` (an inverter's output joined to a
+loaded net), ``spare_on_chain`` (a spare flop stitched into a chain),
+``spare_not_fixed`` (an XOR2 left PLACED), ``spare_group_removed`` (the group
+whose removal leaves a cell farthest from a spare, which must exceed 16 um)
+and ``spare_used_still_tied`` (a flop named as used but still tied and open).
+
+Endpoints
+---------
+
+``scripts/checks/endpoints.tcl`` reads the layout with each mode's SDC and
+prints the timer's ``check_setup`` report, and ``endpoint_judge.py`` reads
+it. No register may lack a clock and no endpoint may be unconstrained, but
+for the spare flops' clock pins, which their tie cells hold low and the timer
+lists as unclocked. Those are left out by name, and they must number exactly
+twice the spare groups of the DEF. Other categories of the report (such as
+the clock muxes' data pins without a gating check) are printed as notes and
+left to sign-off. The mode constraints carry no exception for the spares.
+Bad input ``endpoint_spare_count``: a report with three tied clock pins for
+two groups, and one with an unconstrained endpoint, which must both be
+refused. The scan chain check likewise leaves the spare flops off the chains
+by name and fails unless they number twice the groups (bad input
+``scan_spare_count``).
 
 Results
 -------

@@ -5,11 +5,12 @@ The SoC places sixteen copies of ``rxcorr`` side by side, each beamforming
 its own eight-element sub-aperture. These notes give what the top needs to
 place, feed, clock, reset, chain and time them. The ports and registers are
 specified in the interface specification. ``make handoff`` builds the
-hand-off views of release 2.0 from the sources into ``build/rxcorr/handoff``.
-The views of releases 1.0 and 1.1 are built from their release commits,
+hand-off views of release 2.1 from the sources into ``build/rxcorr/handoff``.
+The views of releases 1.0, 1.1 and 2.0 are built from their release commits,
 which the README names. Each measured figure names the run that gave it in
 the run records. Release 1.1 changes only what the section Release 1.1
-lists, and release 2.0 only what the section Release 2.0 lists.
+lists, release 2.0 only what the section Release 2.0 lists, and release 2.1
+only what the section Release 2.1 lists.
 
 Placing the slice
 -----------------
@@ -329,6 +330,46 @@ Release 2.0 is timed and judged at 1.28 GHz only. A release 2.0 slice should
 also run at 1.125 GHz, because every period is then longer, the port budgets
 and hold are unchanged and the cycle ratios are the same. This follows from
 reasoning, not from a sign-off run.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 laid out again with spare cells for a later
+metal-only fix (slice plan, Release 2.1). The RTL, the constraints, the
+ports, pin shapes, pin order, outline, macro sites, M8 and M9 grid and M7
+reservation are release 2.0's, and a top built for release 2.0 takes it in
+the same slots. For the slice array it changes these points and nothing
+else:
+
+- The layout holds 83 groups of 15 spare cells, 1,245 cells and 145.2 um2,
+  named ``spare_NNN_ROLE`` (``NNN`` the group from 000 to 082, ``ROLE`` one
+  of ``flop_a``, ``flop_b``, ``tie_lo``, ``tie_hi``, ``inv_1``, ``inv_2``,
+  ``buf_2``, ``buf_4``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``,
+  ``ao22``, ``xor2`` and ``xnor2``). They are in the final, LVS and
+  hand-off netlists. Their inputs are tied to their group's tie cells and
+  their outputs are open, so they never switch.
+- The 166 spare flops (SDFHx1) have their clock pins tied low. Sign-off's
+  constraint checks do not report them, and the mode constraints carry no
+  exception for them. A timer's ``check_setup`` lists their clock pins as
+  unclocked register pins, and a top's own check of the slice's netlist
+  will see the same 166 pins. They can be left out by the name pattern
+  ``spare_*_flop_*/CLK``. The flops are on no scan chain, so the chains
+  keep release 2.0's lengths.
+- The spare leakage is 0.133 uW at TT, beside 1.33 mW for the whole block
+  (``make spare-leakage``, run 35's netlist).
+- The buffer of ``div_sync`` now stands at its pin (run 35). The first
+  release 2.1 layout ran that port on a 101 um wire to a hold buffer, and
+  the timing model read its hold at SS 5.06 ps optimistic (run 34). Release
+  2.0's models were within 2.8 ps there. In release 2.1 the models agree with
+  flat timing within 5 ps at every port but ``ring_in_data[0]`` and
+  ``ring_in_data[1]``, whose hold arcs the model gives up to 37.5 ps less
+  slack (SS, bit 1). Those errors lie on the safe side, as in release 2.0.
+- The timing views, netlist, SPEF, reports and figures are those of the
+  release 2.1 layout (run 36).
+
+A metal-only fix takes spares by name, wires them in metal and lists them
+in ``flow/spares_used.txt``, which the spare check reads. A used flop is
+stitched into the nearest chain, since it keeps its scan pins.
 
 What rests on estimates
 -----------------------

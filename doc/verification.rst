@@ -638,3 +638,20 @@ The excess latency is 184 clk_f cycles in every run, as in releases 1.0 and
 Not covered in release 2.0:
 
 - ``BEAMS`` below 8 (review row E4), as in releases 1.0 and 1.1.
+
+Release 2.1
+-----------
+
+Release 2.1 has release 2.0's RTL, bench and model, so every bench run,
+mutant and coverage figure of release 2.0 stands for the RTL. The spare
+cells exist only in the layout. The netlist runs of sign-off (gate
+simulation, equivalence) and of the project's checks (scan flush, reset,
+latency) read the release 2.1 netlists with the spares in, and run 36 gives
+their results. The spare cells have their own check, and the endpoint check
+keeps their tied clocks from hiding a real unclocked register (rxcorr own
+checks, Spare cells and Endpoints).
+
+Not covered in release 2.1: the metal-only fix itself, which is the next
+release. The spare check's used-spare rules were seen to pass on a spare
+inverter and a spare flop wired in by hand in a scratch DEF, and the case
+``spare_used_still_tied`` shows them failing, but no fix has used a spare.

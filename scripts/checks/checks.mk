@@ -18,7 +18,7 @@ CHECK_SDC_shift := constraints/rxcorr_shift.sdc
 CHECK_CASES := scan_gated_chain scan_chain_table scan_clk_h_bypass reset_unknown_valid clock_crossing_skew layout_slvt_share latency_offsets \
 	abstract_m7 pin_order_swap drop_split scan_spare_count endpoint_spare_count
 
-.PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-drop check-cases check-spares check-spares-case check-endpoints
+.PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-drop check-cases check-spares check-spares-case check-endpoints spare-leakage
 
 checks: check-scan check-reset check-clocks check-layout check-latency check-drop
 
@@ -145,3 +145,14 @@ check-endpoints:
 	$(call endpoint_check,func) || status=1; \
 	$(call endpoint_check,shift) || status=1; \
 	exit $$status
+
+# SPARE LEAKAGE
+# A report, not a check: the spare cells' leakage at TT beside the block's.
+spare-leakage:
+	@mkdir -p $(CHECK_DIR)
+	NETLIST=$(CHECK_NETLIST) SDC=$(CHECK_SDC_func) PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(CHECK_DIR)/spare_power.txt \
+	  $(call check_layout_tcl,scripts/checks/spare_leakage.tcl,$(CHECK_DIR)/spare_power.log)
+	awk 'NF == 5 && $$5 ~ /^spare_/ { leak += $$3; count++ } $$1 == "Total" && NF == 6 { total = $$4 } \
+	  END { if (count == 0 || total == "") exit 1; \
+	  printf "spare cells %d, leakage %.3f uW at TT; block leakage %.3f uW\n", count, leak * 1e6, total * 1e6 }' \
+	  $(CHECK_DIR)/spare_power.txt
