@@ -430,13 +430,14 @@ ring16-case: $(RING_DIR)/bench.f
 ci: bench bench-case bench-cancel place equivalence early layout-checks check-floorplan check-floorplan-case check-spares-place ring16 ring16-case
 
 # The floorplan check must refuse a pin on the wrong side, an outline that
-# is not the frozen one, a failed grid via and a supply pad on a reserved
-# M7 track.
+# is not the frozen one, a failed grid via, a supply pad on a reserved M7
+# track and a spare group with one flop.
 check-floorplan-case: $(BUILD)/3_place.odb
 	sh tests/cases/floorplan_pins/run.sh
 	BUILD=$(BUILD) sh tests/cases/floorplan_outline/run.sh
 	sh tests/cases/grid_vias/run.sh
 	sh tests/cases/reserved_track/run.sh
+	BUILD=$(BUILD) sh tests/cases/floorplan_spare_flop/run.sh
 
 # MUTANT 95
 # The decimator with the sequence bit of the sign-off's mutant 95 against the design, with

@@ -355,7 +355,8 @@ and the flow settings, and exits with 1 when any of these is off target:
 - the macro count, orientations, positions and M4 pins on track,
 - eight chains from scan_in[i] to scan_out[i] that hold every scan register,
   with SE on scan_en, no divider register on a chain and no chain ending on
-  the first stage of a synchronizer,
+  the first stage of a synchronizer, and the spare flops off the chains,
+  exactly two a spare group (by their name prefix),
 - no routing tracks, signal wires or pins above M7, and supply shapes on M8
   and M9,
 - no router track on a reserved M7 track, and no M7 shape, supply or signal,
@@ -390,6 +391,9 @@ be refused for that alone, and one is a row short, has VDD on M8 and leaves
 an M7 wire uncovered, and must be refused for all three.
 tests/cases/pin_order_swap gives the pin order script the placed pins with
 clk_f and clk_ring exchanged, which it must refuse.
+
+tests/cases/floorplan_spare_flop takes the placed DEF less one spare flop,
+which the scan item must refuse.
 
 tests/cases/grid_vias holds a small floorplan DEF with one channel strap and
 two failed-via reports. Its run.sh expects the check to accept a stack on the

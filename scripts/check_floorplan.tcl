@@ -1042,9 +1042,22 @@ if {"scan" in $only} {
       }
     }
   }
+  # Spare flops are scan flops that stay off the chains, two a group.
   set scan_registers 0
+  set spare_flops 0
+  set spare_groups {}
   foreach component $def(components) {
     lassign $component name master_name
+    if {[regexp "^$flow(spare_prefix)(\\d+)_" $name -> group]} {
+      dict set spare_groups $group 1
+      if {[regexp {^SDF} $master_name]} {
+        incr spare_flops
+        if {[dict exists $on_chain $name]} {
+          lappend bad "spare flop $name is on chain [dict get $on_chain $name]"
+        }
+      }
+      continue
+    }
     if {[regexp {^SDF} $master_name]} {
       incr scan_registers
       if {![dict exists $on_chain $name]} {
@@ -1059,10 +1072,13 @@ if {"scan" in $only} {
       && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > [tcl::mathfunc::max 2 [expr {[tcl::mathfunc::max {*}$lengths] / 50}]]} {
     lappend bad "chains are unbalanced: $lengths"
   }
+  if {$spare_flops != 2 * [dict size $spare_groups]} {
+    lappend bad "$spare_flops spare flops off the chains, not twice the [dict size $spare_groups] spare groups"
+  }
   if {[llength $bad] > 0} {
     fail scan "[llength $bad] faults: [join [lrange $bad 0 9] {; }]"
   } else {
-    pass scan "$flow(scan_chains) chains of $lengths registers, $scan_registers scan registers, divider ([dict size $dividers] registers) off the chains"
+    pass scan "$flow(scan_chains) chains of $lengths registers, $scan_registers scan registers, divider ([dict size $dividers] registers) and $spare_flops spare flops off the chains"
   }
 }
 
