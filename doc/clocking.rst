@@ -462,6 +462,20 @@ Each of these gives the top less slack than the block has.
 ``make check-view-side`` holds that: every arc over the tolerance must lie
 on the safe side. Every other port agrees within 2.8 ps.
 
+Release 2.1 was checked the same way. The first layout with spare cells
+(run 33) ran ``div_sync`` on a 101 um wire from its pin to a hold buffer,
+and its model read that port's hold at SS 5.06 ps optimistic, which the
+safe-side check refused (run 34). The model carries only a pin capacitance,
+so the wire's resistance, which slows the input driver in flat timing, is
+lost. Since run 35 the clock tree stage puts an input's buffer at its pin
+when its loads stand more than 10 um away. On run 35's layout (run 36)
+``div_sync`` agrees within 5 ps, its setup slack at SS is 143.2 ps flat, and
+only the hold arcs of ``ring_in_data[0]`` and ``ring_in_data[1]`` are over
+the tolerance, all pessimistic, by up to 37.52 ps (SS, bit 1). In flat
+timing bit 1 reaches its register through an inverter that repair left
+driving 6.9 fF at a 108 ps slew, but why the model writer's arc comes out so
+much shorter was not found.
+
 The ring ports and shift mode run at 100 MHz as before, and hold does not
 depend on the period. The reset bounds shrink with the clk_f period, to
 781.25 ps for ``rst_n`` and 4781.25 ps for ``ring_rst_n``.

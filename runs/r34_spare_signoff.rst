@@ -36,8 +36,7 @@ to a hold buffer that route-stage repair had placed at the loads. Flat
 timing sees that wire's resistance: the input driver takes 27.3 ps and the
 pin's slew is 50.7 ps. The model offers the top only a pin capacitance,
 against which the same driver takes 20.3 ps at 44.1 ps, and its arc does not
-make up the difference. At TT and FF the same wire made ``div_sync`` the
-worst setup path of the block. Run 35 puts a port buffer at the pin.
+make up the difference. Run 35 puts a port buffer at the pin.
 
 The ``ring_in_data[0]`` and ``ring_in_data[1]`` hold arcs stayed pessimistic
 (-35.68 ps at SS for bit 1), as in run 31. Those ports meet their buffer at

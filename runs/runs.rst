@@ -164,3 +164,28 @@ taps included. Each run has a record of its own, titled by its number.
 |     |                   | handoff |             |           | shift   |           | 1.25%,   |     |
 |     |                   |         |             |           | FF      |           | 1.21%    |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 33  | bd3cc57 (flow     | final,  | -45.0       | -638.9    | +9.7    | 1 track   | 0 router | 55% |
+|     | 0fb33d6, spare    | spares  | placed;     | placed; 0 | FF,     | (global), |          |     |
+|     | cells)            |         | +33.7 final | final     | +7.5    | 0 final   |          |     |
+|     |                   |         |             |           | shift   |           |          |     |
+|     |                   |         |             |           | FF      |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 34  | bd3cc57 (run 33's | sign-   | +39.4       | 0         | +9.4    | 0         | 0 beyond | 55% |
+|     | layout)           | off:    | (sign-off)  |           | FF,     |           | stock;   |     |
+|     |                   | PASS;   |             |           | +8.1    |           | IR       |     |
+|     |                   | view    |             |           | shift   |           | 1.35%,   |     |
+|     |                   | side    |             |           | FF      |           | 1.23%    |     |
+|     |                   | fails   |             |           |         |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 35  | bd3cc57 (flow     | final,  | -45.0       | -638.9    | +10.1   | 2 tracks  | 0 router | 55% |
+|     | 2eddfb3, port     | spares  | placed;     | placed; 0 | FF,     | (global), |          |     |
+|     | buffer at the     |         | +42.7 final | final     | +8.2    | 0 final   |          |     |
+|     | pin)              |         |             |           | shift   |           |          |     |
+|     |                   |         |             |           | FF      |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 36  | bd3cc57 (run 35's | sign-   | +48.3       | 0         | +9.8    | 0         | 0 beyond | 55% |
+|     | layout, commit    | off:    | (sign-off)  |           | FF,     |           | stock;   |     |
+|     | d537ffb)          | PASS    |             |           | +7.6    |           | IR       |     |
+|     |                   |         |             |           | shift   |           | 1.37%,   |     |
+|     |                   |         |             |           | FF      |           | 1.23%    |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+

@@ -1,18 +1,18 @@
 name,figure,value
 rxcorr-final,bench_envelope_rate_pct,100
 rxcorr-final,bench_excess_latency_f,184
-rxcorr-final,cell_area_um2,7713.8
+rxcorr-final,cell_area_um2,7990.47
 rxcorr-final,core_area_um2,31898.3
 rxcorr-final,die_area_um2,32690.4
-rxcorr-final,excepted_endpoints,7140
+rxcorr-final,excepted_endpoints,7354
 rxcorr-final,exceptions,15
 rxcorr-final,excess_latency_spread_f,0
-rxcorr-final,hold_slack_ns,0.008106
+rxcorr-final,hold_slack_ns,0.007634
 rxcorr-final,max_delays_ns,5.5625
 rxcorr-final,multicycles,3
 rxcorr-final,period_ns,0.78125
-rxcorr-final,power_mw,96.0323
-rxcorr-final,setup_slack_ns,0.040817
+rxcorr-final,power_mw,96.4204
+rxcorr-final,setup_slack_ns,0.048291
 rxcorr-final,synth_cells,41061
 rxcorr-final,timed_endpoints,59923
-rxcorr-final,wire_length_um,206292
+rxcorr-final,wire_length_um,207630
