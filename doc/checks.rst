@@ -381,3 +381,42 @@ refused.
 ``make view-unit-derate`` writes the models and reads flat timing with every
 derate at 1.0 and prints each port that differs by over 2 ps (run 31). It
 is a diagnostic run, not a check.
+
+Release 2.1
+-----------
+
+On run 36 (the layout of run 35) and again in the release run 37:
+
++------------+--------+------------------------------------------------------+
+| Check      | Result | Detail                                               |
++============+========+======================================================+
+| scan       | pass   | chains 0 and 4 of 1,464 flops and six of 1,465, none |
+|            |        | wrong; 166 spare flops off the chains, 83 groups     |
++------------+--------+------------------------------------------------------+
+| reset      | pass   | no control output unknown after the reset            |
++------------+--------+------------------------------------------------------+
+| clocks     | pass   | SS: latest arrival 312.5, 301.9, 303.9 and 298.2 ps, |
+|            |        | skew at most 14.1 ps, crossing skew at most 16.1 ps; |
+|            |        | FF: at most 10.0 ps; shift: at most 9.8 ps           |
++------------+--------+------------------------------------------------------+
+| layout     | pass   | SLVT 3.4%, the frozen outline, utilization 54.09%    |
+|            |        | after placement and repair, pins and M7 reservation  |
++------------+--------+------------------------------------------------------+
+| latency    | pass   | 184 cycles in both runs                              |
++------------+--------+------------------------------------------------------+
+| drop       | pass   | 1.37% against 2.25% on VDD, 1.23% against 1.60% on   |
+|            |        | VSS                                                  |
++------------+--------+------------------------------------------------------+
+| spares     | pass   | 83 groups, 1,245 cells; no standard cell farther     |
+|            |        | than 13.539 um from the nearest spare of any master  |
+|            |        | (TIEHIx1 the farthest)                               |
++------------+--------+------------------------------------------------------+
+| endpoints  | pass   | both modes, 166 tied spare clock pins left out       |
++------------+--------+------------------------------------------------------+
+| cases      | pass   | every bad input refused, the seven spare and         |
+|            |        | endpoint cases and ``floorplan_spare_flop`` included |
++------------+--------+------------------------------------------------------+
+
+The view check fails on five ring input hold arcs, all pessimistic, and
+stays in the pending list. The safe-side check passes (clock tree notes,
+Check).

@@ -189,3 +189,9 @@ taps included. Each run has a record of its own, titled by its number.
 |     |                   |         |             |           | shift   |           | 1.37%,   |     |
 |     |                   |         |             |           | FF      |           | 1.23%    |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 37  | bd3cc57 (commit   | release | +48.3       | 0         | +9.8    | 0         | 0 beyond | 55% |
+|     | 2c912ee, release  | run:    | (sign-off)  |           | FF,     |           | stock;   |     |
+|     | 2.1)              | PASS,   |             |           | +7.6    |           | IR       |     |
+|     |                   | handoff |             |           | shift   |           | 1.37%,   |     |
+|     |                   |         |             |           | FF      |           | 1.23%    |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
