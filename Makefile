@@ -28,7 +28,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: spares spares-picture check-spares-place previous-floorplan bench-cancel eco eco-picture eco-src eco-sim eco-bench eco-bench-ci eco-place eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: spares spares-picture check-spares-place previous-floorplan bench-cancel eco eco-src eco-rerouted eco-sim eco-bench eco-bench-ci eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -454,9 +454,9 @@ prove-mutant-case:
 # FUNCTIONAL ECO
 # An ECO is built on the release's routed database. Its RTL, model and bench
 # changes are patches in eco/, applied to a copy in the build folder, so that
-# rtl/, model/ and tb/ still build the release. Release 1.1 was built so; its
-# patches now stand in the sources. The next ECO brings its patches and its
-# own sign-off configuration, signoff/rxcorr_eco.toml.
+# rtl/, model/ and tb/ still build the release. Release 1.1 was built so, and
+# its patches now stand in the sources. Release 2.2 is a metal-only fix on
+# release 2.1 with its own sign-off configuration, signoff/rxcorr_eco.toml.
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -481,7 +481,8 @@ $(ECO_SRC)/design.json: $(ECO)/src.stamp
 eco-src: $(ECO_SRC)/design.json
 
 # SYNTHESIS OF THE PATCHED RTL
-# Release 1.0's synthesis script and settings, on the patched copy.
+# Release 1.0's synthesis script and settings, on the patched copy. The
+# layout does not use it; sign-off compares the fix's netlist with it.
 $(ECO)/synth.stamp: $(ECO_SRC)/design.json FORCE
 	$(call stamp,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(MACROS))
 
@@ -492,67 +493,37 @@ $(ECO)/1_synth.v: $(ECO)/synth.stamp
 	$(count_cells)
 	@cat $(ECO)/synth_count.txt
 
-# NETLIST COMPARISON
-# Register by register, release synthesis against patched synthesis: the
-# changed endpoints, the new registers and the cones to copy.
-ECO_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)) \
-	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(MACRO_LIBS)
+# METAL-ONLY FIX
+# The spare map's cells are reconnected on the release's routed database and
+# only the fix's nets are routed again, on M2 to M5. The release's finishing
+# stage then writes the result; it adds no fill, since no cell moved.
+SPARE_MAP := eco/spares_map.tsv
+ECO_SPARES_USED := eco/spares_used.txt
 
-$(ECO)/eco_patch.tcl: $(RELEASE)/1_synth.v $(ECO)/1_synth.v scripts/eco/netlist_diff.py
-	python3 scripts/eco/netlist_diff.py $(RELEASE)/1_synth.v $(ECO)/1_synth.v $(addprefix --lib ,$(ECO_LIBS)) \
-	  --patch $@.new --report $(ECO)/eco_diff.rpt
-	mv $@.new $@
-
-# ECO STAGES
-# Placement of the change on the locked release cells, then routing of the
-# changed nets; the release's finishing stage fills and writes the result.
-$(ECO)/place.stamp: $(RELEASE)/6_final.odb $(ECO)/eco_patch.tcl FORCE
-	$(call stamp,$(RELEASE)/6_final.odb $(RELEASE)/6_final.spef $(RELEASE)/6_final.rpt $(ECO)/eco_patch.tcl \
-	  $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SCRIPTS) flow/eco_common.tcl flow/eco_place.tcl,)
-
-$(ECO)/7_1_eco_place.odb: private BUILD := $(ECO)
-$(ECO)/7_1_eco_place.odb: $(ECO)/place.stamp
-	ECO_PATCH=$(ECO)/eco_patch.tcl IN_SPEF=$(RELEASE)/6_final.spef RELEASE_REPORT=$(RELEASE)/6_final.rpt \
-	  $(call layout,flow/eco_place.tcl,7_1_eco_place,$(RELEASE)/6_final.odb)
-	@cat $(ECO)/7_1_eco_place.rpt | head -30
-
-eco-place: $(ECO)/7_1_eco_place.odb
-
-$(ECO)/route.stamp: $(ECO)/7_1_eco_place.odb FORCE
-	$(call stamp,$(ECO)/7_1_eco_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SCRIPTS) flow/eco_common.tcl flow/eco_route.tcl,)
+$(ECO)/route.stamp: $(RELEASE)/6_final.odb FORCE
+	$(call stamp,$(RELEASE)/6_final.odb $(SPARE_MAP) $(ECO_SPARES_USED) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SCRIPTS) \
+	  flow/eco_spares.tcl,)
 
 $(ECO)/7_2_eco_route.odb: private BUILD := $(ECO)
 $(ECO)/7_2_eco_route.odb: $(ECO)/route.stamp
-	$(call layout,flow/eco_route.tcl,7_2_eco_route,$(ECO)/7_1_eco_place.odb)
+	SPARE_MAP=$(SPARE_MAP) SPARE_USED=$(ECO_SPARES_USED) $(call layout,flow/eco_spares.tcl,7_2_eco_route,$(RELEASE)/6_final.odb)
+	@head -1 $(ECO)/7_2_eco_route.rpt
 
-# Setup and hold at every endpoint once more, on extracted wires.
-$(ECO)/repair.stamp: $(ECO)/7_2_eco_route.odb FORCE
-	$(call stamp,$(ECO)/7_2_eco_route.odb $(ECO)/7_2_eco_route.spef $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SCRIPTS) \
-	  flow/eco_common.tcl flow/eco_repair.tcl,)
-
-$(ECO)/7_3_eco_repair.odb: private BUILD := $(ECO)
-$(ECO)/7_3_eco_repair.odb: $(ECO)/repair.stamp
-	IN_SPEF=$(ECO)/7_2_eco_route.spef RELEASE_REPORT=$(RELEASE)/6_final.rpt RELEASE_ENDPOINTS=$(ECO)/7_0_release_endpoints.tsv \
-	  $(call layout,flow/eco_repair.tcl,7_3_eco_repair,$(ECO)/7_2_eco_route.odb)
-	@head -3 $(ECO)/7_3_eco_repair.rpt
-
-$(ECO)/finish.stamp: $(ECO)/7_3_eco_repair.odb FORCE
-	$(call stamp,$(ECO)/7_3_eco_repair.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SCRIPTS),)
+$(ECO)/finish.stamp: $(ECO)/7_2_eco_route.odb FORCE
+	$(call stamp,$(ECO)/7_2_eco_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SCRIPTS),)
 
 $(ECO)/6_final.odb: private BUILD := $(ECO)
 $(ECO)/6_final.odb: $(ECO)/finish.stamp
-	$(call layout,flow/finish.tcl,6_final,$(ECO)/7_3_eco_repair.odb)
+	$(call layout,flow/finish.tcl,6_final,$(ECO)/7_2_eco_route.odb)
 
 $(ECO)/6_final.gds: $(ECO)/6_final.odb flow/gds.py
 	python3 flow/gds.py --def $(ECO)/6_final.def --out $@ --top $(TOP) --platform $(PLATFORM_DIR)
 
 eco: $(ECO)/6_final.gds
 
-# Where the ECO added (red) and removed (blue) cells, for the ECO notes.
-$(ECO)/eco_cells.png: $(RELEASE)/6_final.def $(ECO)/6_final.gds scripts/eco/picture.py
-	python3 scripts/eco/picture.py $(RELEASE)/6_final.def $(ECO)/6_final.def --lef-dir $(PLATFORM_DIR)/lef --out $@
-
-eco-picture: $(ECO)/eco_cells.png
+# The nets whose wires differ from the release's must be the fix's own list.
+eco-rerouted: $(ECO)/6_final.gds
+	python3 scripts/eco/rerouted.py $(RELEASE)/6_final.def $(ECO)/6_final.def --list $(ECO)/7_1_eco_nets.txt
 
 # SIGN-OFF OF THE ECO
 # The release targets run on the ECO database in a make of their own, which
@@ -570,10 +541,8 @@ eco-checks: $(ECO)/6_final.gds
 eco-check-views: $(ECO)/6_final.gds
 	$(MAKE) --no-print-directory -k -j3 $(ECO_MAKE_FLAGS) THREADS=1 check-views
 
-# The frozen table's list of removed gates must be the one this ECO removed.
 eco-signoff: $(ECO)/1_synth.v $(ECO)/6_final.gds
-	status=0; python3 scripts/eco/frozen_except.py $(ECO)/7_1_eco_place.rpt $(ECO_CONFIG) --check || status=1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	status=0; signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k eco-equivalence eco-checks || status=1; \
 	$(MAKE) -k eco-check-views || status=1; \
 	exit $$status

@@ -1,0 +1,17 @@
+VERSION 5.8 ;
+DESIGN rxcorr ;
+UNITS DISTANCE MICRONS 1000 ;
+SPECIALNETS 1 ;
+    - VDD ( * VDD ) + USE POWER ;
+END SPECIALNETS
+NETS 4 ;
+    - fixed_net ( u_a Y ) ( u_b A ) ( u_g A ) + USE SIGNAL
+      + ROUTED M2 ( 1000 2000 ) ( 3500 * ) ;
+    - neighbour ( u_c Y ) ( u_d A ) + USE SIGNAL
+      + ROUTED M3 ( 4200 2000 ) ( * 5000 ) ;
+    - quiet ( u_e Y ) ( u_f A ) + USE SIGNAL
+      + ROUTED M2 ( 6000 2000 ) ( 8000 * ) ;
+    - eco_new ( spare_001_nor2 Y ) ( u_g B ) + USE SIGNAL
+      + ROUTED M2 ( 3600 2500 ) ( 3900 * ) ;
+END NETS
+END DESIGN
