@@ -161,7 +161,8 @@ fewer a frame is taken by one slice at most, unless it is a broadcast.
 | none   | any                     | none                                 |
 +--------+-------------------------+--------------------------------------+
 
-A frame that ends before its last byte is ignored. Bytes past the ones that
+A frame that ends before its last byte is ignored, and release 2.2 records a
+cut write or read in frame_cut (see Frame status). Bytes past the ones that
 the op needs are passed on and ignored. A broadcast read changes nothing.
 
 Registers
@@ -200,6 +201,14 @@ Registers
 | 0xC1      | 5     | r      | core_in_reset                            | 1       |
 +-----------+-------+--------+------------------------------------------+---------+
 | 0xC2      | 3:0   | r      | BEAMS                                    | BEAMS   |
++-----------+-------+--------+------------------------------------------+---------+
+| 0xC3      | 0     | r      | frame_cut (sticky, release 2.2)          | 0 at    |
+|           |       |        |                                          | ring    |
+|           |       |        |                                          | reset   |
++-----------+-------+--------+------------------------------------------+---------+
+| 0xC3      | 3:1   | r      | read 0                                   |         |
++-----------+-------+--------+------------------------------------------+---------+
+| 0xC3      | 7:4   | r      | layout revision: 1 in release 2.2        | 1       |
 +-----------+-------+--------+------------------------------------------+---------+
 
 Delay entry e holds the delay of beam b = e/8 and channel c = e mod 8 in
@@ -263,6 +272,33 @@ The 0xC0 flags live in the clk_ring domain and clear on the ring reset. The
 0xC1 flags are set in the core and read through two-register synchronizers, so
 a flag shows in a read about three clk_ring cycles after it is set. They clear
 on the core reset. ``core_in_reset`` is 1 while the core is in reset.
+
+Frame status
+------------
+
+Release 2.2 adds the read-only frame status register at 0xC3, so that the
+host can see a ring frame that ended before its last byte. Such a frame is
+still ignored as before. A write cut after its header or address leaves the
+staged value unchanged, and the next apply takes the old value.
+
+- frame_cut is set by a write frame, or a read frame that is not a
+  broadcast, that is for this slice and ends before its third byte, that is
+  after its header alone or after its header and address. It is set on the
+  clk_ring rising edge that samples the first idle cycle after the frame, so
+  a read whose header comes after that idle cycle returns it.
+- Frames for other slices, apply and none frames, broadcast reads, frames
+  with more bytes than the op needs and frames dropped after a ring reset
+  never set it. A broadcast write that is cut sets it in every slice.
+- A cut write while an apply is pending sets frame_cut and not
+  write_refused, since no write was made.
+- The ring reset clears frame_cut and holds it at 0 while it is asserted.
+  The core reset leaves it alone. Writes to 0xC3 are ignored, and the host
+  clears the flag with a ring reset.
+- Bits 7:4 count metal revisions of the release 2.x base layers. They read 1
+  in release 2.2, and a later metal fix increments them.
+- Releases 1.0 to 2.1 read 0xC3 as 0, like every unused address. A host sees
+  a difference only on a read of 0xC3, which is how it tells release 2.2 from
+  the earlier releases. 0xC0 keeps its meaning and value exactly.
 
 Apply
 -----
