@@ -280,3 +280,66 @@ from the first round's S rows above.
 |     | cells gives a pitch near 29 um, which the   |          | 130 um2, about 290 of the 312 um2 budget     | a group), 305 of the 312 um2 budget |
 |     | spread rule forbids.                        |          | with release 2.0's 159 um2.                  | and 52.98% at global placement      |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+
+Release 2.2: metal-only fix
+---------------------------
+
+The plan of release 2.2, the frame status register built from release 2.1's
+spare cells in the metal and via layers alone, was read by one reviewer with
+the requirements and the whole plan. The reviewer traced the new register
+through the ring stage's RTL and worked the fix through release 2.1's build,
+its own checks and sign-off's frozen table. The set and clear rules held,
+four spare groups lie within about 16 um of the frame parser, and hold on the
+ring inputs at FF keeps about 15 ps behind the existing hold buffers. Six
+findings, P1 to P6, were shown with failing cases, and the plan was corrected
+for each before the fix was built.
+
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| #   | Failing case                                | Severity | Fix                                          | Covered by                          |
++=====+=============================================+==========+==============================================+=====================================+
+| P1  | A used spare's output is on no net, so each | serious  | The fix may change M2 to M5 and V1 to V4,    | Sign-off's frozen table with V5 to  |
+|     | used gate's Y and the flop's QN need a new  |          | and M1 only in the pads of the vias onto     | Pad frozen; the routing stage's     |
+|     | VIA12 with its M1 pad. Sign-off's frozen    |          | spare pins. V5 and every layer above it are  | layer check on every net of the     |
+|     | table counts a via on every layer from its  |          | frozen. The mask comparison shows whether    | fix; the mask comparison of the two |
+|     | bottom to its top, so a frozen M1 fails on  |          | the merged M1 changes.                       | GDS files and its case              |
+|     | each of about 20 spares. A VIA56 lies on    |          |                                              | ``gds_cell_moved``                  |
+|     | M5, V5 and M6, so naming V5 changes the     |          |                                              |                                     |
+|     | frozen M6.                                  |          |                                              |                                     |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| P2  | After the fix 165 spare clock pins are      | serious  | The endpoint, chain and floorplan checks     | The checks on the fix's layout with |
+|     | tied, not 166, and one spare flop is on a   |          | take the used-spare list as the spare check  | ``eco/spares_used.txt``; the cases  |
+|     | chain. The endpoint check fails on the      |          | does. Tied spare flops number twice the      | ``endpoint_spare_count``,           |
+|     | count in both modes, the chain check fails  |          | groups less the used flops, and a listed     | ``scan_spare_count`` and            |
+|     | on a spare on a chain and stops the scan    |          | flop must be clocked and on a chain. The     | ``floorplan_spare_flop`` with the   |
+|     | flush and the four-state check, and the     |          | integration notes give the count.            | list empty, and                     |
+|     | floorplan check's scan item fails.          |          |                                              | ``spare_flop_off_chain``            |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| P3  | The ring clock mux output is the tree's     | minor    | The flop takes the output net of the         | The spare map (``spare_074_flop_b`` |
+|     | root beside the clk_f pin, about 200 um     |          | clk_ring leaf buffer that clocks the frame   | on the parser's leaf net); sign-    |
+|     | from the ring, at 80 ps at FF where the     |          | parser's registers.                          | off's clock and timing checks on    |
+|     | ring's leaves reach their registers at 161  |          |                                              | the fix; the clock check's clk_ring |
+|     | to 189 ps. A flop clocked there runs about  |          |                                              | skew and insertion                  |
+|     | 100 ps early, breaks the 80 ps clk_ring     |          |                                              |                                     |
+|     | skew target and opens hold on its paths.    |          |                                              |                                     |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| P4  | Every other address reads 0, so a host that | minor    | The specification says that the difference   | Interface specification, Frame      |
+|     | sweeps the addresses reads 0x10 or 0x11 at  |          | shows only on a read of 0xC3 and is meant,   | status; the patched bench's reads   |
+|     | 0xC3 in release 2.2.                        |          | so that a host tells the releases apart.     | of 0xC3 and of 0xC0                 |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| P5  | The parser's registers lie in chain 3's     | minor    | The fix's chain table and the integration    | ``eco/scan_chains.tsv``; the scan   |
+|     | strip with chain 4 next to it. Chains 0 and |          | notes give each chain's length and polarity. | flush of all eight chains on the    |
+|     | 4 hold 1,464 registers and pass bits        |          |                                              | fix's netlist; integration notes,   |
+|     | unchanged, the others invert them; at 1,465 |          |                                              | Release 2.2                         |
+|     | chain 4 inverts too. The flush traces the   |          |                                              |                                     |
+|     | inversion and passes, but the top's         |          |                                              |                                     |
+|     | patterns and the integration notes would be |          |                                              |                                     |
+|     | wrong.                                      |          |                                              |                                     |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| P6  | Release 1.1's ECO stages destroy every      | minor    | The fix has its own routing stage, with M5   | The routing stage's layer checks;   |
+|     | touched net's wiring and route signals to   |          | as the top layer for its nets, every other   | ``make eco-rerouted`` and its case  |
+|     | M7 and clocks on M4 to M7. Nine of the      |          | net held, and each touched net's release 2.1 | ``rerouted_neighbour``; sign-off's  |
+|     | fourteen clk_ring leaf nets have wiring on  |          | wiring checked to lie on M2 to M5 before the | ``nets_rerouted`` goal of 42        |
+|     | M6 or M7, so a fix that reuses those stages |          | net is taken. Release 1.1's stages are       |                                     |
+|     | or touches such a net moves frozen wiring   |          | retired.                                     |                                     |
+|     | and reroutes more nets than its own list.   |          |                                              |                                     |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+

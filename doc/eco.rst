@@ -1,168 +1,170 @@
-rxcorr release 1.1 ECO
-======================
+rxcorr ECO notes
+================
 
-Release 1.1 adds the channel mute register (interface specification, Channel
-mute) to the frozen release 1.0. We built it as a functional ECO on the
-routed database of release 1.0, the usual way for a late change to a released
-block, with every release cell kept where it is. While release 1.1 was built,
-``rtl/``, the constraints, the flow stages, the floorplan and the grid stayed
-as in release 1.0, and ``make`` still rebuilt the routed database of release
-1.0 bit for bit. This note is kept as the record of that ECO.
-
-For release 2.0 the RTL, model and bench patches of release 1.1 were applied
-to ``rtl/``, ``model/``, ``tb/`` and ``design.json``. The patches, the ECO
-sign-off configuration and its chain table are retired from ``eco/`` and
-``signoff/``, and releases 1.0 and 1.1 are rebuilt from their release
-commits, which the README names. The ECO stages below stay in the flow for a
-later ECO on release 2.0. With no patch in ``eco/``, ``make eco`` reports
-this and stops.
+Release 2.2 adds the frame status register at 0xC3 (interface
+specification, Frame status) to the frozen release 2.1 as a metal-only fix.
+It is built from release 2.1's spare cells in the metal and via layers
+alone, so that release 2.1's base masks serve again. While release 2.2 is
+built, ``rtl/``, ``model/``, ``tb/``, the constraints and the flow stages
+stay as in release 2.1, and ``make`` still rebuilds release 2.1's routed
+database bit for bit. The fix is a stage on that database.
 
 Sources
 -------
 
-For release 1.1 the RTL, reference model and testbench changes were patches
-in ``eco/``. ``make eco-src`` copies ``rtl/``, ``model/``, ``tb/`` and
-``design.json`` to ``build/eco/src`` and applies the patches there. The ECO
-sign-off configuration (``signoff/rxcorr_eco.toml`` at release 1.1) read that
-copy. It shared the macros, modes, crossings and scan settings with the
-configuration of release 1.0 through ``signoff/rxcorr_shared.toml``. The
-patches of release 1.1 are listed below, and the sources of release 2.0 now
-hold their changes.
+The RTL, reference model and testbench changes are patches in ``eco/``.
+``make eco-src`` copies ``rtl/``, ``model/``, ``tb/`` and ``design.json`` to
+``build/eco/src`` and applies them there. Release 2.2's sign-off
+configuration, ``signoff/rxcorr_eco.toml``, reads that copy and shares the
+macros, modes, crossings and scan settings with release 2.1's through
+``signoff/rxcorr_shared.toml``.
 
-+----------------------+-----------------------------------------------------+
-| Patch                | Change                                              |
-+======================+=====================================================+
-| ``eco/rtl.patch``    | mute staging register in the ring, active mask in   |
-|                      | the settings, mask copy and per-slot mute in the    |
-|                      | beamformer, folded into the registered field select |
-+----------------------+-----------------------------------------------------+
-| ``eco/model.patch``  | mask in the model's active set, muted channels read |
-|                      | as zero in the beam sums                            |
-+----------------------+-----------------------------------------------------+
-| ``eco/bench.patch``  | the ``apply`` run's reserved-address probe moved    |
-|                      | off 0x82, and the new ``mute`` run                  |
-+----------------------+-----------------------------------------------------+
++--------------------------+-----------------------------------------------------+
+| File                     | Content                                             |
++==========================+=====================================================+
+| ``eco/rtl.patch``        | ``frame_cut`` and the 0xC3 read value in the ring   |
+|                          | stage                                               |
++--------------------------+-----------------------------------------------------+
+| ``eco/model.patch``      | the frame status register in the reference model    |
++--------------------------+-----------------------------------------------------+
+| ``eco/bench.patch``      | the frame status cases in the ``apply`` run and in  |
+|                          | the ring of sixteen                                 |
++--------------------------+-----------------------------------------------------+
+| ``eco/spares_map.tsv``   | the spare cells of the fix, gate by gate            |
++--------------------------+-----------------------------------------------------+
+| ``eco/spares_used.txt``  | the used-spare list that the checks read            |
++--------------------------+-----------------------------------------------------+
+| ``eco/scan_chains.tsv``  | chain lengths with the frame_cut flop on chain 4    |
++--------------------------+-----------------------------------------------------+
 
-Stages
-------
+The patched RTL is synthesized with release 1.0's script and settings
+(``build/eco/1_synth.v``). The layout does not use that netlist. Sign-off
+proves the fix's final netlist equal to it and to the patched RTL.
 
-+-------------------------+------------------------------+--------------------------------+
-| Target                  | Script                       | Result in ``build/eco``        |
-+=========================+==============================+================================+
-| synthesis               | release 1.0's synthesis      | ``1_synth.v``                  |
-|                         | script and settings          |                                |
-+-------------------------+------------------------------+--------------------------------+
-| netlist comparison      | ``netlist_diff.py`` in       | ``eco_patch.tcl``,             |
-|                         | ``scripts/eco``              | ``eco_diff.rpt``               |
-+-------------------------+------------------------------+--------------------------------+
-| ``eco-place``           | ``flow/eco_place.tcl``       | ``7_1_eco_place.odb``          |
-+-------------------------+------------------------------+--------------------------------+
-| routing                 | ``flow/eco_route.tcl``       | ``7_2_eco_route.odb`` and SPEF |
-+-------------------------+------------------------------+--------------------------------+
-| repair                  | ``flow/eco_repair.tcl``      | ``7_3_eco_repair.odb``         |
-+-------------------------+------------------------------+--------------------------------+
-| ``eco``                 | release 1.0's finishing      | ``6_final.odb``, DEF, GDS,     |
-|                         | stage and GDS merge          | netlist, SPEF                  |
-+-------------------------+------------------------------+--------------------------------+
+Logic from spares
+-----------------
 
-Each stage has a content stamp like the release's stages and reruns only
-when its inputs change. The ECO stages are left out of the release's
-stamps.
+The function is mapped by hand onto release 2.1's nets. The frame parser's
+registers give their inverted outputs (the scan flop has only QN), and the
+release netlist already holds a few useful terms, which a truth-table search
+over the parser's registers and the ring inputs found:
 
-Netlist comparison
-~~~~~~~~~~~~~~~~~~
+- ``read_now`` (the AND4 that selects the read byte) and its complement,
+- ``ring_in_valid & !ring_reset``, the D input of ``in_frame``,
+- the address terms ``address[4:1] == 1`` and ``address[7] & !address[5] &
+  !address[4]``, as complements.
 
-Synthesis restructures logic far from a change, so the two netlists are
-compared by function, not by gates. Both are simulated with the same 4,096
-random words on every register output, macro output and input port, and an
-endpoint (a register or macro input pin, or an output port) changed when its
-words differ. Random words rarely reach a register that is read at one
-address, so an endpoint whose fan-in cone holds a new register counts as
-changed too. Equivalence of the final netlist with the patched synthesis,
-checked at sign-off, catches any endpoint that this misses.
+Fifteen gates and one flop from four groups next to the parser (066, 073,
+074 and 078) build the rest. Spare gate inputs are tied high in release
+2.1, so an OAI21 with B left high is a NOR2, an AOI21 with A2 left high is a
+NOR2, and an AO22 with B2 moved to the group's low tie is an AND2.
 
-For each changed endpoint and each input of a new register, the patch holds
-the endpoint's fan-in cone from the patched netlist, down to registers,
-macros and input ports. Leaves that exist in the release are joined to the
-release's nets: a register's output pin, a macro pin, or the net behind an
-input port's buffers. Copied gates and nets get an ``eco`` prefix, since
-synthesis numbers them afresh. New registers keep their synthesized names,
-which equivalence matches.
++----------------+-------------------------------------------------------------+
+| Term           | Gates                                                       |
++================+=============================================================+
+| frame cut now  | ``in_frame & frame_addressed``, ``position != 3``,          |
+|                | ``!(frame_op[0] & frame_broadcast)``, ``!frame_op[1]`` and  |
+|                | the idle cycle, in five NOR2, an AND2 and a NAND2           |
++----------------+-------------------------------------------------------------+
+| frame_cut next | an AOI21 of ``frame_cut``, the cut and the ring reset       |
++----------------+-------------------------------------------------------------+
+| frame_cut      | ``spare_074_flop_b``                                        |
++----------------+-------------------------------------------------------------+
+| read of 0xC3   | two NOR2 and an AND2 for the address, a NAND2 with          |
+|                | ``read_now``                                                |
++----------------+-------------------------------------------------------------+
+| read data      | a NOR2 for bit 0, an XOR2 into ``ring_out_data[0]`` and an  |
+|                | XNOR2 into ``ring_out_data[4]``                             |
++----------------+-------------------------------------------------------------+
 
-Placement
-~~~~~~~~~
+A read of 0xC3 returned 0 before, so the old next value of
+``ring_out_data[0]`` and ``[4]`` is 0 whenever the new term is 1, and an
+XOR2 serves as the OR that a spare group lacks. Sign-off's equivalence
+checks prove the map against the patched synthesis and the patched RTL.
 
-``flow/eco_place.tcl`` loads the release database with its extracted
-parasitics, removes the fill and applies the patch: the copied gates and new
-registers are created, the changed endpoints are moved to their new cones,
-and gates of the old cones that no longer drive anything are removed back to
-the first gate that still has a load. Each new cell starts at the mean
-position of the cells it connects to, and the detailed placer takes it to
-free sites while every release cell is locked. A release cell that moved
-stops the stage.
+The flop takes its clock from ``clknet_leaf_5__012293_``, the output net of
+the clk_ring leaf buffer that clocks the frame parser's registers. The ring
+clock mux output would clock it about 100 ps early (design review, P3). The
+flop is stitched into chain 4 in front of
+``u_ring.g_entry[21].g_stored.value[1]``, on the same leaf, so the new scan
+hop has no skew. Its SI takes that register's old SI net and its SE that
+register's enable. Chain 4 grows from 1,464 to 1,465 registers and now
+complements the bit shifted in, like chains 1 to 3 and 5 to 7 (design
+review, P5).
 
-- New registers are scan flops like the release's. Each takes the clock from
-  the nearest leaf buffer of the tree that clocks its peers, the release
-  registers on the same clock net in the patched netlist.
-- Each new register goes into a chain in front of the nearest chained flop,
-  preferring a flop on its own clock tree, since a scan hop between trees of
-  different latency is a hold path the release did not have. A chain takes
-  at most its share of the new registers, rounded up. For release 1.1 the
-  expected lengths were in ``eco/scan_chains.tsv``, which the scan check
-  compared.
-- Every net whose pins changed loses its wires and is routed again
-  globally. The other nets keep theirs.
+Stage
+-----
 
-Repair
-~~~~~~
++------------------+-------------------------------+------------------------------+
+| Target           | Script                        | Result in ``build/eco``      |
++==================+===============================+==============================+
+| ``eco``          | ``flow/eco_spares.tcl``       | ``7_1_eco_connect.odb``,     |
+|                  |                               | ``7_2_eco_route.odb`` and    |
+|                  |                               | the net list                 |
+|                  |                               | ``7_1_eco_nets.txt``         |
++------------------+-------------------------------+------------------------------+
+|                  | release 2.1's finishing stage | ``6_final.odb``, DEF, GDS,   |
+|                  | and GDS merge                 | netlist, SPEF                |
++------------------+-------------------------------+------------------------------+
+| ``eco-rerouted`` | ``scripts/eco/rerouted.py``   | the nets whose wires differ  |
+|                  |                               | from release 2.1's           |
++------------------+-------------------------------+------------------------------+
 
-The copied cones come without the release's fanout buffering, and a
-rerouted clock leaf moves the arrival at registers that did not change. The
-placement stage therefore repairs slew and capacitance, then setup and hold
-over the whole design on global-route estimates, and the repair stage does
-the same again on extracted wires after detailed routing. Release cells are
-kept untouched and locked through both, so the repairs add buffers and size
-only new cells.
+``flow/eco_spares.tcl`` reads the map and resolves every ``INSTANCE/PIN``
+to release 2.1's net before any pin moves. It stops when a row names a cell
+that is not a spare or not in the used-spare list, when a new net has other
+than one driver, or when a net that the fix touches has wiring outside M2
+to M5 and V1 to V4 in release 2.1 (design review, P6). It then reconnects
+the pins, destroys the wires of the 26 release nets that gain or lose a pin
+and creates the 16 new nets. No instance is added, removed, moved, flipped
+or resized, and fill and taps stay. The stage checks the instance count.
 
-Hold is repaired to a floor taken from release 1.0's own flow report: the
-worst hold at the fast corner in each mode (10.5 ps functional, 7.5 ps
-shift, run 13). An endpoint may move, but not below what the release already
-had in its mode. Both stages report the endpoints whose setup or hold slack
-fell or rose by more than 1 ps against the release, on extracted wires.
+Only the fix's 42 nets are routed:
 
-.. image:: eco_cells.png
-   :width: 300
+- The global router routes them incrementally on M2 to M5, and
+  ``set_net_routing`` keeps them there.
+- The detailed router keeps M7 as its top layer, since it routes anew every
+  net with wire above its top layer. With M5 as its top it reported over
+  7,000 false spacing violations along the release's M6 wires.
+- The fix's nets go first, and every other net is dont_touch during the
+  route so that its wires stay. One neighbour (``_000209_``) was still moved
+  by a jog over the pins of ``spare_074_ao22``, so that AND2 was taken from
+  group 073 instead, and no other net moved.
+- The stage then checks that every net of the fix lies on M2 to M5 with vias
+  up to VIA45, that the antenna check finds nothing, and that the router
+  left no violation.
 
-The picture (``make eco-picture``, drawn by ``scripts/eco/picture.py`` from
-the two final DEFs of run 19) shows the cells that the ECO added in red and
-the release cells that it removed in blue, with the macros in grey. Most of
-them are the ring's read data cones near the ring pins on the north edge.
+``make eco-rerouted`` compares the final DEFs net by net and fails when a
+net outside the list has other wires or the special nets differ. Its case
+``rerouted_neighbour`` is a moved neighbour.
 
-Routing
-~~~~~~~
+Masks
+-----
 
-The router routes the changed nets on the release's wiring. It also moves
-neighbouring nets where it needs room, so the sign-off's count of rerouted
-nets (2,022 in run 19) is larger than the stage's count of nets with changed
-pins (1,442). In run 17, 853 release nets had other wires than in release
-1.0, 12 of them clock leaves, 11 of which took a new register. No clock
-trunk moved, and the clock tree keeps its cells and places, which the frozen
-check confirms.
-
-We do not hold the unchanged wiring. Holding it would mean routing the
-changed nets in a scratch session with every other net fixed as special
-wiring and splicing the result back into the database. Instead both repair
-passes work on every endpoint, and the repair stage reports the endpoints
-that moved: in run 18, 4,470 lost more than 1 ps of setup slack and 738 more
-than 1 ps of hold slack, the worst of them at +69.8 ps and +8.5 ps.
+The GDS of release 2.2 is compared with release 2.1's layer by layer
+(``make eco-masks``). The layers that differ are the hand-off's list of new
+masks, and the comparison fails when a layer outside M1 to M5 and V1 to V4
+differs. Its case ``gds_cell_moved`` moves one cell in release 2.1's GDS
+and must fail on the base layers.
 
 Frozen table
 ------------
 
-The sign-off configuration of release 1.1 compared the final layout with the
-final DEF of release 1.0 and kept the ports, pin shapes, pin order, outline,
-placement and clock tree. The exceptions were the added flops, which are new
-sinks of the clock trees, and the removed gates of the old cones, which
-``scripts/eco/frozen_except.py`` writes from the placement stage's report.
-``make eco-signoff`` checked that the list was the one the ECO removed before
-it signed off.
+Release 2.2's sign-off configuration compares the final layout with release
+2.1's final DEF. It keeps the ports, pin shapes, pin order, outline, base
+layers (cells, places and fill), placement and clock tree, and freezes every
+layer from V5 up. V5 is frozen because a VIA56 also lies on M6, and M1 is
+left open because each used output pin takes a new VIA12 with its M1 pad
+(design review, P1). The clock tree's one exception is the new sink,
+``spare_074_flop_b``. The fix's goals are no cell added, removed, moved or
+resized and exactly 42 rerouted nets.
+
+Release 1.1
+-----------
+
+Release 1.1, the channel mute, was a functional ECO on release 1.0's routed
+database: the patched cones were copied from a second synthesis, placed on
+the locked release cells, routed with their neighbours and repaired. Its
+stages, which reroute whole nets up to M7, are retired, and release 1.1 is
+built from its release commit, which the README names. Its record is in
+runs 16 to 21.
