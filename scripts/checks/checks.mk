@@ -13,10 +13,13 @@ CHECK_MACROS := $(sort $(wildcard tb/models/fake*.sv))
 CHECK_BENCH ?= model/rxcorr_model.sv tb/rxcorr_stimulus_pkg.sv tb/tb_rxcorr.sv
 CHECK_CHAINS ?=
 CHECK_FLOORPLAN ?=
+# An ECO names the spares it takes in the used-spare list, which the spare
+# and chain checks read.
+SPARE_USED ?= flow/spares_used.txt
 CHECK_SDC_func := constraints/rxcorr_func.sdc
 CHECK_SDC_shift := constraints/rxcorr_shift.sdc
 CHECK_CASES := scan_gated_chain scan_chain_table scan_clk_h_bypass reset_unknown_valid clock_crossing_skew layout_slvt_share latency_offsets \
-	abstract_m7 pin_order_swap drop_split scan_spare_count endpoint_spare_count
+	abstract_m7 pin_order_swap drop_split scan_spare_count endpoint_spare_count spare_flop_off_chain
 
 .PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-drop check-cases check-spares check-spares-case check-endpoints spare-leakage
 
@@ -29,7 +32,7 @@ $(CHECK_CELLS)/cells.f: scripts/checks/cell_models.sh
 # SCAN SHIFT
 check-scan: $(CHECK_CELLS)/cells.f
 	@mkdir -p $(CHECK_DIR)
-	python3 scripts/checks/scan_chains.py $(CHECK_NETLIST) --plusargs $(CHECK_DIR)/scan.plusargs \
+	python3 scripts/checks/scan_chains.py $(CHECK_NETLIST) --plusargs $(CHECK_DIR)/scan.plusargs --used $(SPARE_USED) \
 		$(if $(CHECK_CHAINS),--lengths $(CHECK_CHAINS))
 	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(CHECK_MACROS) $(CHECK_NETLIST) scripts/checks/scan_tb.sv; } \
 		> $(CHECK_DIR)/scan.f
@@ -43,7 +46,8 @@ check-scan: $(CHECK_CELLS)/cells.f
 # The shift part needs the longest chain, so the chains are traced first.
 check-reset: $(CHECK_CELLS)/cells.f
 	@mkdir -p $(CHECK_DIR)
-	python3 scripts/checks/scan_chains.py $(CHECK_NETLIST) --plusargs $(CHECK_DIR)/reset_scan.plusargs > /dev/null
+	python3 scripts/checks/scan_chains.py $(CHECK_NETLIST) --plusargs $(CHECK_DIR)/reset_scan.plusargs --used $(SPARE_USED) \
+		> /dev/null
 	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(CHECK_MACROS) $(CHECK_NETLIST) scripts/checks/reset_tb.sv; } \
 		> $(CHECK_DIR)/reset.f
 	$(call check_sim,$(CHECK_DIR)/reset.f,reset_tb,$(CHECK_DIR)/reset.log,$$(grep longest_chain $(CHECK_DIR)/reset_scan.plusargs)) \
@@ -114,9 +118,8 @@ check-cases:
 	done; exit $$status
 
 # SPARE CELLS
-# An ECO names the spares it takes in the used list. Every other spare must
-# stay tied off, open and fixed, and each master within reach of every cell.
-SPARE_USED ?= flow/spares_used.txt
+# Every spare outside the used list must stay tied off, open and fixed, and
+# each master within reach of every cell.
 SPARE_CASES := spare_untied_input spare_loaded_output spare_on_chain spare_not_fixed spare_group_removed \
 	spare_used_still_tied
 

@@ -4,6 +4,7 @@ import re
 import sys
 
 from netlist import Netlist
+from used_list import read_used
 
 BUFFER = re.compile(r"^(BUF|HB\d)x")
 INVERTER = re.compile(r"^(INV|CKINVDC)x")
@@ -62,6 +63,7 @@ def main():
     parser.add_argument("--plusargs", required=True)
     parser.add_argument("--lengths", help="table of the expected length of each chain")
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, which stay off the chains")
+    parser.add_argument("--used", help="used-spare list; a listed spare flop must be on a chain")
     args = parser.parse_args()
 
     expected = {}
@@ -77,10 +79,18 @@ def main():
         if sorted(expected) != list(range(args.chains)):
             raise SystemExit("scan_chains: %s does not list chains 0 to %d" % (args.lengths, args.chains - 1))
 
+    try:
+        used = read_used(args.used) if args.used else []
+    except ValueError as error:
+        raise SystemExit("scan_chains: %s" % error)
+
     netlist = Netlist(args.netlist, args.top)
     spare_name = re.compile(r"^%s(\d+)_" % re.escape(args.spare_prefix))
     spare_groups = {spare_name.match(i.name).group(1) for i in netlist.instances if spare_name.match(i.name)}
+    spares = {i.name for i in netlist.instances if spare_name.match(i.name)}
     spare_flops = [i.name for i in netlist.instances if SCAN_FLOP.match(i.cell) and spare_name.match(i.name)]
+    used_flops = [name for name in spare_flops if name in used]
+    free_flops = [name for name in spare_flops if name not in used]
     scan_flops = [i.name for i in netlist.instances if SCAN_FLOP.match(i.cell) and not spare_name.match(i.name)]
     other_flops = [i.name for i in netlist.instances if FLOP.match(i.cell) and not SCAN_FLOP.match(i.cell)
                    and not i.cell.startswith("ICG")]
@@ -92,7 +102,7 @@ def main():
     print("chain  length  inverted")
     for index in range(args.chains):
         try:
-            flops, inverted = trace_chain(netlist, index, len(scan_flops))
+            flops, inverted = trace_chain(netlist, index, len(scan_flops) + len(spare_flops))
         except RuntimeError as error:
             errors.append("chain %d: %s" % (index, error))
             continue
@@ -109,14 +119,23 @@ def main():
     if loose:
         errors.append("%d scan flops are on no chain, such as %s" % (len(loose), loose[0]))
 
-    # Spare flops are scan flops that must stay off the chains, two a group.
-    spares_chained = [name for name in spare_flops if name in chained]
+    # Spare flops are scan flops that stay off the chains, two a group, until
+    # the used-spare list takes one into use. A used flop keeps its scan pins,
+    # so it must be stitched into a chain like any other.
+    for name in used:
+        if name not in spares:
+            errors.append("%s is in the used-spare list but is no spare in the netlist" % name)
+    for name in used_flops:
+        if name not in chained:
+            errors.append("used spare flop %s is on no chain" % name)
+    spares_chained = [name for name in free_flops if name in chained]
     if spares_chained:
         errors.append("%d spare flops are on a chain, such as %s" % (len(spares_chained), spares_chained[0]))
-    if len(spare_flops) != 2 * len(spare_groups):
-        errors.append("%d spare flops left out of the chains, not twice the %d spare groups" % (
-            len(spare_flops), len(spare_groups)))
-    print("spare groups %d, spare flops left out %d" % (len(spare_groups), len(spare_flops)))
+    if len(free_flops) != 2 * len(spare_groups) - len(used_flops):
+        errors.append("%d spare flops left out of the chains, not twice the %d spare groups%s" % (
+            len(free_flops), len(spare_groups), " less %d used" % len(used_flops) if used_flops else ""))
+    print("spare groups %d, spare flops left out %d, used spare flops %d" % (
+        len(spare_groups), len(free_flops), len(used_flops)))
     print("scan flops %d, on chains %d, other flops %d %s" % (
         len(scan_flops), len(chained), len(other_flops), " ".join(other_flops[:4])))
     if lengths:

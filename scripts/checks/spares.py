@@ -9,6 +9,8 @@ import traceback
 
 import numpy as np
 
+from used_list import read_used
+
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 PHYSICAL_NAMES = ("FILLER", "DECAP", "TAPCELL")
 TIE_CLASSES = ("CORE TIEHIGH", "CORE TIELOW")
@@ -298,22 +300,6 @@ def read_def(path):
     if layout.units is None:
         raise ReadError("%s has no UNITS line" % path)
     return layout
-
-
-def read_used(path):
-    try:
-        with open(path) as handle:
-            lines = handle.read().split("\n")
-    except OSError as error:
-        raise ReadError("cannot read %s: %s" % (path, error.strerror))
-    used = []
-    for line in lines:
-        words = line.split("#", 1)[0].split()
-        if len(words) > 1:
-            raise ReadError("%s: more than one name on a line: %s" % (path, line.strip()))
-        if words and words[0] not in used:
-            used.append(words[0])
-    return used
 
 
 # CHECK
