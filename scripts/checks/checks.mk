@@ -13,13 +13,13 @@ CHECK_MACROS := $(sort $(wildcard tb/models/fake*.sv))
 CHECK_BENCH ?= model/rxcorr_model.sv tb/rxcorr_stimulus_pkg.sv tb/tb_rxcorr.sv
 CHECK_CHAINS ?=
 CHECK_FLOORPLAN ?=
-# An ECO names the spares it takes in the used-spare list, which the spare
-# and chain checks read.
+# An ECO names the spares it takes in the used-spare list, which the spare,
+# endpoint and chain checks read.
 SPARE_USED ?= flow/spares_used.txt
 CHECK_SDC_func := constraints/rxcorr_func.sdc
 CHECK_SDC_shift := constraints/rxcorr_shift.sdc
 CHECK_CASES := scan_gated_chain scan_chain_table scan_clk_h_bypass reset_unknown_valid clock_crossing_skew layout_slvt_share latency_offsets \
-	abstract_m7 pin_order_swap drop_split scan_spare_count endpoint_spare_count spare_flop_off_chain
+	abstract_m7 pin_order_swap drop_split scan_spare_count endpoint_spare_count spare_flop_off_chain endpoint_used_flop
 
 .PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-drop check-cases check-spares check-spares-case check-endpoints spare-leakage
 
@@ -135,12 +135,12 @@ check-spares-case:
 
 # ENDPOINTS
 # No register without a clock and no unconstrained endpoint in either mode,
-# but for the spare flops' tied clock pins.
+# but for the tied clock pins of the spare flops outside the used list.
 ENDPOINT_DIR = $(CHECK_DIR)/endpoints
 
 endpoint_check = DEF=$(CHECK_DEF) SDC=$(CHECK_SDC_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(call check_layout_tcl,scripts/checks/endpoints.tcl,$(ENDPOINT_DIR)/$(1).log) \
-	&& python3 scripts/checks/endpoint_judge.py $(ENDPOINT_DIR)/$(1).log --def $(CHECK_DEF) --mode $(1)
+	&& python3 scripts/checks/endpoint_judge.py $(ENDPOINT_DIR)/$(1).log --def $(CHECK_DEF) --mode $(1) --used $(SPARE_USED)
 
 check-endpoints:
 	@mkdir -p $(ENDPOINT_DIR)
