@@ -341,7 +341,7 @@ layout-checks: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -D stage=place -D layout=$(BUILD)/3_place --only placement,macros,grid
 
 check-floorplan: $(BUILD)/3_place.odb
-	tclsh scripts/check_floorplan.tcl $(BUILD)/3_place.def -floorplan $(BUILD)/2_floorplan.def
+	tclsh scripts/check_floorplan.tcl $(BUILD)/3_place.def -floorplan $(BUILD)/2_floorplan.def -used $(SPARE_USED)
 
 # The spare and endpoint checks on the placed layout, for CI.
 check-spares-place: $(BUILD)/3_place.odb
@@ -431,13 +431,14 @@ ci: bench bench-case bench-cancel place equivalence early layout-checks check-fl
 
 # The floorplan check must refuse a pin on the wrong side, an outline that
 # is not the frozen one, a failed grid via, a supply pad on a reserved M7
-# track and a spare group with one flop.
+# track, a spare group with one flop and a used spare flop on no chain.
 check-floorplan-case: $(BUILD)/3_place.odb
 	sh tests/cases/floorplan_pins/run.sh
 	BUILD=$(BUILD) sh tests/cases/floorplan_outline/run.sh
 	sh tests/cases/grid_vias/run.sh
 	sh tests/cases/reserved_track/run.sh
-	BUILD=$(BUILD) sh tests/cases/floorplan_spare_flop/run.sh
+	BUILD=$(BUILD) SPARE_USED=$(SPARE_USED) sh tests/cases/floorplan_spare_flop/run.sh
+	BUILD=$(BUILD) SPARE_USED=$(SPARE_USED) sh tests/cases/floorplan_used_flop/run.sh
 
 # MUTANT 95
 # The decimator with the sequence bit of the sign-off's mutant 95 against the design, with
@@ -558,7 +559,8 @@ eco-picture: $(ECO)/eco_cells.png
 # The release targets run on the ECO database in a make of their own, which
 # takes the ECO's final database as made.
 ECO_MAKE_FLAGS = -o $(ECO)/6_final.odb -o $(ECO)/6_final.gds BUILD=$(ECO) RTL_FILES="$(ECO_RTL_FILES)" \
-	CHECK_DIR=$(ECO)/checks CHECK_CHAINS=eco/scan_chains.tsv CHECK_FLOORPLAN=$(RELEASE)/2_floorplan.def \
+	CHECK_DIR=$(ECO)/checks CHECK_CHAINS=eco/scan_chains.tsv SPARE_USED=eco/spares_used.txt \
+	CHECK_FLOORPLAN=$(RELEASE)/2_floorplan.def \
 	CHECK_BENCH="$(addprefix $(ECO_SRC)/,model/rxcorr_model.sv tb/rxcorr_stimulus_pkg.sv tb/tb_rxcorr.sv)"
 
 eco-equivalence: $(ECO)/6_final.gds

@@ -10,6 +10,7 @@ set placed_def ""
 set floorplan_def ""
 set abstract_lef ""
 set via_report ""
+set used_list ""
 set only $layout_checks
 for {set i 0} {$i < [llength $argv]} {incr i} {
   set word [lindex $argv $i]
@@ -26,13 +27,16 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
     -vias {
       set via_report [lindex $argv [incr i]]
     }
+    -used {
+      set used_list [lindex $argv [incr i]]
+    }
     default {
       set placed_def $word
     }
   }
 }
 if {$placed_def eq ""} {
-  puts stderr "usage: check_floorplan.tcl PLACED.def \[-floorplan FLOORPLAN.def\] \[-vias REPORT\] \[-abstract BLOCK.lef\] \[-only checks\]"
+  puts stderr "usage: check_floorplan.tcl PLACED.def \[-floorplan FLOORPLAN.def\] \[-vias REPORT\] \[-used SPARES.txt\] \[-abstract BLOCK.lef\] \[-only checks\]"
   exit 2
 }
 if {$abstract_lef ne "" && "abstract" ni $only} {
@@ -1042,15 +1046,47 @@ if {"scan" in $only} {
       }
     }
   }
-  # Spare flops are scan flops that stay off the chains, two a group.
+  # Spare flops are scan flops that stay off the chains, two a group. A flop
+  # in the used-spare list keeps its scan pins, so it must be on a chain.
+  set used {}
+  if {$used_list ne ""} {
+    if {[catch {open $used_list} file]} {
+      lappend bad "cannot read the used-spare list $used_list"
+    } else {
+      while {[gets $file line] >= 0} {
+        set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+        if {[llength $words] > 1} {
+          lappend bad "$used_list holds more than one name on a line: [string trim $line]"
+        }
+        foreach word $words {
+          dict set used $word 1
+        }
+      }
+      close $file
+    }
+  }
   set scan_registers 0
   set spare_flops 0
+  set used_flops 0
   set spare_groups {}
+  set spares {}
   foreach component $def(components) {
     lassign $component name master_name
     if {[regexp "^$flow(spare_prefix)(\\d+)_" $name -> group]} {
       dict set spare_groups $group 1
-      if {[regexp {^SDF} $master_name]} {
+      dict set spares $name 1
+      if {![regexp {^SDF} $master_name]} {
+        continue
+      }
+      if {[dict exists $used $name]} {
+        incr used_flops
+        if {![dict exists $on_chain $name]} {
+          lappend bad "used spare flop $name is on no chain"
+        }
+        if {![info exists net_of($name/SE)] || [enable_source $net_of($name/SE)] ne "scan_en"} {
+          lappend bad "used spare flop $name has SE off scan_en"
+        }
+      } else {
         incr spare_flops
         if {[dict exists $on_chain $name]} {
           lappend bad "spare flop $name is on chain [dict get $on_chain $name]"
@@ -1072,13 +1108,19 @@ if {"scan" in $only} {
       && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > [tcl::mathfunc::max 2 [expr {[tcl::mathfunc::max {*}$lengths] / 50}]]} {
     lappend bad "chains are unbalanced: $lengths"
   }
-  if {$spare_flops != 2 * [dict size $spare_groups]} {
-    lappend bad "$spare_flops spare flops off the chains, not twice the [dict size $spare_groups] spare groups"
+  foreach name [dict keys $used] {
+    if {![dict exists $spares $name]} {
+      lappend bad "$name is in the used-spare list but is no spare in the DEF"
+    }
+  }
+  if {$spare_flops != 2 * [dict size $spare_groups] - $used_flops} {
+    set less [expr {$used_flops > 0 ? " less $used_flops used" : ""}]
+    lappend bad "$spare_flops spare flops off the chains, not twice the [dict size $spare_groups] spare groups$less"
   }
   if {[llength $bad] > 0} {
     fail scan "[llength $bad] faults: [join [lrange $bad 0 9] {; }]"
   } else {
-    pass scan "$flow(scan_chains) chains of $lengths registers, $scan_registers scan registers, divider ([dict size $dividers] registers) and $spare_flops spare flops off the chains"
+    pass scan "$flow(scan_chains) chains of $lengths registers, $scan_registers scan registers, divider ([dict size $dividers] registers) and $spare_flops spare flops off the chains, $used_flops used ones on them"
   }
 }
 

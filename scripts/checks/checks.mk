@@ -14,7 +14,7 @@ CHECK_BENCH ?= model/rxcorr_model.sv tb/rxcorr_stimulus_pkg.sv tb/tb_rxcorr.sv
 CHECK_CHAINS ?=
 CHECK_FLOORPLAN ?=
 # An ECO names the spares it takes in the used-spare list, which the spare,
-# endpoint and chain checks read.
+# endpoint, chain and floorplan checks all read.
 SPARE_USED ?= flow/spares_used.txt
 CHECK_SDC_func := constraints/rxcorr_func.sdc
 CHECK_SDC_shift := constraints/rxcorr_shift.sdc

@@ -5,6 +5,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD:-$root/build/rxcorr}
+used=${SPARE_USED:-$root/flow/spares_used.txt}
 work=$root/build/checks/cases/floorplan_spare_flop
 rm -rf "$work"
 mkdir -p "$work"
@@ -21,7 +22,7 @@ if grep -q 'spare_000_flop_b' "$work/missing.def" || ! grep -q -- '- spare_000_f
 fi
 
 tclsh "$root/scripts/check_floorplan.tcl" "$work/missing.def" -floorplan "$build/2_floorplan.def" -only scan \
-  > "$work/check.log" 2>&1
+  -used "$used" > "$work/check.log" 2>&1
 status=$?
 cat "$work/check.log"
 if [ "$status" -eq 0 ]; then
