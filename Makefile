@@ -357,7 +357,8 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds $(PREVIOUS_DEF)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks check-spares check-endpoints CHECK_CHAINS=scripts/checks/scan_chains.tsv || status=1; \
-	$(MAKE) -k check-cases check-spares-case check-floorplan-case bench-case bench-cancel ring16 ring16-case prove-mutant prove-mutant-case || status=1; \
+	$(MAKE) -k check-cases check-spares-case check-floorplan-case check-masks-case bench-case bench-cancel ring16 ring16-case \
+	  prove-mutant prove-mutant-case || status=1; \
 	$(MAKE) -k -j3 THREADS=1 check-views || status=1; \
 	$(MAKE) -k check-views-case check-view-side || status=1; \
 	exit $$status

@@ -8,6 +8,7 @@ CHECK_DIR ?= build/checks
 CHECK_NETLIST ?= $(BUILD)/6_final.v
 CHECK_DEF ?= $(BUILD)/6_final.def
 CHECK_SPEF ?= $(BUILD)/6_final.spef
+CHECK_GDS ?= $(BUILD)/6_final.gds
 CHECK_CELLS := build/checks/cells
 CHECK_MACROS := $(sort $(wildcard tb/models/fake*.sv))
 CHECK_BENCH ?= model/rxcorr_model.sv tb/rxcorr_stimulus_pkg.sv tb/tb_rxcorr.sv
@@ -21,7 +22,8 @@ CHECK_SDC_shift := constraints/rxcorr_shift.sdc
 CHECK_CASES := scan_gated_chain scan_chain_table scan_clk_h_bypass reset_unknown_valid clock_crossing_skew layout_slvt_share latency_offsets \
 	abstract_m7 pin_order_swap drop_split scan_spare_count endpoint_spare_count spare_flop_off_chain endpoint_used_flop
 
-.PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-drop check-cases check-spares check-spares-case check-endpoints spare-leakage
+.PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-drop check-cases check-spares check-spares-case check-endpoints spare-leakage \
+	check-masks check-masks-case
 
 checks: check-scan check-reset check-clocks check-layout check-latency check-drop
 
@@ -159,3 +161,23 @@ spare-leakage:
 	  END { if (count == 0 || total == "") exit 1; \
 	  printf "spare cells %d, leakage %.3f uW at TT; block leakage %.3f uW\n", count, leak * 1e6, total * 1e6 }' \
 	  $(CHECK_DIR)/spare_power.txt
+
+# MASKS
+# Two GDS files compared layer by layer after flattening. The masks that
+# differ are written to MASK_LIST, and a difference outside MASK_ALLOWED
+# (such as M1,M2,M3,M4,M5,V1,V2,V3,V4 for a metal-only fix) fails.
+MASK_NEW ?=
+MASK_OLD ?=
+MASK_ALLOWED ?=
+MASK_LIST ?=
+PYTHON_EXE ?= python3
+
+check-masks:
+	@test -n "$(MASK_NEW)" && test -n "$(MASK_OLD)" && test -n "$(MASK_ALLOWED)" && test -n "$(MASK_LIST)" \
+	  || { echo "MASK CHECK FAIL: set MASK_NEW and MASK_OLD to the new and old GDS, MASK_ALLOWED to the masks that may differ and MASK_LIST to the list to write"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/checks/gds_layers.py $(MASK_NEW) $(MASK_OLD) \
+	  --allowed $(MASK_ALLOWED) --out $(MASK_LIST) --threads $(THREADS)
+
+# The comparison must refuse a GDS with one cell moved and pass a copy.
+check-masks-case:
+	PLATFORM_DIR=$(PLATFORM_DIR) PYTHON_EXE=$(PYTHON_EXE) THREADS=$(THREADS) sh tests/cases/gds_cell_moved/run.sh $(CHECK_GDS)
