@@ -7,8 +7,8 @@ targets that it does not measure: scan shift, a four-state reset, the clock
 trees and crossing skew, the cell and floorplan figures of the final layout,
 the latency at two reset-to-``div_sync`` offsets, and the static drop of each
 rail, where sign-off bounds only the worse one. Release 2.1 adds two more,
-on the spare cells and on unclocked registers and unconstrained endpoints.
-Each ends with a
+on the spare cells and on unclocked registers and unconstrained endpoints,
+and release 2.2 a comparison of two GDS files mask by mask. Each ends with a
 non-zero exit and a line that names the fault, and each has a bad input in
 ``tests/cases`` that it must refuse.
 
@@ -41,7 +41,7 @@ Running
 +-------------------+-------------------------------------------+--------------+
 | ``checks``        | all six                                   |              |
 +-------------------+-------------------------------------------+--------------+
-| ``check-cases``   | every check on its bad input              | 5 s          |
+| ``check-cases``   | every check on its bad input              | 15 s         |
 +-------------------+-------------------------------------------+--------------+
 | ``check-spares``  | spare groups, their reach and tie-offs    | 10 s         |
 +-------------------+-------------------------------------------+--------------+
@@ -50,6 +50,12 @@ Running
 +-------------------+-------------------------------------------+--------------+
 | ``check-          | no unclocked register or unconstrained    | 15 s         |
 | endpoints``       | endpoint but the spare flops              |              |
++-------------------+-------------------------------------------+--------------+
+| ``check-masks``   | the masks that differ between two GDS     | 1 min        |
+|                   | files, within an allowed set              |              |
++-------------------+-------------------------------------------+--------------+
+| ``check-masks-    | the mask comparison on a moved cell and   | 2 min        |
+| case``            | on a copy                                 |              |
 +-------------------+-------------------------------------------+--------------+
 
 The targets are defined in ``scripts/checks/checks.mk``, which the Makefile
@@ -242,15 +248,18 @@ left out of the standard cells. The check fails when:
 - a group lacks a role that the others have, or a spare's name does not
   follow ``spare_NNN_ROLE``.
 
-``flow/spares_used.txt`` lists the spares that an ECO has taken, one name a
-line, and is empty in release 2.1. A used spare must have every input driven
-and its output loaded, and a used flop must also be clocked from something
-other than a tie cell and have SI and SE off the tie nets. Not checked: that
-a used flop's SE reaches ``scan_en`` and where in a chain it sits, the
-routing itself (only the DEF's connections are read), and the positions
-against those that the spare stage chose. A used gate whose spare input stays
-on its group's tie net fails the tie cell's rule, so the ECO must list that
-tie cell as used too.
+The used-spare list names the spares that an ECO has taken, one name a
+line, with ``#`` comments. Make variable ``SPARE_USED`` points at it and
+defaults to ``flow/spares_used.txt``, which is empty in release 2.1. A used
+spare must have every input driven and its output loaded, and a used flop
+must also be clocked from something other than a tie cell and have SI and SE
+off the tie nets. The spare check does not follow a used flop's SE to
+``scan_en`` or find its place in a chain, which the chain and floorplan
+checks do (section Used spare flops). Not checked: the routing itself (only
+the DEF's connections are read), and the positions against those that the
+spare stage chose. A used gate whose spare input stays on its group's tie
+net fails the tie cell's rule, so the ECO must list that tie cell as used
+too.
 
 CI runs the check and its cases on the placed DEF, and ``make signoff`` on
 the final one. Bad inputs, each derived from the layout under test after
@@ -277,6 +286,106 @@ two groups, and one with an unconstrained endpoint, which must both be
 refused. The scan chain check likewise leaves the spare flops off the chains
 by name and fails unless they number twice the groups (bad input
 ``scan_spare_count``).
+
+Used spare flops
+----------------
+
+A used flop keeps its scan pins, so the ECO clocks it and stitches it into
+a chain. The checks that leave the spare flops out by name read the same
+used-spare list as the spare check, from ``SPARE_USED``, so that one
+override reaches all four:
+
++----------------------+-----------------------------------------------------+
+| Check                | Rule for the listed flops                           |
++======================+=====================================================+
+| endpoints            | no listed flop's clock pin among the unclocked      |
+|                      | pins, and the tied clock pins twice the groups less |
+|                      | the listed flops                                    |
++----------------------+-----------------------------------------------------+
+| chains               | every listed flop traced on a chain with SE on      |
+| (``check-scan``,     | ``scan_en``, and the other spare flops off the      |
+| ``check-reset``)     | chains, twice the groups less the listed flops      |
++----------------------+-----------------------------------------------------+
+| floorplan scan item  | the same on the placed DEF                          |
+| (``check-floorplan``)|                                                     |
++----------------------+-----------------------------------------------------+
+
+Each of them also fails on a listed name that is no spare of its netlist or
+DEF, and on a list that it cannot read. The chain lengths of a release with
+stitched flops come from that release's own table (``CHECK_CHAINS``), and
+``make eco-checks`` passes ``eco/spares_used.txt`` with ``eco/scan_chains.tsv``.
+Note that ``make check-floorplan`` reads the placed DEF of ``BUILD``, which
+an ECO does not rebuild.
+
+We tried the rules in the other direction too. Release 2.1's placed DEF with
+``spare_000_flop_a`` stitched into chain 3, clocked and on ``scan_en``,
+passes the scan item with the flop listed and fails without it. The final
+netlist with the same flop stitched into chain 7 passes ``check-scan`` with
+the flop listed, 1,466 flops on that chain and none wrong, and fails the
+trace without it.
+
+Bad inputs:
+
+- ``spare_flop_off_chain``: the netlist of ``scan_gated_chain`` with two
+  spare groups and ``spare_001_flop_a`` listed but tied off. The trace must
+  refuse it alone, pass it once it is stitched into chain 3, and refuse the
+  stitched flop when the list leaves it out.
+- ``endpoint_used_flop``: the reports of ``endpoint_spare_count`` with
+  ``spare_001_flop_b`` listed. The report that still holds its clock pin
+  must be refused, the one without it must pass, and a listed name that is
+  no spare must be refused.
+- ``floorplan_used_flop``: the placed layout with one more spare flop in its
+  list, which the scan item must refuse as on no chain
+  (``make check-floorplan-case``).
+
+Masks
+-----
+
+A metal-only fix must leave the base layers alone, and the hand-off names
+the masks that it changes. ``scripts/checks/gds_layers.py`` compares the new
+GDS with the old one layer by layer. Both files are read into one layout,
+each GDS layer and datatype under the top cell becomes a deep (hierarchical)
+region, and the XOR of the two is measured. Layer names come from the kit's
+KLayout layer properties, and from the LEF/DEF layer map of its technology
+file for the die area. A mask is the layer name without its purpose, so
+``M1`` covers M1 drawing and M1 pin.
+
+The report has one row per layer present in either file: name, layer and
+datatype, mask, what each file holds, whether the layer differs, and the
+area and bounding box of the difference. A line then says whether M1
+differs. The masks that differ are written to the list file, and the check
+fails when one of them lies outside the allowed set.
+
++------------------+---------------------------------------------------------+
+| Variable         | Meaning                                                 |
++==================+=========================================================+
+| ``MASK_NEW``     | GDS of the new release                                  |
++------------------+---------------------------------------------------------+
+| ``MASK_OLD``     | GDS of the release it replaces                          |
++------------------+---------------------------------------------------------+
+| ``MASK_ALLOWED`` | masks that may differ, separated by commas, such as     |
+|                  | ``M1,M2,M3,M4,M5,V1,V2,V3,V4``                          |
++------------------+---------------------------------------------------------+
+| ``MASK_LIST``    | file for the masks that differ, one a line              |
++------------------+---------------------------------------------------------+
+
+``make check-masks`` fails at once when one of them is empty. The script
+exits with 1 for a mask outside the set, and with 2 for a GDS, layer
+properties file or allowed name that cannot be read, or for two files
+without a shape. Texts are not compared, since labels make no mask. Layers
+that hold texts alone, such as the cells' pin labels on datatype 251, are
+shown as such.
+
+Release 2.1's GDS (87 MB) against a copy of itself takes 56 s with
+``THREADS=4`` worker processes, 12 s of it reading, and against the copy with
+one cell moved 70 to 90 s. A flat XOR took 9 minutes for all layers on one
+process.
+
+Bad input ``gds_cell_moved`` (``make check-masks-case`` on ``CHECK_GDS``):
+the GDS with its first inverter in the top cell moved 0.1 um east, off the
+gate grid. With the metal-only set the comparison must fail and name Gate,
+Active, LISD and V0, and list M1 among the masks that differ. A byte copy of
+the GDS must pass with an empty list, and a missing file must give status 2.
 
 Results
 -------

@@ -368,8 +368,10 @@ else:
   release 2.1 layout (run 36).
 
 A metal-only fix takes spares by name, wires them in metal and lists them
-in ``flow/spares_used.txt``, which the spare check reads. A used flop is
-stitched into the nearest chain, since it keeps its scan pins.
+in a used-spare list, which the spare, endpoint, scan chain and floorplan
+checks read (``flow/spares_used.txt`` for release 2.1). A used flop is
+stitched into the nearest chain, since it keeps its scan pins, and those
+checks then require it clocked and on a chain.
 
 What rests on estimates
 -----------------------
