@@ -8,17 +8,22 @@ CHECK_DIR ?= build/checks
 CHECK_NETLIST ?= $(BUILD)/6_final.v
 CHECK_DEF ?= $(BUILD)/6_final.def
 CHECK_SPEF ?= $(BUILD)/6_final.spef
+CHECK_GDS ?= $(BUILD)/6_final.gds
 CHECK_CELLS := build/checks/cells
 CHECK_MACROS := $(sort $(wildcard tb/models/fake*.sv))
 CHECK_BENCH ?= model/rxcorr_model.sv tb/rxcorr_stimulus_pkg.sv tb/tb_rxcorr.sv
 CHECK_CHAINS ?=
 CHECK_FLOORPLAN ?=
+# An ECO names the spares it takes in the used-spare list, which the spare,
+# endpoint, chain and floorplan checks all read.
+SPARE_USED ?= flow/spares_used.txt
 CHECK_SDC_func := constraints/rxcorr_func.sdc
 CHECK_SDC_shift := constraints/rxcorr_shift.sdc
 CHECK_CASES := scan_gated_chain scan_chain_table scan_clk_h_bypass reset_unknown_valid clock_crossing_skew layout_slvt_share latency_offsets \
-	abstract_m7 pin_order_swap drop_split scan_spare_count endpoint_spare_count
+	abstract_m7 pin_order_swap drop_split scan_spare_count endpoint_spare_count spare_flop_off_chain endpoint_used_flop
 
-.PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-drop check-cases check-spares check-spares-case check-endpoints spare-leakage
+.PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-drop check-cases check-spares check-spares-case check-endpoints spare-leakage \
+	check-masks check-masks-case
 
 checks: check-scan check-reset check-clocks check-layout check-latency check-drop
 
@@ -29,7 +34,7 @@ $(CHECK_CELLS)/cells.f: scripts/checks/cell_models.sh
 # SCAN SHIFT
 check-scan: $(CHECK_CELLS)/cells.f
 	@mkdir -p $(CHECK_DIR)
-	python3 scripts/checks/scan_chains.py $(CHECK_NETLIST) --plusargs $(CHECK_DIR)/scan.plusargs \
+	python3 scripts/checks/scan_chains.py $(CHECK_NETLIST) --plusargs $(CHECK_DIR)/scan.plusargs --used $(SPARE_USED) \
 		$(if $(CHECK_CHAINS),--lengths $(CHECK_CHAINS))
 	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(CHECK_MACROS) $(CHECK_NETLIST) scripts/checks/scan_tb.sv; } \
 		> $(CHECK_DIR)/scan.f
@@ -43,7 +48,8 @@ check-scan: $(CHECK_CELLS)/cells.f
 # The shift part needs the longest chain, so the chains are traced first.
 check-reset: $(CHECK_CELLS)/cells.f
 	@mkdir -p $(CHECK_DIR)
-	python3 scripts/checks/scan_chains.py $(CHECK_NETLIST) --plusargs $(CHECK_DIR)/reset_scan.plusargs > /dev/null
+	python3 scripts/checks/scan_chains.py $(CHECK_NETLIST) --plusargs $(CHECK_DIR)/reset_scan.plusargs --used $(SPARE_USED) \
+		> /dev/null
 	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(CHECK_MACROS) $(CHECK_NETLIST) scripts/checks/reset_tb.sv; } \
 		> $(CHECK_DIR)/reset.f
 	$(call check_sim,$(CHECK_DIR)/reset.f,reset_tb,$(CHECK_DIR)/reset.log,$$(grep longest_chain $(CHECK_DIR)/reset_scan.plusargs)) \
@@ -114,9 +120,8 @@ check-cases:
 	done; exit $$status
 
 # SPARE CELLS
-# An ECO names the spares it takes in the used list. Every other spare must
-# stay tied off, open and fixed, and each master within reach of every cell.
-SPARE_USED ?= flow/spares_used.txt
+# Every spare outside the used list must stay tied off, open and fixed, and
+# each master within reach of every cell.
 SPARE_CASES := spare_untied_input spare_loaded_output spare_on_chain spare_not_fixed spare_group_removed \
 	spare_used_still_tied
 
@@ -132,12 +137,12 @@ check-spares-case:
 
 # ENDPOINTS
 # No register without a clock and no unconstrained endpoint in either mode,
-# but for the spare flops' tied clock pins.
+# but for the tied clock pins of the spare flops outside the used list.
 ENDPOINT_DIR = $(CHECK_DIR)/endpoints
 
 endpoint_check = DEF=$(CHECK_DEF) SDC=$(CHECK_SDC_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(call check_layout_tcl,scripts/checks/endpoints.tcl,$(ENDPOINT_DIR)/$(1).log) \
-	&& python3 scripts/checks/endpoint_judge.py $(ENDPOINT_DIR)/$(1).log --def $(CHECK_DEF) --mode $(1)
+	&& python3 scripts/checks/endpoint_judge.py $(ENDPOINT_DIR)/$(1).log --def $(CHECK_DEF) --mode $(1) --used $(SPARE_USED)
 
 check-endpoints:
 	@mkdir -p $(ENDPOINT_DIR)
@@ -156,3 +161,23 @@ spare-leakage:
 	  END { if (count == 0 || total == "") exit 1; \
 	  printf "spare cells %d, leakage %.3f uW at TT; block leakage %.3f uW\n", count, leak * 1e6, total * 1e6 }' \
 	  $(CHECK_DIR)/spare_power.txt
+
+# MASKS
+# Two GDS files compared layer by layer after flattening. The masks that
+# differ are written to MASK_LIST, and a difference outside MASK_ALLOWED
+# (such as M1,M2,M3,M4,M5,V1,V2,V3,V4 for a metal-only fix) fails.
+MASK_NEW ?=
+MASK_OLD ?=
+MASK_ALLOWED ?=
+MASK_LIST ?=
+PYTHON_EXE ?= python3
+
+check-masks:
+	@test -n "$(MASK_NEW)" && test -n "$(MASK_OLD)" && test -n "$(MASK_ALLOWED)" && test -n "$(MASK_LIST)" \
+	  || { echo "MASK CHECK FAIL: set MASK_NEW and MASK_OLD to the new and old GDS, MASK_ALLOWED to the masks that may differ and MASK_LIST to the list to write"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/checks/gds_layers.py $(MASK_NEW) $(MASK_OLD) \
+	  --allowed $(MASK_ALLOWED) --out $(MASK_LIST) --threads $(THREADS)
+
+# The comparison must refuse a GDS with one cell moved and pass a copy.
+check-masks-case:
+	PLATFORM_DIR=$(PLATFORM_DIR) PYTHON_EXE=$(PYTHON_EXE) THREADS=$(THREADS) sh tests/cases/gds_cell_moved/run.sh $(CHECK_GDS)
