@@ -28,7 +28,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: spares spares-picture check-spares-place previous-floorplan bench-cancel eco eco-src eco-rerouted eco-sim eco-bench eco-bench-ci eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: handoff-views spares spares-picture check-spares-place previous-floorplan bench-cancel eco eco-src eco-rerouted eco-masks eco-check-view-side eco-sim eco-bench eco-bench-ci eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -270,8 +270,20 @@ HANDOFF_VIEWS := $(BUILD)/rxcorr.lef $(VIEW_LIBS) $(BUILD)/pin_order.tsv $(HANDO
 
 # The clock and latency checks take minutes, so the hand-off takes their
 # results where they are current for the final layout and runs them where
-# they are missing or older.
-handoff: $(BUILD)/6_final.gds $(BUILD)/rxcorr_lef.passed $(HANDOFF_VIEWS)
+# they are missing or older. Release 2.2's views come from the fix's
+# database, with the list of new masks; release 2.1's with
+# HANDOFF_RELEASE=2.1.
+HANDOFF_RELEASE ?= 2.2
+
+ifeq ($(HANDOFF_RELEASE),2.1)
+handoff: handoff-views
+else
+handoff: eco-masks
+	$(MAKE) --no-print-directory $(ECO_MAKE_FLAGS) handoff-views
+	cp $(ECO_MASK_LIST) $(ECO)/handoff/new_masks.txt
+endif
+
+handoff-views: $(BUILD)/6_final.gds $(BUILD)/rxcorr_lef.passed $(HANDOFF_VIEWS)
 	@test -f $(CLOCK_DIR)/layout.txt \
 	  && test "$$(cat $(CLOCK_DIR)/layout.txt)" = "$(BUILD)/6_final.def $(BUILD)/6_final.spef" \
 	  && test $(CLOCK_DIR)/layout.txt -nt $(BUILD)/6_final.def && test $(CLOCK_DIR)/layout.txt -nt $(BUILD)/6_final.spef \
@@ -350,8 +362,9 @@ check-spares-place: $(BUILD)/3_place.odb
 
 # The sign-off command, then the project's own checks, which run even when
 # the command fails so that one run shows every open item. The view check
-# runs three one-thread timers side by side. SIGNOFF_FLAGS passes --record
-# or --release to the command.
+# runs three one-thread timers side by side. Release 2.2's fix is then built
+# on the release and signed off with its own checks. SIGNOFF_FLAGS passes
+# --record or --release to the command.
 SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds $(PREVIOUS_DEF)
@@ -361,6 +374,7 @@ signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds $(PREVIOUS_DEF)
 	  prove-mutant prove-mutant-case || status=1; \
 	$(MAKE) -k -j3 THREADS=1 check-views || status=1; \
 	$(MAKE) -k check-views-case check-view-side || status=1; \
+	$(MAKE) -k eco-signoff || status=1; \
 	exit $$status
 
 bench:
@@ -428,7 +442,7 @@ ring16: $(RING_DIR)/bench.f
 ring16-case: $(RING_DIR)/bench.f
 	sh tests/cases/ring16_late_apply/run.sh $(call ring_sim,$<,+period_ns=$(PERIOD_NS))
 
-ci: bench bench-case bench-cancel place equivalence early layout-checks check-floorplan check-floorplan-case check-spares-place ring16 ring16-case
+ci: bench eco-bench-ci bench-case bench-cancel place equivalence early layout-checks check-floorplan check-floorplan-case check-spares-place ring16 ring16-case
 
 # The floorplan check must refuse a pin on the wrong side, an outline that
 # is not the frozen one, a failed grid via, a supply pad on a reserved M7
@@ -538,16 +552,34 @@ ECO_MAKE_FLAGS = -o $(ECO)/6_final.odb -o $(ECO)/6_final.gds BUILD=$(ECO) RTL_FI
 eco-equivalence: $(ECO)/6_final.gds
 	$(MAKE) --no-print-directory $(ECO_MAKE_FLAGS) EQ_STAGE=6_final equivalence
 
+# The release's own checks on the fix's layout, the spare and endpoint checks
+# with the used-spare list among them. The floorplan check's scan item reads
+# a placed DEF, which the fix does not make; the chain check covers it here.
 eco-checks: $(ECO)/6_final.gds
-	$(MAKE) --no-print-directory -k $(ECO_MAKE_FLAGS) checks
+	$(MAKE) --no-print-directory -k $(ECO_MAKE_FLAGS) checks check-spares check-endpoints
 
 eco-check-views: $(ECO)/6_final.gds
 	$(MAKE) --no-print-directory -k -j3 $(ECO_MAKE_FLAGS) THREADS=1 check-views
 
+eco-check-view-side: $(ECO)/6_final.gds
+	$(MAKE) --no-print-directory -k $(ECO_MAKE_FLAGS) check-views-case check-view-side
+
+# MASKS
+# Release 2.2's GDS against release 2.1's, layer by layer. The layers that
+# differ are the new masks of the hand-off; one outside the fix's layers
+# fails.
+ECO_MASKS := M1,M2,M3,M4,M5,V1,V2,V3,V4
+ECO_MASK_LIST := $(ECO)/new_masks.txt
+
+eco-masks: $(ECO)/6_final.gds $(RELEASE)/6_final.gds
+	$(MAKE) --no-print-directory check-masks MASK_NEW=$(ECO)/6_final.gds MASK_OLD=$(RELEASE)/6_final.gds \
+	  MASK_ALLOWED=$(ECO_MASKS) MASK_LIST=$(ECO_MASK_LIST)
+
 eco-signoff: $(ECO)/1_synth.v $(ECO)/6_final.gds
 	status=0; signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco-equivalence eco-checks || status=1; \
+	$(MAKE) -k eco-rerouted eco-masks eco-equivalence eco-checks eco-ring16 || status=1; \
 	$(MAKE) -k eco-check-views || status=1; \
+	$(MAKE) -k eco-check-view-side || status=1; \
 	exit $$status
 
 # Every bench run on the patched copy, in the simulator.
