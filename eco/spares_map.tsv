@@ -1,9 +1,15 @@
 # FRAME STATUS FROM SPARE CELLS
 # One row a cell: its pins and the nets they join. A net is a new net of the
 # fix (eco_*), the group's tie net (lo, hi), or INSTANCE/PIN for the release
-# net on that pin. Inputs that are not named keep their tie. Rows of release
-# cells reconnect the pins they name.
+# net on that pin. Inputs that are not named keep their tie, so a tie cell
+# that holds an input of a used gate is used too. Rows of release cells
+# reconnect the pins they name.
 # instance	function	connections	content
+spare_066_tie_hi	TIEHI	H=hi	B of spare_066_oai21, B1 of spare_066_ao22
+spare_066_tie_lo	TIELO	L=lo	B2 of spare_066_ao22
+spare_073_tie_hi	TIEHI	H=hi	A2 of spare_073_aoi21, B of spare_073_oai21, B1 of spare_073_ao22
+spare_073_tie_lo	TIELO	L=lo	B2 of spare_073_ao22
+spare_074_tie_hi	TIEHI	H=hi	B of spare_074_oai21
 spare_078_nor2	NOR2	A=u_ring.frame_op[0]$_DFFE_PP_/QN B=u_ring.frame_broadcast$_DFFE_PP_/QN Y=eco_read_broadcast	frame_op[0] & frame_broadcast
 spare_073_aoi21	NOR2, A2 high	A1=u_ring.position[1]$_DFFE_PP_/QN B=u_ring.position[0]$_DFFE_PP_/QN Y=eco_position_full	position == 3
 spare_073_nor2	NOR2	A=u_ring.in_frame$_SDFF_PP0_/QN B=u_ring.frame_addressed$_DFFE_PP_/QN Y=eco_frame_open	in_frame & frame_addressed
