@@ -28,7 +28,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: handoff-views spares spares-picture check-spares-place previous-floorplan bench-cancel eco eco-src eco-rerouted eco-masks eco-check-view-side eco-sim eco-bench eco-bench-ci eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: handoff-views spares spares-picture check-spares-place previous-floorplan bench-cancel eco eco-src eco-picture eco-rerouted eco-masks eco-check-view-side eco-sim eco-bench eco-bench-ci eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -536,6 +536,13 @@ $(ECO)/6_final.gds: $(ECO)/6_final.odb flow/gds.py
 	python3 flow/gds.py --def $(ECO)/6_final.def --out $@ --top $(TOP) --platform $(PLATFORM_DIR)
 
 eco: $(ECO)/6_final.gds
+
+# Where the fix took its spares (red) among the others (blue), for the ECO
+# notes.
+$(ECO)/eco_spares.png: $(ECO)/6_final.gds $(ECO_SPARES_USED) scripts/eco/picture.py
+	python3 scripts/eco/picture.py $(ECO)/6_final.def --used $(ECO_SPARES_USED) --lef-dir $(PLATFORM_DIR)/lef --out $@
+
+eco-picture: $(ECO)/eco_spares.png
 
 # The nets whose wires differ from the release's must be the fix's own list.
 eco-rerouted: $(ECO)/6_final.gds

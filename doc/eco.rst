@@ -92,6 +92,14 @@ register's enable. Chain 4 grows from 1,464 to 1,465 registers and now
 complements the bit shifted in, like chains 1 to 3 and 5 to 7 (design
 review, P5).
 
+.. image:: eco_spares.png
+   :width: 300
+
+The picture (``make eco-picture``, drawn by ``scripts/eco/picture.py`` from
+the fix's final DEF of run 38) shows the 21 used spares in red among the
+other spare cells in blue, with the macros in grey. They lie near the ring
+pins on the north edge.
+
 Stage
 -----
 

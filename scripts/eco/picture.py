@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Draws where an ECO placed and removed cells on the block: the die, the
-macros, the release cells that it removed and the cells that it added."""
+"""Draws where a metal-only fix took its spare cells: the die, the macros,
+the spare cells left as they were and the spare cells that the fix uses."""
 import argparse
 import re
 
@@ -45,30 +45,33 @@ def macro_size(lef_dir, master, units):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("release", help="release DEF")
-    parser.add_argument("eco", help="ECO DEF")
+    parser.add_argument("fix", help="the fix's final DEF")
+    parser.add_argument("--used", required=True, help="used-spare list")
+    parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef-dir", required=True, help="folder of the macros' LEF files")
     parser.add_argument("--width", type=int, default=400)
     args = parser.parse_args()
 
-    release, die, units = read_def(args.release)
-    eco, _die, _units = read_def(args.eco)
-    fill = re.compile(r"^(FILLER|TAPCELL|DECAP)")
-    added = [name for name in eco if name not in release and not fill.match(eco[name][0])]
-    removed = [name for name in release if name not in eco and not fill.match(release[name][0])]
+    cells, die, units = read_def(args.fix)
+    with open(args.used) as handle:
+        used = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+    missing = [name for name in used if name not in cells]
+    if missing:
+        raise SystemExit("picture.py: %d used spares are not in the DEF, such as %s" % (len(missing), missing[0]))
+    spares = [name for name in cells if name.startswith(args.prefix) and name not in used]
 
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell("eco")
-    layers = {kind: layout.layer(index, 0) for index, kind in enumerate(["die", "macro", "removed", "added"], 1)}
+    layers = {kind: layout.layer(index, 0) for index, kind in enumerate(["die", "macro", "spare", "used"], 1)}
     top.shapes(layers["die"]).insert(db.Box(*die))
-    for name, (master, x, y) in eco.items():
+    for name, (master, x, y) in cells.items():
         if master.startswith("fake"):
             width, height = macro_size(args.lef_dir, master, units)
             top.shapes(layers["macro"]).insert(db.Box(x, y, x + width, y + height))
-    mark = int(0.8 * units)
-    for kind, names, cells in (("removed", removed, release), ("added", added, eco)):
+    for kind, names, size in (("spare", spares, 0.5), ("used", used, 0.9)):
+        mark = int(size * units)
         for name in names:
             _master, x, y = cells[name]
             top.shapes(layers[kind]).insert(db.Box(x - mark, y - mark, x + mark, y + mark))
@@ -79,7 +82,7 @@ def main():
     cellview = view.create_layout(True)
     view.cellview(cellview).layout().assign(layout)
     view.select_cell(view.cellview(cellview).layout().cell("eco").cell_index(), cellview)
-    colours = {"die": 0x000000, "macro": 0x808080, "removed": 0x2060ff, "added": 0xe02020}
+    colours = {"die": 0x000000, "macro": 0x808080, "spare": 0x90b0ff, "used": 0xe02020}
     for kind, layer in layers.items():
         properties = lay.LayerPropertiesNode()
         properties.source = "%d/0@%d" % (layout.get_info(layer).layer, cellview + 1)
@@ -91,7 +94,7 @@ def main():
     view.zoom_fit()
     height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(args.out, args.width, height)
-    print("picture.py: %d cells added, %d removed, written to %s" % (len(added), len(removed), args.out))
+    print("picture.py: %d used spares, %d left, written to %s" % (len(used), len(spares), args.out))
 
 
 if __name__ == "__main__":
