@@ -57,7 +57,9 @@ over the parser's registers and the ring inputs found:
 Fifteen gates and one flop from four groups next to the parser (066, 073,
 074 and 078) build the rest. Spare gate inputs are tied high in release
 2.1, so an OAI21 with B left high is a NOR2, an AOI21 with A2 left high is a
-NOR2, and an AO22 with B2 moved to the group's low tie is an AND2.
+NOR2, and an AO22 with B2 moved to the group's low tie is an AND2. The five
+tie cells that hold such inputs are used spares too, since they now drive
+used gates, so the fix uses 21 spares.
 
 +----------------+-------------------------------------------------------------+
 | Term           | Gates                                                       |
