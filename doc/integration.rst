@@ -5,12 +5,14 @@ The SoC places sixteen copies of ``rxcorr`` side by side, each beamforming
 its own eight-element sub-aperture. These notes give what the top needs to
 place, feed, clock, reset, chain and time them. The ports and registers are
 specified in the interface specification. ``make handoff`` builds the
-hand-off views of release 2.1 from the sources into ``build/rxcorr/handoff``.
-The views of releases 1.0, 1.1 and 2.0 are built from their release commits,
-which the README names. Each measured figure names the run that gave it in
-the run records. Release 1.1 changes only what the section Release 1.1
-lists, release 2.0 only what the section Release 2.0 lists, and release 2.1
-only what the section Release 2.1 lists.
+hand-off views of release 2.2 from the sources into ``build/eco/handoff``,
+and ``make handoff HANDOFF_RELEASE=2.1`` those of release 2.1 into
+``build/rxcorr/handoff``. The views of releases 1.0, 1.1 and 2.0 are built
+from their release commits, which the README names. Each measured figure
+names the run that gave it in the run records. Release 1.1 changes only what
+the section Release 1.1 lists, release 2.0 only what the section Release 2.0
+lists, release 2.1 only what the section Release 2.1 lists, and release 2.2
+only what the section Release 2.2 lists.
 
 Placing the slice
 -----------------
@@ -372,6 +374,47 @@ in a used-spare list, which the spare, endpoint, scan chain and floorplan
 checks read (``flow/spares_used.txt`` for release 2.1). A used flop is
 stitched into the nearest chain, since it keeps its scan pins, and those
 checks then require it clocked and on a chain.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the frame status register at 0xC3
+(interface specification, Frame status), made in the metal and via layers
+alone with release 2.1's spare cells (rxcorr ECO notes). The ports, pin
+shapes, pin order, outline, cells and their places, fill, base layers, M6 to
+M9 and the clock tree's cells are release 2.1's, so a top built for release
+2.1 takes it in the same slots, and the base masks of release 2.1 serve.
+For the slice array it changes these points and nothing else:
+
+- A host sees the change only on a read of 0xC3, which returns 0x10 or 0x11
+  where release 2.1 returns 0.
+- The new masks are M2, V1, V2, M3, V3, M4, V4 and M5
+  (``new_masks.txt`` in the hand-off folder). M1 is unchanged as a mask,
+  since the pads of the new VIA12s lie inside the spare cells' pin shapes.
+- 21 spares are used (``eco/spares_used.txt``): one SDFHx1, four NOR2xp33,
+  three OAI21xp5, two AOI21xp5, two AO22x1, two NAND2xp5, one XOR2xp5, one
+  XNOR2xp5, three TIEHIx1 and two TIELOx1, in groups 066, 073, 074 and 078.
+  The other 1,224 spares are as in release 2.1.
+- The used flop, ``spare_074_flop_b``, holds ``frame_cut``. Its clock is
+  ``clknet_leaf_5__012293_``, the output net of the clk_ring leaf buffer
+  that clocks the frame parser's registers, so clk_ring has 636 sinks.
+- 165 spare flops keep their clock pins tied low, one fewer than in release
+  2.1. A top's check that leaves them out by ``spare_*_flop_*/CLK`` must
+  leave ``spare_074_flop_b/CLK`` in.
+- The flop is on chain 4, in front of
+  ``u_ring.g_entry[21].g_stored.value[1]``. The chains are:
+
+  +---------+-----------+---------------------------+
+  | Chain   | Registers | Bit at ``scan_out``       |
+  +=========+===========+===========================+
+  | 0       | 1,464     | as shifted in             |
+  +---------+-----------+---------------------------+
+  | 1 to 7  | 1,465     | complement of the bit     |
+  |         |           | shifted in                |
+  +---------+-----------+---------------------------+
+
+  Chain 4 held 1,464 registers and passed bits unchanged in release 2.1, so
+  a top's patterns for chain 4 change. The chains hold 11,719 registers.
 
 What rests on estimates
 -----------------------

@@ -717,3 +717,38 @@ Checks
   its output loaded, and a used flop must be clocked and on a chain.
 - Timing, drop, SLVT share, clocks and every other figure of release 2.0 are
   signed off again on the new layout.
+
+Release 2.2: frame status as a metal-only fix
+---------------------------------------------
+
+A ring frame that ends before its last byte is ignored without trace in
+release 2.1, so a write cut after its header or address leaves the old
+staged value in force and the host cannot tell. Release 2.2 adds the
+read-only frame status register at 0xC3 (interface specification, Frame
+status): the sticky ``frame_cut`` in bit 0 and the layout revision, 1, in
+bits 7:4. 0xC0 keeps its meaning, and a host sees a difference only on a
+read of 0xC3.
+
+The change is made in release 2.1's metal and via layers alone, with its
+spare cells, so that release 2.1's base masks serve again and release 2.2
+stays a drop-in for it in the slice array. ``rtl/``, ``model/`` and ``tb/``
+stay release 2.1's, and the RTL, model and bench changes are patches in
+``eco/`` that make applies to a copy. The fix is a stage on release 2.1's
+routed database that only reconnects pins of existing instances and
+reroutes (rxcorr ECO notes):
+
+- The logic is 15 gates and one flop from four spare groups beside the
+  frame parser, mapped by a table in ``eco/``. The flop takes its clock from
+  the clk_ring leaf buffer that clocks the parser's registers and is
+  stitched into chain 4, which then holds 1,465 registers and complements
+  the bit shifted in.
+- Only the fix's nets are routed, on M2 to M5, and every other net keeps
+  its wires. M6 and above, V5 and above and the base layers stay release
+  2.1's.
+- An own sign-off configuration keeps the locked limits, compares the
+  result with release 2.1's routed database in a frozen table, and asks for
+  no cell added, removed, moved or resized. A layer-by-layer comparison of
+  the two GDS files lists the new masks.
+- The checks that count spare flops take the used-spare list: the tied
+  spare flops number twice the groups less the used flops, and a used flop
+  must be clocked and on a chain.
