@@ -590,3 +590,22 @@ eco-bench-ci: $(ECO_SRC)/design.json
 
 clean:
 	rm -rf $(BUILD) $(ECO)
+
+# RING OF SIXTEEN ON THE PATCHED COPY
+ECO_RING_DIR := $(ECO)/ring16
+ECO_RING_FILES := $(addprefix $(ECO_SRC)/,$(wildcard tb/models/*.sv) model/rxcorr_model.sv $(RTL_FILES) tb/tb_ring16.sv)
+
+.PHONY: eco-ring16
+
+$(ECO_RING_DIR)/bench.f: $(ECO_SRC)/design.json
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO_RING_FILES) > $@
+
+eco-ring16: $(ECO_RING_DIR)/bench.f
+	@$(call ring_sim,$<,+period_ns=$(PERIOD_NS)) > $(ECO_RING_DIR)/ring16.log 2>&1; status=$$?; \
+	grep -E '^(SUMMARY|FIGURE)' $(ECO_RING_DIR)/ring16.log; \
+	if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(ECO_RING_DIR)/ring16.log && ! grep -q 'BENCH FAIL' $(ECO_RING_DIR)/ring16.log; then \
+	  echo "pass eco-ring16"; \
+	else \
+	  echo "FAIL eco-ring16, see $(ECO_RING_DIR)/ring16.log"; exit 1; \
+	fi
