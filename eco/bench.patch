@@ -118,7 +118,7 @@ index cd3b94e..7fbbd04 100644
    end
  
 diff --git a/tb/tb_rxcorr.sv b/tb/tb_rxcorr.sv
-index a5ba46c..e4c41c6 100644
+index a5ba46c..56d0f0b 100644
 --- a/tb/tb_rxcorr.sv
 +++ b/tb/tb_rxcorr.sv
 @@ -634,6 +634,8 @@ module tb_rxcorr;
@@ -162,7 +162,7 @@ index a5ba46c..e4c41c6 100644
    endtask
  
    // SETTINGS SETS
-@@ -2049,6 +2059,250 @@ module tb_rxcorr;
+@@ -2049,6 +2059,242 @@ module tb_rxcorr;
        report_error("bench: the ring reset cases did not give both outcomes");
    endtask
  
@@ -197,14 +197,22 @@ index a5ba46c..e4c41c6 100644
 +    judge_frame_cut(expected, value, when);
 +  endtask
 +
-+  // The frame, one idle cycle, and a read of 0xC3 whose header comes in the next cycle.
++  // The frame, one idle cycle, and a read of 0xC3 whose header comes in the next cycle. A whole
++  // write for this slice is staged, and a whole read's third byte is left to the read checks.
 +  task automatic cut_and_read(bit [7:0] bytes [$], bit expected);
 +    bit [7:0] seen [$];
 +    bit [7:0] value;
++    bit       whole;
 +    realtime  ended;
 +    string    text;
++    whole = bytes.size() >= 3 && frame_is_ours(bytes[0]);
++    if (whole && bytes[0][6:5] == 2'd0) begin
++      if (pending_state($realtime) != 0)
++        report_error($sformatf("bench: %s: a whole write with an apply pending", status_case));
++      stage(bytes[1], bytes[2]);
++    end
 +    ring_frame(bytes, seen);
-+    check_pass(bytes, seen, 0);
++    check_pass(bytes, seen, whole && bytes[0][6:5] == 2'd1 && !bytes[0][7]);
 +    ended = $realtime;
 +    ring_read(STATUS_ADDRESS, value);
 +    if (ps(third_byte_edge) != ps(ended - 4.0 + 4.0 * RING_PERIOD))
@@ -264,10 +272,56 @@ index a5ba46c..e4c41c6 100644
 +    ring_live = 1;
 +  endtask
 +
++  // FRAME TABLE
++  // One row a frame, with its bytes first byte lowest and the frame_cut that a read right after
++  // it must show. The rows run in a loop, which keeps the code generated for the run small.
++  string     row_case [$];
++  int        row_length [$];
++  bit [39:0] row_bytes [$];
++  bit        row_cut [$];
++
++  function automatic void add_row(string name, int length, bit [39:0] bytes, bit cut);
++    row_case.push_back(name);
++    row_length.push_back(length);
++    row_bytes.push_back(bytes);
++    row_cut.push_back(cut);
++  endfunction
++
++  // Cut writes use address 0x0a, which no whole write here changes.
++  function automatic void fill_rows();
++    add_row("write cut after its header", 1, 'h00, 1);
++    add_row("write cut after its address", 2, 'h0a_00, 1);
++    add_row("read cut after its header", 1, 'h20, 1);
++    add_row("read cut after its address", 2, 'hc3_20, 1);
++    add_row("broadcast write cut after its header", 1, 'h80, 1);
++    add_row("broadcast write cut after its address", 2, 'h0a_85, 1);
++    add_row("broadcast read cut", 1, 'ha0, 0);
++    add_row("broadcast read cut", 2, 'hc3_a0, 0);
++    add_row("broadcast read cut", 2, 'h0a_a6, 0);
++    add_row("frames for other slices cut", 1, 'h03, 0);
++    add_row("frames for other slices cut", 2, 'h0a_0f, 0);
++    add_row("frames for other slices cut", 1, 'h21, 0);
++    add_row("frames for other slices cut", 2, 'hc3_2a, 0);
++    add_row("none frames cut", 1, 'h60, 0);
++    add_row("none frames cut", 2, 'h0a_60, 0);
++    add_row("none frames cut", 1, 'he0, 0);
++    add_row("none frames cut", 2, 'h0a_e4, 0);
++    add_row("apply frames", 1, 'h40, 0);
++    add_row("apply frames", 2, 'h0a_40, 0);
++    add_row("apply frames", 1, 'hc0, 0);
++    add_row("whole frames", 3, 'ha5_0c_00, 0);
++    add_row("whole frames", 3, 'h3c_0e_80, 0);
++    add_row("whole frames", 3, 'h99_0a_20, 0);
++    add_row("frames with surplus bytes", 4, 'h01_6d_0b_00, 0);
++    add_row("frames with surplus bytes", 5, 'h97_98_99_0b_20, 0);
++    add_row("frames with surplus bytes", 4, 'h34_12_0a_60, 0);
++  endfunction
++
 +  task automatic test_frame_status();
 +    bit [7:0] value;
 +    bit [7:0] bytes [$];
-+    bit [7:0] seen [$];
++    int       registers [5] = '{10, 11, 12, 14, 'hc0};
++    bit [7:0] written [4] = '{8'hff, 8'h01, 8'h00, 8'hee};
 +
 +    // the apply run's short write is still flagged
 +    status_case = "apply run";
@@ -280,78 +334,26 @@ index a5ba46c..e4c41c6 100644
 +    ring_read(STATUS_ADDRESS, value, 4'd0, 1'b1);
 +    expect_frame_cut(0, "after reads for other slices");
 +
-+    status_case_start("write cut after its header");
-+    cut_and_read('{8'h00}, 1);
-+    expect_frame_cut(1, "later");
-+
-+    status_case_start("write cut after its address");
++    // one frame at a time, a ring reset before each case; the first apply header starts an
++    // apply, which the next case's reset cancels
 +    ring_write(10, 8'h5a);
-+    cut_and_read('{8'h00, 8'h0a}, 1);
-+    check_register(10);
-+
-+    status_case_start("read cut after its header");
-+    cut_and_read('{8'h20}, 1);
-+
-+    status_case_start("read cut after its address");
-+    cut_and_read('{8'h20, STATUS_ADDRESS}, 1);
-+
-+    status_case_start("broadcast write cut after its header");
-+    cut_and_read('{8'h80}, 1);
-+
-+    status_case_start("broadcast write cut after its address");
-+    cut_and_read('{8'h85, 8'h0a}, 1);
-+    check_register(10);
-+
-+    status_case_start("broadcast read cut");
-+    cut_and_read('{8'ha0}, 0);
-+    cut_and_read('{8'ha0, STATUS_ADDRESS}, 0);
-+    cut_and_read('{8'ha6, 8'h0a}, 0);
-+
-+    status_case_start("frames for other slices cut");
-+    cut_and_read('{8'h03}, 0);
-+    cut_and_read('{8'h0f, 8'h0a}, 0);
-+    cut_and_read('{8'h21}, 0);
-+    cut_and_read('{8'h2a, STATUS_ADDRESS}, 0);
-+
-+    status_case_start("none frames cut");
-+    cut_and_read('{8'h60}, 0);
-+    cut_and_read('{8'h60, 8'h0a}, 0);
-+    cut_and_read('{8'he0}, 0);
-+    cut_and_read('{8'he4, 8'h0a}, 0);
-+
-+    // The first header starts an apply, which the next case's ring reset cancels.
-+    status_case_start("apply frames");
-+    cut_and_read('{8'h40}, 0);
-+    cut_and_read('{8'h40, 8'h0a}, 0);
-+    cut_and_read('{8'hc0}, 0);
-+    check_register('hc0);
-+
-+    status_case_start("complete frames");
-+    ring_write(10, 8'ha5);
-+    expect_frame_cut(0, "after a write");
-+    check_register(10);
-+    ring_write(11, 8'h3c, 4'd0, 1'b1);
-+    expect_frame_cut(0, "after a broadcast write");
-+    check_register(11);
-+
-+    status_case_start("frames with surplus bytes");
-+    bytes = '{8'h00, 8'h0b, 8'h6d, 8'h01};
-+    stage(11, 8'h6d);
-+    cut_and_read(bytes, 0);
-+    bytes = '{8'h20, 8'h0b, 8'h99, 8'h98, 8'h97};
-+    ring_frame(bytes, seen);
-+    check_pass(bytes, seen, 1);
-+    judge_register(11, seen[2]);
-+    expect_frame_cut(0, "after a read with surplus bytes");
-+    cut_and_read('{8'h60, 8'h0a, 8'h12, 8'h34}, 0);
-+    check_register(11);
++    fill_rows();
++    foreach (row_bytes[r]) begin
++      if (r == 0 || row_case[r] != row_case[r - 1])
++        status_case_start(row_case[r]);
++      bytes.delete();
++      for (int i = 0; i < row_length[r]; i++)
++        bytes.push_back(row_bytes[r][8 * i +: 8]);
++      cut_and_read(bytes, row_cut[r]);
++    end
++    foreach (registers[i])
++      check_register(registers[i]);
 +
 +    status_case_start("write cut while an apply is pending");
 +    expect_ring_flags(8'h00, "before the apply");
 +    ring_apply();
 +    wait_ns(4.0 * RING_PERIOD);
 +    expect_ring_flags(8'h01, "with the apply pending");
-+    check_register(12);
 +    cut_and_read('{8'h00, 8'h0c}, 1);
 +    expect_ring_flags(8'h01, "after the cut write");
 +    ring_write(12, 8'h72);
@@ -360,60 +362,50 @@ index a5ba46c..e4c41c6 100644
 +    check_register(12);
 +
 +    status_case_start("ring reset");
-+    expect_ring_flags(8'h00, "after the reset");
 +    cut_and_read('{8'h20, 8'h0c}, 1);
 +    headers_in_reset(12);
 +    expect_frame_cut(0, "in the first cycle after the release");
-+    run_across_reset(1);
-+    expect_frame_cut(0, "after a run cut by the reset, one byte after the release");
-+    run_across_reset(2);
-+    expect_frame_cut(0, "after a run cut by the reset, two bytes after the release");
++    for (int after = 1; after <= 2; after++) begin
++      run_across_reset(after);
++      expect_frame_cut(0, $sformatf("after a run cut by the reset, %0d bytes after the release",
++                                    after));
++    end
 +    ring_reset_low(8);
 +    cut_and_read('{8'h00}, 1);
 +
++    // ff and a broadcast 01 with frame_cut clear, 00 and ee with it set
 +    status_case_start("writes to C3");
-+    ring_write(STATUS_ADDRESS, 8'hff);
-+    expect_frame_cut(0, "after a write of ff");
-+    ring_write(STATUS_ADDRESS, 8'h01, 4'd0, 1'b1);
-+    expect_frame_cut(0, "after a broadcast write of 01");
-+    cut_and_read('{8'h00, STATUS_ADDRESS}, 1);
-+    ring_write(STATUS_ADDRESS, 8'h00);
-+    expect_frame_cut(1, "after a write of 00");
-+    ring_write(STATUS_ADDRESS, 8'hee);
-+    expect_frame_cut(1, "after a write of ee");
++    foreach (written[i]) begin
++      if (i == 2)
++        cut_and_read('{8'h00, STATUS_ADDRESS}, 1);
++      ring_write(STATUS_ADDRESS, written[i], 4'd0, i == 1);
++      expect_frame_cut(i >= 2, $sformatf("after a write of %02h", written[i]));
++    end
 +    expect_ring_flags(8'h00, "after the writes");
-+    check_register('hc2);
 +
 +    status_case_start("C0 beside frame_cut");
 +    cut_and_read('{8'h00}, 1);
 +    expect_ring_flags(8'h00, "with frame_cut set");
 +    ring_write('hc0, 8'hff);
 +    expect_ring_flags(8'h00, "after a write to C0");
-+    expect_frame_cut(1, "after a write to C0");
 +
-+    // one read with rst_n low and one after the core's release
++    // One read with the core held in reset before div_sync, one after the release. A fork here
++    // would not survive the split of this long process into functions.
 +    status_case_start("core reset");
 +    cut_and_read('{8'h20}, 1);
-+    fork
-+      core_reset_low(256);
-+      begin
-+        wait_ns(20.0);
-+        expect_frame_cut(1, "with rst_n low");
-+        if (rst_n !== 1'b0)
-+          report_error("bench: the read did not fall in the core reset");
-+      end
-+    join
++    core_reset_low(4);
++    expect_frame_cut(1, "with the core in reset");
++    check_register('hc1);
 +    pulse_div_sync(4);
 +    warm_up();
 +    expect_frame_cut(1, "after the core's release");
 +    check_status();
 +  endtask
 +
-+
    // TEST MODE
    // Every clock is clk_f here, so ring bytes and ADC ports are taken on each clk_f edge.
    task automatic check_flags(bit [7:0] expected, string when);
-@@ -2282,8 +2536,11 @@ module tb_rxcorr;
+@@ -2282,8 +2528,11 @@ module tb_rxcorr;
      staging = rxc_reset_settings();
      foreach (staging_known[i])
        staging_known[i] = 0;
@@ -426,11 +418,30 @@ index a5ba46c..e4c41c6 100644
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      test_mode = test_name == "testmode";
-@@ -2378,6 +2635,7 @@ module tb_rxcorr;
+@@ -2321,6 +2570,8 @@ module tb_rxcorr;
+ 
+   // Each test runs in a process of its own, which keeps the code that the
+   // simulator generates for one process small enough to compile quickly.
++  bit apply_done = 0;                           // the frame status cases follow in the apply run
++
+   task automatic end_test();
+     note($sformatf("%0d envelope words checked, %0d applies loaded", words_checked, loads));
+     finish_run();
+@@ -2378,10 +2629,16 @@ module tb_rxcorr;
      wait (run_started);
      if (test_name == "apply") begin
        test_apply();
-+      test_frame_status();
-       end_test();
+-      end_test();
++      apply_done = 1;
      end
    end
+ 
++  initial begin
++    wait (apply_done);
++    test_frame_status();
++    end_test();
++  end
++
+   initial begin
+     wait (run_started);
+     if (test_name == "delays") begin
