@@ -28,7 +28,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: handoff-views spares spares-picture check-spares-place previous-floorplan bench-cancel eco eco-src eco-picture eco-rerouted eco-masks eco-check-view-side eco-sim eco-bench eco-bench-ci eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: handoff-views spares spares-picture check-spares-place previous-floorplan bench-cancel eco eco-src eco-picture eco-rerouted eco-masks eco-check-view-side eco-ring16 eco-sim eco-bench eco-bench-ci eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -442,7 +442,7 @@ ring16: $(RING_DIR)/bench.f
 ring16-case: $(RING_DIR)/bench.f
 	sh tests/cases/ring16_late_apply/run.sh $(call ring_sim,$<,+period_ns=$(PERIOD_NS))
 
-ci: bench eco-bench-ci bench-case bench-cancel place equivalence early layout-checks check-floorplan check-floorplan-case check-spares-place ring16 ring16-case
+ci: bench eco-bench-ci bench-case bench-cancel place equivalence early layout-checks check-floorplan check-floorplan-case check-spares-place ring16 ring16-case eco-ring16
 
 # The floorplan check must refuse a pin on the wrong side, an outline that
 # is not the frozen one, a failed grid via, a supply pad on a reserved M7
