@@ -655,3 +655,77 @@ Not covered in release 2.1: the metal-only fix itself, which is the next
 release. The spare check's used-spare rules were seen to pass on a spare
 inverter and a spare flop wired in by hand in a scratch DEF, and the case
 ``spare_used_still_tied`` shows them failing, but no fix has used a spare.
+
+Release 2.2
+-----------
+
+The bench of release 2.2 is release 2.1's with ``eco/bench.patch`` applied,
+and the model gets the frame status register from ``eco/model.patch``. Both
+were written from the interface specification's frame status section
+without the patched RTL. The model steps one frame status per slice on each
+clk_ring edge and gives the 0xC3 value. Every status check of every run now
+also reads 0xC3 and compares it with the model.
+
+The sign-off command allows twelve bench runs and the bench has twelve, so
+the new cases are named cases in the ``apply`` run, in a process of their
+own after the apply cases. Each starts with a ring reset, and each read of
+0xC3 must be exactly the revision, three zero bits and the expected flag.
+
++------------------------------+-------------------------------------------------+
+| Case                         | Asserts                                         |
++==============================+=================================================+
+| register layout              | 0xC3 reads 0x10; reads of 0xC3 for another      |
+|                              | slice and broadcast reads pass unchanged        |
++------------------------------+-------------------------------------------------+
+| write cut after its header,  | flag set, read header right after the idle      |
+| after its address            | cycle; the register not written                 |
++------------------------------+-------------------------------------------------+
+| read cut after its header,   | flag set, read header right after the idle      |
+| after its address            | cycle                                           |
++------------------------------+-------------------------------------------------+
+| broadcast write cut          | flag set, after the header and after the        |
+|                              | address                                         |
++------------------------------+-------------------------------------------------+
+| broadcast read cut           | not set                                         |
++------------------------------+-------------------------------------------------+
+| frames for other slices cut  | not set (writes and reads, hops 1 to 15)        |
++------------------------------+-------------------------------------------------+
+| apply and none frames        | not set, broadcast too                          |
++------------------------------+-------------------------------------------------+
+| complete frames, surplus     | not set; the write is staged                    |
+| bytes                        |                                                 |
++------------------------------+-------------------------------------------------+
+| cut write with an apply      | flag set, 0xC0 reads exactly 0x01, and 0x03     |
+| pending                      | after a complete write                          |
++------------------------------+-------------------------------------------------+
+| ring reset                   | flag cleared; headers during the reset and a    |
+|                              | frame cut by it do not set it; a cut write in   |
+|                              | the first cycle after the release does          |
++------------------------------+-------------------------------------------------+
+| writes to 0xC3               | ignored with the flag clear and set             |
++------------------------------+-------------------------------------------------+
+| 0xC0                         | reads exactly 0x00 with the flag set            |
++------------------------------+-------------------------------------------------+
+| core reset                   | flag kept through the core reset                |
++------------------------------+-------------------------------------------------+
+
+The ring of sixteen (``make eco-ring16``) ends with a write cut for slice 5
+and a read cut for slice 9, which set the flag in those slices only, a cut
+broadcast read and none frame, which change nothing, and a cut broadcast
+write after its address and, after a ring reset, after its header, which
+set it in all sixteen slices.
+
+The old bench fails on the patched RTL (0xC3 read 0x10, expected 0x00), and
+the new cases fail on release 2.1's RTL. The sign-off draw put no mutant in
+the frame status logic. Of its 20 control mutants 19 were killed, and of
+its 30 general ones all 30; the survivor is mutant 95, whose proof is in the
+section Mutant 95 proof. Fifteen
+mutants of the new logic made by hand in copies of the patched RTL (the
+length compare, the op and broadcast terms, the slice term, the end of
+frame, the reset, a stuck flag, the revision, the zero bits and the address
+decode) were all killed by the bench, and the broadcast one also by the ring
+of sixteen. That check was run once and is not part of the build.
+
+The netlist runs read the fix's final netlist: sign-off's gate simulation
+and equivalence, and the project's scan flush, reset and latency runs, with
+the used-spare list in the chain and endpoint checks.
