@@ -28,7 +28,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: handoff-views spares spares-picture check-spares-place previous-floorplan bench-cancel eco eco-src eco-picture eco-rerouted eco-masks eco-check-view-side eco-ring16 eco-sim eco-bench eco-bench-ci eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: handoff-views release-checks spares spares-picture check-spares-place previous-floorplan bench-cancel eco eco-src eco-picture eco-rerouted eco-masks eco-check-view-side eco-ring16 eco-netlist-run eco-sim eco-bench eco-bench-ci eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -216,14 +216,14 @@ check-views: $(VIEW_TABLES)
 
 # The check must refuse a model with a scaled arc.
 check-views-case: $(VIEW_TABLES)
-	sh tests/cases/views_scaled_arc/run.sh
+	BUILD=$(BUILD) sh tests/cases/views_scaled_arc/run.sh
 
 # The model writer gives some port arcs beyond the view check's tolerance
 # (pending list). Until it is mended, each of them must at least lie on the
 # safe side, with less slack in the model than in flat timing.
 check-view-side: $(VIEW_TABLES)
 	python3 scripts/views/safe_side.py --dir $(VIEWS_DIR) --corners $(VIEW_CORNERS) --tolerance $(VIEW_TOLERANCE_PS)
-	sh tests/cases/view_side_optimistic/run.sh
+	BUILD=$(BUILD) sh tests/cases/view_side_optimistic/run.sh
 
 # UNIT DERATES
 # The timing model written and the flat timing read with every derate at
@@ -311,6 +311,7 @@ handoff-views: $(BUILD)/6_final.gds $(BUILD)/rxcorr_lef.passed $(HANDOFF_VIEWS)
 # netlist; EQ_STAGE=6_final checks the routed one.
 EQ_STAGE ?= 3_place
 EQ_WORK := $(BUILD)/equivalence/$(EQ_STAGE)
+EQ_HINTS ?= $(BUILD)/stages
 
 $(BUILD)/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl
 	$(call export_netlist,$<,$@)
@@ -321,7 +322,7 @@ $(EQ_WORK).stamp: $(BUILD)/$(EQ_STAGE).v FORCE
 $(EQ_WORK)/passed: $(EQ_WORK).stamp
 	rm -rf $(EQ_WORK)
 	mkdir -p $(EQ_WORK)/in
-	cp -r $(BUILD)/stages $(EQ_WORK)/in/stages
+	cp -r $(EQ_HINTS) $(EQ_WORK)/in/stages
 	python3 scripts/drop_port.py $(BUILD)/$(EQ_STAGE).v $(EQ_WORK)/in/net.v $(TOP) scan_out
 	$(eq_reference)
 	$(eq_job)
@@ -363,18 +364,28 @@ check-spares-place: $(BUILD)/3_place.odb
 # The sign-off command, then the project's own checks, which run even when
 # the command fails so that one run shows every open item. The view check
 # runs three one-thread timers side by side. Release 2.2's fix is then built
-# on the release and signed off with its own checks. SIGNOFF_FLAGS passes
-# --record or --release to the command.
+# on the release and signed off with its own checks, while the release's own
+# checks run, and their log follows. SIGNOFF_FLAGS passes --record or
+# --release to the command.
 SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds $(PREVIOUS_DEF)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory release-checks > $(BUILD)/release_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) -k eco-signoff || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/release_checks.log; \
+	exit $$status
+
+# The release's own checks run beside release 2.2's sign-off, which only
+# reads the release's layout.
+release-checks:
+	status=0; \
 	$(MAKE) -k checks check-spares check-endpoints CHECK_CHAINS=scripts/checks/scan_chains.tsv || status=1; \
 	$(MAKE) -k check-cases check-spares-case check-floorplan-case check-masks-case bench-case bench-cancel ring16 ring16-case \
 	  prove-mutant prove-mutant-case || status=1; \
 	$(MAKE) -k -j3 THREADS=1 check-views || status=1; \
 	$(MAKE) -k check-views-case check-view-side || status=1; \
-	$(MAKE) -k eco-signoff || status=1; \
 	exit $$status
 
 bench:
@@ -553,7 +564,7 @@ eco-rerouted: $(ECO)/6_final.gds
 # takes the ECO's final database as made.
 ECO_MAKE_FLAGS = -o $(ECO)/6_final.odb -o $(ECO)/6_final.gds BUILD=$(ECO) RTL_FILES="$(ECO_RTL_FILES)" \
 	CHECK_DIR=$(ECO)/checks CHECK_CHAINS=eco/scan_chains.tsv SPARE_USED=eco/spares_used.txt \
-	CHECK_FLOORPLAN=$(RELEASE)/2_floorplan.def \
+	CHECK_FLOORPLAN=$(RELEASE)/2_floorplan.def EQ_HINTS=$(RELEASE)/stages \
 	CHECK_BENCH="$(addprefix $(ECO_SRC)/,model/rxcorr_model.sv tb/rxcorr_stimulus_pkg.sv tb/tb_rxcorr.sv)"
 
 eco-equivalence: $(ECO)/6_final.gds
@@ -564,6 +575,13 @@ eco-equivalence: $(ECO)/6_final.gds
 # a placed DEF, which the fix does not make; the chain check covers it here.
 eco-checks: $(ECO)/6_final.gds
 	$(MAKE) --no-print-directory -k $(ECO_MAKE_FLAGS) checks check-spares check-endpoints
+
+# The apply run with its frame status cases on the fix's routed netlist, and
+# its case on release 2.1's netlist, which must fail. It stands in for the
+# equivalence check, which gives no answer on the fix (pending list).
+eco-netlist-run: $(ECO)/6_final.gds $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory $(ECO_MAKE_FLAGS) check-netlist-run
+	sh tests/cases/netlist_run_old_fix/run.sh $(RELEASE)/6_final.v $(ECO_SRC) $(ECO)/checks/cases/netlist_run_old_fix
 
 eco-check-views: $(ECO)/6_final.gds
 	$(MAKE) --no-print-directory -k -j3 $(ECO_MAKE_FLAGS) THREADS=1 check-views
@@ -584,7 +602,7 @@ eco-masks: $(ECO)/6_final.gds $(RELEASE)/6_final.gds
 
 eco-signoff: $(ECO)/1_synth.v $(ECO)/6_final.gds
 	status=0; signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco-rerouted eco-masks eco-equivalence eco-checks eco-ring16 || status=1; \
+	$(MAKE) -k eco-rerouted eco-masks eco-equivalence eco-checks eco-ring16 eco-netlist-run || status=1; \
 	$(MAKE) -k eco-check-views || status=1; \
 	$(MAKE) -k eco-check-view-side || status=1; \
 	exit $$status

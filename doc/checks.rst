@@ -387,6 +387,19 @@ gate grid. With the metal-only set the comparison must fail and name Gate,
 Active, LISD and V0, and list M1 among the masks that differ. A byte copy of
 the GDS must pass with an empty list, and a missing file must give status 2.
 
+Bench run on a netlist
+----------------------
+
+``make check-netlist-run`` builds the bench against the final netlist with
+the kit's cell models and runs one bench run (``NETLIST_RUN``, ``apply`` by
+default) from a random state, and fails unless the run ends with ``BENCH
+PASS``. Release 2.2 runs the patched bench's ``apply`` run, which holds the
+frame status cases, on the fix's routed netlist (``make eco-netlist-run``),
+since the equivalence check gives no answer there (pending list). Its case
+``netlist_run_old_fix`` runs the same on release 2.1's netlist, which has no
+frame status register, and must see it fail on a read of 0xC3. Each build
+takes about 5 minutes.
+
 Results
 -------
 
@@ -529,3 +542,50 @@ On run 36 (the layout of run 35) and again in the release run 37:
 The view check fails on five ring input hold arcs, all pessimistic, and
 stays in the pending list. The safe-side check passes (clock tree notes,
 Check).
+
+Release 2.2
+-----------
+
+On run 39 (the fix of run 38), with ``eco/spares_used.txt`` and
+``eco/scan_chains.tsv``:
+
++------------+--------+------------------------------------------------------+
+| Check      | Result | Detail                                               |
++============+========+======================================================+
+| rerouted   | pass   | 42 nets with new wires, exactly the fix's list (26   |
+|            |        | release nets, 16 new); special nets unchanged        |
++------------+--------+------------------------------------------------------+
+| masks      | pass   | M2, V1, V2, M3, V3, M4, V4 and M5 differ; M1 and     |
+|            |        | every base layer and V5 to M9 do not                 |
++------------+--------+------------------------------------------------------+
+| scan       | pass   | chain 0 of 1,464 flops as shifted in, chains 1 to 7  |
+|            |        | of 1,465 inverted, none wrong; 165 spare flops off   |
+|            |        | the chains, the used one on chain 4                  |
++------------+--------+------------------------------------------------------+
+| reset      | pass   | no control output unknown after the reset            |
++------------+--------+------------------------------------------------------+
+| clocks     | pass   | as release 2.1; clk_ring 636 sinks, 298.2 ps at SS,  |
+|            |        | skew 3.4 ps (SS) and 3.6 ps (FF)                     |
++------------+--------+------------------------------------------------------+
+| layout     | pass   | SLVT 3.4%, outline, pins and M7 reservation as       |
+|            |        | release 2.1                                          |
++------------+--------+------------------------------------------------------+
+| latency    | pass   | 184 cycles in both runs                              |
++------------+--------+------------------------------------------------------+
+| drop       | pass   | 1.37% on VDD, 1.23% on VSS                           |
++------------+--------+------------------------------------------------------+
+| spares     | pass   | 21 used spares driven and loaded, the flop clocked   |
+|            |        | and on a chain; 1,224 tied off                       |
++------------+--------+------------------------------------------------------+
+| endpoints  | pass   | both modes, 165 tied spare clock pins left out       |
++------------+--------+------------------------------------------------------+
+| ring16     | pass   | the patched copy, a cut broadcast write set in all   |
+|            |        | sixteen slices                                       |
++------------+--------+------------------------------------------------------+
+
+The equivalence check of the fix's routed netlist gave no answer, and the
+view check failed on the ring input hold arcs, all pessimistic; both stand
+in the pending list. The apply run on the fix's netlist was added after run
+39 to stand in for the first, and passed on the fix's netlist (5.5 minutes)
+and failed on release 2.1's as its case requires.
+

@@ -195,3 +195,14 @@ taps included. Each run has a record of its own, titled by its number.
 |     |                   | handoff |             |           | shift   |           | 1.37%,   |     |
 |     |                   |         |             |           | FF      |           | 1.23%    |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 38  | bd3cc57 with      | fix:    | +42.7       | 0         | +35.9   | 0 (fix's  | 0 router | 55% |
+|     | eco/ patches      | final   |             |           | SS,     | nets)     |          |     |
+|     | (release 2.1      |         |             |           | +10.1   |           |          |     |
+|     | database)         |         |             |           | FF      |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 39  | bd3cc57 with      | sign-   | +48.3       | 0         | +9.8    | 0         | 0 beyond | 55% |
+|     | eco/ patches      | off     | (sign-off)  |           | FF,     |           | stock;   |     |
+|     | (run 38's fix,    | 2.2:    |             |           | +7.6    |           | IR       |     |
+|     | commit 835d2d2)   | PASS    |             |           | shift   |           | 1.37%,   |     |
+|     |                   |         |             |           | FF      |           | 1.23%    |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+

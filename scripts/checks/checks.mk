@@ -23,7 +23,7 @@ CHECK_CASES := scan_gated_chain scan_chain_table scan_clk_h_bypass reset_unknown
 	abstract_m7 pin_order_swap drop_split scan_spare_count endpoint_spare_count spare_flop_off_chain endpoint_used_flop
 
 .PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-drop check-cases check-spares check-spares-case check-endpoints spare-leakage \
-	check-masks check-masks-case
+	check-masks check-masks-case check-netlist-run
 
 checks: check-scan check-reset check-clocks check-layout check-latency check-drop
 
@@ -102,6 +102,28 @@ check-latency: $(CHECK_CELLS)/cells.f
 	$(call check_sim_run,$(LATENCY_DIR)/obj,tb_rxcorr,23,+test=divider +period_ns=$(LATENCY_PERIOD_NS),$(LATENCY_DIR)/divider.log) & \
 	wait
 	python3 scripts/checks/latency_judge.py $(LATENCY_DIR)/workload.log $(LATENCY_DIR)/divider.log
+
+# ONE BENCH RUN ON A NETLIST
+# The bench run NETLIST_RUN on the final netlist from a random state, in a
+# build of its own. Release 2.2 runs its apply run, which holds the frame
+# status cases.
+NETLIST_RUN ?= apply
+NETLIST_RUN_DIR = $(CHECK_DIR)/netlist_$(NETLIST_RUN)
+
+check-netlist-run: $(CHECK_CELLS)/cells.f
+	rm -rf $(NETLIST_RUN_DIR)
+	mkdir -p $(NETLIST_RUN_DIR)/obj
+	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(CHECK_MACROS) $(CHECK_NETLIST) \
+		$(CHECK_BENCH); } > $(NETLIST_RUN_DIR)/bench.f
+	$(call check_sim_build,$(NETLIST_RUN_DIR)/bench.f,tb_rxcorr,$(NETLIST_RUN_DIR)/obj) \
+		|| { tail -20 $(NETLIST_RUN_DIR)/obj/build.log; exit 1; }
+	$(call check_sim_run,$(NETLIST_RUN_DIR)/obj,tb_rxcorr,7,+test=$(NETLIST_RUN) +period_ns=$(LATENCY_PERIOD_NS),$(NETLIST_RUN_DIR)/run.log); \
+	if grep -qx 'BENCH PASS' $(NETLIST_RUN_DIR)/run.log && ! grep -q 'BENCH FAIL' $(NETLIST_RUN_DIR)/run.log; then \
+	  echo "NETLIST RUN PASS: $(NETLIST_RUN) on $(CHECK_NETLIST)"; \
+	else \
+	  grep -m 5 -E 'ERROR|BENCH FAIL' $(NETLIST_RUN_DIR)/run.log; \
+	  echo "NETLIST RUN FAIL: $(NETLIST_RUN) on $(CHECK_NETLIST), see $(NETLIST_RUN_DIR)/run.log"; exit 1; \
+	fi
 
 # DROP SPLIT WITH THE TOP
 # The chip's 3% per rail is shared with the top, which leaves the slice 2.25%

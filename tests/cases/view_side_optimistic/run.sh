@@ -2,8 +2,9 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-views=$root/build/rxcorr/views
-work=$root/build/checks/cases/view_side_optimistic
+build=$root/${BUILD:-build/rxcorr}
+views=$build/views
+work=$build/checks/cases/view_side_optimistic
 rm -rf "$work"
 mkdir -p "$work"
 
