@@ -28,7 +28,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: handoff-views release-checks spares spares-picture check-spares-place previous-floorplan bench-cancel eco eco-src eco-picture eco-rerouted eco-masks eco-check-view-side eco-ring16 eco-netlist-run eco-sim eco-bench eco-bench-ci eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: handoff-views release-checks spares spares-picture check-spares-place previous-floorplan bench-cancel eco eco-src eco-picture eco-layout-picture eco-rerouted eco-masks eco-check-view-side eco-ring16 eco-netlist-run eco-sim eco-bench eco-bench-ci eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -554,6 +554,10 @@ $(ECO)/eco_spares.png: $(ECO)/6_final.gds $(ECO_SPARES_USED) scripts/eco/picture
 	python3 scripts/eco/picture.py $(ECO)/6_final.def --used $(ECO_SPARES_USED) --lef-dir $(PLATFORM_DIR)/lef --out $@
 
 eco-picture: $(ECO)/eco_spares.png
+
+# The fix's whole layout, as make picture draws the release's.
+eco-layout-picture: $(ECO)/6_final.gds
+	$(MAKE) --no-print-directory $(ECO_MAKE_FLAGS) picture
 
 # The nets whose wires differ from the release's must be the fix's own list.
 eco-rerouted: $(ECO)/6_final.gds
