@@ -169,6 +169,26 @@ left open because each used output pin takes a new VIA12 with its M1 pad
 ``spare_074_flop_b``. The fix's goals are no cell added, removed, moved or
 resized and exactly 42 rerouted nets.
 
+Sign-off
+--------
+
+``make eco-signoff`` runs the sign-off command on release 2.2's
+configuration and then the project's own checks on the fix: the rerouted
+nets, the masks, the release checks with ``eco/spares_used.txt`` and
+``eco/scan_chains.tsv``, the ring of sixteen on the patched copy and the
+view checks. Run 39 gave ``SIGNOFF PASS`` with the fix's goals and every
+frozen item, and every figure of release 2.1 again within 0.7 ps.
+
+The project's equivalence check of the fix's routed netlist against the
+patched RTL gives no answer. It pairs no register with
+``spare_074_flop_b``, which holds ``frame_cut`` under a spare's name, and
+leaves the next values of ``ring_out_data[0]`` and ``[4]`` undecided, with
+hints from release 2.1's synthesis and in every mode tried. Sign-off's
+equivalence with the patched synthesis and its RTL comparison pass on the
+same netlist. ``make eco-netlist-run`` stands in: the patched bench's
+``apply`` run, with every frame status case, must pass on the fix's
+netlist and fail on release 2.1's.
+
 Release 1.1
 -----------
 

@@ -415,6 +415,13 @@ For the slice array it changes these points and nothing else:
 
   Chain 4 held 1,464 registers and passed bits unchanged in release 2.1, so
   a top's patterns for chain 4 change. The chains hold 11,719 registers.
+- Timing at the ports is release 2.1's within 0.7 ps, but for
+  ``ring_in_data[0]``, whose path to ``ring_out_data[0]`` now passes an XOR2
+  and has 3.4 ps more hold slack at FF (33.5 ps). The timing models keep
+  release 2.1's pessimistic hold arcs on ``ring_in_data[0]`` and ``[1]``
+  (up to 38.1 ps at SS).
+- The timing views, netlist, SPEF, reports and figures of the hand-off are
+  those of the fix (run 39).
 
 What rests on estimates
 -----------------------

@@ -72,6 +72,7 @@ The project's own checks on the fix followed:
   patched RTL (exit 2 after 14 minutes). It paired no register with
   ``spare_074_flop_b``, which holds ``frame_cut`` under a spare's name, and
   left ``ring_out_data[0]`` and ``[4]`` undecided. Hints from release 2.1's
-  synthesis, mode settled and a search over moved registers gave the same.
+  synthesis, mode settled, a search over moved registers, and both resets
+  named in modes reset and replace gave the same.
   Sign-off's own equivalence checks against the patched synthesis and the
   patched RTL passed.
