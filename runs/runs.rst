@@ -206,3 +206,9 @@ taps included. Each run has a record of its own, titled by its number.
 |     | commit 835d2d2)   | PASS    |             |           | shift   |           | 1.37%,   |     |
 |     |                   |         |             |           | FF      |           | 1.23%    |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 40  | bd3cc57 with      | release | +48.3       | 0         | +9.8    | 0         | 0 beyond | 55% |
+|     | eco/ patches      | run 2.2:| (sign-off)  |           | FF,     |           | stock;   |     |
+|     | (commit 1780c55,  | PASS,   |             |           | +7.6    |           | IR       |     |
+|     | release 2.2)      | handoff |             |           | shift   |           | 1.37%,   |     |
+|     |                   |         |             |           | FF      |           | 1.23%    |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
