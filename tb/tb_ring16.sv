@@ -315,6 +315,7 @@ module tb_ring16;
   int         frames_sent;
   int         frames_done;
   bit [7:0]   sent [int][$];
+  rxc_frame_status frame_status [SLICES];
   logic [7:0] returned [int][$];
   realtime    header_take [int];                // the edge on which slice 0 took each header
   int         taken_by [int];                   // the slice that put its value into a read's third byte
@@ -384,6 +385,7 @@ module tb_ring16;
           judge_byte(i);
         end
       end
+      frame_status[i].ring_edge(0, 0, held_valid[i], held_data[i]);
       before_valid[i] = held_valid[i];
       held_valid[i] = ring_valid[i] === 1'b1;
       held_data[i] = ring_data[i];
@@ -407,12 +409,13 @@ module tb_ring16;
     if (monitor_state != 0 && !finishing)
       ring_monitor();
 
-  // Starts the monitor on a ring with no frame in flight.
+  // Starts the monitor on a ring with no frame in flight, just after a ring reset.
   task automatic monitor_start();
     foreach (held_valid[i]) begin
       held_valid[i] = 0;
       before_valid[i] = 0;
       frame_number[i] = frames_sent - 1;
+      frame_status[i] = new();
     end
     end_valid = 0;
     end_frame = frames_sent - 1;
@@ -631,6 +634,75 @@ module tb_ring16;
         fail($sformatf("slice %0d: register %02h reads %02h after a write with hop %0d", k, 2 * h,
                        values[k], h));
     end
+  endtask
+
+  // FRAME STATUS
+  // Register 0xC3 of every slice against the flags that the case expects and against the slice's
+  // own model. The reads follow the last frame after one idle cycle.
+  bit cut_seen [SLICES];
+
+  task automatic expect_frame_cut(string name, bit cut [SLICES]);
+    logic [7:0] values [SLICES];
+    bit [7:0]   wanted;
+    read_all(STATUS_ADDRESS, values);
+    for (int k = 0; k < SLICES; k++) begin
+      registers_checked++;
+      cut_seen[k] = values[k][0] === 1'b1;
+      wanted = {LAYOUT_REVISION, 3'd0, cut[k]};
+      if (frame_status[k].value() != wanted || frame_status[k].mask() != 8'hff)
+        fail($sformatf("bench: %s: the model of slice %0d gives C3 %02h, the case %02h", name, k,
+                       frame_status[k].value(), wanted));
+      if (values[k] !== wanted)
+        fail($sformatf("%s: slice %0d register C3 reads %02h, expected %02h", name, k, values[k],
+                       wanted));
+    end
+  endtask
+
+  task automatic ring_reset();
+    @(posedge clk_ring);
+    #1;
+    monitor_state = 0;
+    ring_rst_n = 0;
+    repeat (8) @(posedge clk_ring);
+    ring_release();
+  endtask
+
+  // Cut frames with hops and broadcasts: a write or a read that is not a broadcast sets frame_cut
+  // in the slice that it is for alone, and a cut broadcast write sets it in every slice.
+  task automatic test_frame_cut();
+    bit cut [SLICES];
+    int frame;
+    foreach (cut[k])
+      cut[k] = 0;
+    expect_frame_cut("whole frames", cut);
+
+    send_frame('{header_of(0, 5, 0), 8'h0a}, frame);
+    cut[5] = 1;
+    expect_frame_cut("write for slice 5 cut after its address", cut);
+    send_frame('{header_of(1, 9, 0)}, frame);
+    cut[9] = 1;
+    expect_frame_cut("read for slice 9 cut after its header", cut);
+
+    send_frame('{header_of(1, 0, 1)}, frame);
+    send_frame('{header_of(1, 3, 1), STATUS_ADDRESS}, frame);
+    send_frame('{header_of(3, 0, 1), 8'h0a}, frame);
+    expect_frame_cut("broadcast reads and a broadcast none cut", cut);
+
+    send_frame('{header_of(0, 2, 1), 8'h0a}, frame);
+    foreach (cut[k])
+      cut[k] = 1;
+    expect_frame_cut("broadcast write cut after its address", cut);
+
+    ring_reset();
+    foreach (cut[k])
+      cut[k] = 0;
+    expect_frame_cut("ring reset", cut);
+    send_frame('{header_of(0, 0, 1)}, frame);
+    foreach (cut[k])
+      cut[k] = 1;
+    expect_frame_cut("broadcast write cut after its header", cut);
+    outcomes.push_back($sformatf("cut broadcast write: frame_cut set in slices%s; clear in slices%s",
+                                 slice_list(cut_seen, 1), slice_list(cut_seen, 0)));
   endtask
 
   // SETTINGS
@@ -918,6 +990,7 @@ module tb_ring16;
     load_first_set();
     test_apply_budget();
     test_inside_window();
+    test_frame_cut();
     finish_run();
   end
 
