@@ -146,7 +146,8 @@ synchronizers. The core leaves reset 30 clk_f cycles after the edge that
 registers ``div_sync``, on a clk_q edge, and takes an ``adc_valid`` in the
 next clk_q cycle. At power-up, both resets are asserted together. The staging
 registers are not reset, so the host writes every one of them before the
-first apply.
+first apply. An apply sent while the core is in reset is cancelled, so the
+host applies once 0xC1 bit 5 (``core_in_reset``) reads 0.
 
 Register ring
 -------------

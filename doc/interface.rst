@@ -77,8 +77,10 @@ Sampling
 
 - ``adc_valid`` is high in one clk_q cycle of every four while the ADC runs.
   An ``adc_valid`` less than four clk_q cycles after the last accepted one is
-  ignored and sets ``strobe_error``. Longer gaps are allowed. The output then
-  comes later and is otherwise unchanged.
+  ignored and sets ``strobe_error``. Longer gaps are allowed and change no
+  output value. Each depth is output at a fixed latency after the clk_q edge
+  that samples its sample 2d, with beam b following beam 0 by b clk_q cycles,
+  whatever gaps come before or after it.
 - ``fire_start`` is accepted only in a cycle with an accepted ``adc_valid``,
   with the core out of reset, and at least 64 accepted samples after the last
   accepted ``fire_start`` (sample zero plus 64 is the first accepted). Otherwise it is ignored and sets ``fire_error``.
@@ -97,7 +99,9 @@ Sampling
   line-buffer contents.
 - Outputs are defined once the ADC has run for 256 samples after the core
   reset, since the FIR, sample store and correlator start with unknown
-  contents.
+  contents. Depths 0 to 2 of the first firing after the core reset are not
+  defined either, because the decimator filter takes in samples from before
+  sample zero.
 
 Envelope stream
 ---------------
@@ -211,10 +215,13 @@ Registers
 | 0xC3      | 7:4   | r      | layout revision: 1 in release 2.2        | 1       |
 +-----------+-------+--------+------------------------------------------+---------+
 
+Bits that the table does not list read 0 and ignore writes.
+
 Delay entry e holds the delay of beam b = e/8 and channel c = e mod 8 in
 quarter samples (0 to 507). An integer part of 127 is taken as 126 when it is
-loaded into the active set, and the beamformer uses the loaded value as it is. Entries of beams at or above BEAMS read 0 and ignore writes. Every
-other address reads 0 and ignores writes.
+loaded into the active set, and the beamformer uses the loaded value as it
+is. Entries of beams at or above BEAMS read 0 and ignore writes. Every other
+address reads 0 and ignores writes.
 
 The staging registers 0x00 to 0x81 are not reset by either reset, so they
 are unknown after power-up. The host writes all of them before the first
@@ -270,8 +277,13 @@ returns the staged mask, not the active one.
 
 The 0xC0 flags live in the clk_ring domain and clear on the ring reset. The
 0xC1 flags are set in the core and read through two-register synchronizers, so
-a flag shows in a read about three clk_ring cycles after it is set. They clear
-on the core reset. ``core_in_reset`` is 1 while the core is in reset.
+a flag shows in a read about three clk_ring cycles after it is set. Counted
+from the clk_q edge that samples ``fire_start`` and ``adc_valid``,
+``fire_error`` and ``strobe_error`` are set on the next edge,
+``apply_on_second`` on the acknowledge edge (see Apply) and
+``orphan_second`` on the 13th edge, when sample zero reaches the
+accumulator. The flags clear on the core reset.
+``core_in_reset`` is 1 while the core is in reset.
 
 Frame status
 ------------
@@ -311,16 +323,20 @@ accepted ``fire_start``.
    ignored when one is pending.
 2. ``apply_pending`` is high from the apply frame until the core's acknowledge
    toggle, synchronized back, matches the request.
-3. The core sees the request through a two-register synchronizer on clk_q. At
-   the next accepted ``fire_start`` it copies the staging set into the active
-   set and flips its acknowledge toggle. The new set applies from sample zero
-   of that firing in every unit: each unit copies its part of the active set
-   when the firing's tag reaches it.
+3. The core sees the request through a two-register synchronizer on clk_q,
+   timed so that an accepted ``fire_start`` loads when the request toggle
+   changed before the clk_q edge that samples it. At the next accepted
+   ``fire_start`` the core copies the staging set into the active set and
+   flips its acknowledge toggle. The new set applies from sample zero of that
+   firing in every unit: each unit copies its part of the active set when the
+   firing's tag reaches it.
    The acknowledge toggle flips on the second clk_q rising edge after the
    one that samples the loading ``fire_start`` (the acknowledge edge).
 4. While ``apply_pending`` is high, a write frame for this slice is refused,
    sets ``write_refused`` and changes nothing, because the core may copy the
-   staging set at any clk_q edge.
+   staging set at any clk_q edge. A write is judged against
+   ``apply_pending`` as it stands just before the clk_ring edge that takes
+   the data byte, as for a read of 0xC0.
 5. An apply that is loaded by a B firing sets ``apply_on_second``, since the
    line's two firings then used different sets.
 
@@ -422,6 +438,10 @@ Resets
   release point is counted the same way: ``div_sync`` is still needed, and
   the core leaves reset on the 30th clk_f rising edge after the one that
   registers it. An ``adc_valid`` sampled on the next clk_f edge is accepted.
+  Ring frames, the apply handshake and every status flag but
+  ``orphan_second`` work as in the functional mode. ``orphan_second``, the
+  envelope and the latency are not defined in test mode (slice plan,
+  Clocking).
 - ``ring_rst_n`` passes a two-register synchronizer, so the ring leaves reset
   on the second clk_ring rising edge after ``ring_rst_n`` rises. While the
   ring is in reset, ``ring_out_valid`` is low and ring bytes are neither taken

@@ -266,8 +266,8 @@ Accumulator
 ~~~~~~~~~~~
 
 The decimator's sample is shifted right (floor) by the programmed shift
-(0 to 7, default 3) and saturated to 19 bits. A sample whose I or Q saturated
-is marked.
+(0 to 7, default 3) and saturated to 19 bits. A sample whose I or Q lay
+outside the 19 bits and was clipped is marked.
 
 Beams 0 to 3 use line buffer 0 and beams 4 to 7 line buffer 1
 (``fakeram7_2048x39``), at address {beam[1:0], depth[8:0]}. A word is
@@ -337,10 +337,14 @@ and {1 5 9} for clk_q.
 
 With ``test_mode`` high every clock is clk_f, the clk_ring port is not used
 and the ring runs on clk_f. The core still leaves reset only after a
-``div_sync``. Ring writes, reads, the apply handshake and the status flags
-work as in the functional mode, so an apply clears within a few clk_f cycles
-of the firing that loads it. The envelope and the latency are not defined in
-this mode, and the crossing checks below hold in the functional mode only.
+``div_sync``. Ring frames, the apply handshake and the status flags other
+than ``orphan_second`` work as in the functional mode, so an apply clears
+within a few clk_f cycles of the firing that loads it. ``orphan_second`` is
+set in the accumulator when the firing's sample zero arrives through the data
+path, which does not run at its clock ratios in this mode. Like the envelope
+and the latency, it is therefore not defined in test mode, which is needed
+only for scan shift. The crossing checks below hold in the functional mode
+only.
 
 Crossings between clk_f, clk_h and clk_q
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
