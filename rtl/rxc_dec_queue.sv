@@ -4,6 +4,7 @@ module rxc_dec_queue #(
 ) (
   input  logic            clk,
   input  logic            rst,
+  input  logic            test_mode, // assertions only
   input  logic            clear,     // drop the entries, taking push_data
   input  logic            push,
   input  logic [BITS-1:0] push_data,
@@ -49,8 +50,10 @@ module rxc_dec_queue #(
   end
 
   // CHECKS
+  // The queue keeps up only at the functional clock ratios. In test mode every
+  // clock is clk_f and the envelope is not defined, so the check is off there.
   always_ff @(posedge clk) begin
-    if (!rst && !clear && push && !take) begin
+    if (!rst && !test_mode && !clear && push && !take) begin
       assert (count != 4'd8) else $error("decimator queue overflow");
     end
   end

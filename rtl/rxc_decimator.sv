@@ -60,6 +60,7 @@ module rxc_decimator (
   // consecutive clk_f edges, so that clk_h sees every pair for one whole period.
   // The checks start once the reset has been seen, since the state before it is
   // arbitrary. A 16-bit key, not a flag, keeps a random start from enabling them.
+  // They rest on the clock ratios, so they are off in test mode.
   localparam logic [15:0] CHECK_KEY = 16'h5a3c;
 
   logic        pair_loaded;
@@ -76,7 +77,7 @@ module rxc_decimator (
   end
 
   always_ff @(posedge clk_f) begin
-    if (checking_f == CHECK_KEY && !rst_f && pair_load) begin
+    if (checking_f == CHECK_KEY && !rst_f && !test_mode && pair_load) begin
       assert (phase_f[0]) else $error("pair register loaded at an even phase");
       assert (!pair_loaded) else $error("pair register loaded on consecutive clk_f edges");
     end
@@ -187,6 +188,7 @@ module rxc_decimator (
   rxc_dec_queue #(.BITS(62)) u_queue (
     .clk       (clk_h),
     .rst       (rst_h),
+    .test_mode (test_mode),
     .clear     (sum_valid && sum_tag && sum_beam == 3'd0),
     .push      (sum_valid),
     .push_data ({sum_tag, sum_second, sum_depth, sum_beam, result_i, result_q}),

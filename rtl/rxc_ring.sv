@@ -4,6 +4,7 @@ module rxc_ring #(
 ) (
   input  logic            clk_r,
   input  logic            ring_rst_n,
+  output logic            ring_released,
   input  logic [7:0]      ring_in_data,
   input  logic            ring_in_valid,
   output logic [7:0]      ring_out_data,
@@ -34,10 +35,9 @@ module rxc_ring #(
   localparam logic [7:0] ADDR_BEAMS   = 8'hC2;
   localparam logic [7:0] ADDR_STATUS  = 8'hC3;
 
-  localparam logic [3:0] LAYOUT_REVISION = 4'd1;
+  localparam logic [3:0] LAYOUT_REVISION = 4'd2;
 
   // RESET
-  logic ring_released;
   logic ring_reset;
 
   rxc_sync u_rst_sync (

@@ -80,6 +80,11 @@ reason = "the staging set, mute mask included, is held while an apply is pending
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_ring.u_rst_sync.stage2*"]
+reason = "the ring side's reset state enters clk_q through a two-register synchronizer, so that the core holds loads until the ring's request toggle is settled"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_settings.apply_ack*"]
 reason = "the apply acknowledge toggle returns to the ring clock through a two-register synchronizer"
 
