@@ -28,7 +28,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: handoff-views release-checks spares spares-picture check-spares-place previous-floorplan bench-cancel eco eco-src eco-picture eco-layout-picture eco-rerouted eco-masks eco-check-view-side eco-ring16 eco-netlist-run eco-sim eco-bench eco-bench-ci eco-equivalence eco-checks eco-check-views eco-signoff handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: handoff-views release-checks spares spares-picture check-spares-place previous-floorplan bench-cancel handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -270,18 +270,8 @@ HANDOFF_VIEWS := $(BUILD)/rxcorr.lef $(VIEW_LIBS) $(BUILD)/pin_order.tsv $(HANDO
 
 # The clock and latency checks take minutes, so the hand-off takes their
 # results where they are current for the final layout and runs them where
-# they are missing or older. Release 2.2's views come from the fix's
-# database, with the list of new masks; release 2.1's with
-# HANDOFF_RELEASE=2.1.
-HANDOFF_RELEASE ?= 2.2
-
-ifeq ($(HANDOFF_RELEASE),2.1)
+# they are missing or older.
 handoff: handoff-views
-else
-handoff: eco-masks
-	$(MAKE) --no-print-directory $(ECO_MAKE_FLAGS) handoff-views
-	cp $(ECO_MASK_LIST) $(ECO)/handoff/new_masks.txt
-endif
 
 handoff-views: $(BUILD)/6_final.gds $(BUILD)/rxcorr_lef.passed $(HANDOFF_VIEWS)
 	@test -f $(CLOCK_DIR)/layout.txt \
@@ -363,22 +353,15 @@ check-spares-place: $(BUILD)/3_place.odb
 
 # The sign-off command, then the project's own checks, which run even when
 # the command fails so that one run shows every open item. The view check
-# runs three one-thread timers side by side. Release 2.2's fix is then built
-# on the release and signed off with its own checks, while the release's own
-# checks run, and their log follows. SIGNOFF_FLAGS passes --record or
+# runs three one-thread timers side by side. SIGNOFF_FLAGS passes --record or
 # --release to the command.
 SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds $(PREVIOUS_DEF)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory release-checks > $(BUILD)/release_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) -k eco-signoff || status=1; \
-	wait $$checks || status=1; \
-	cat $(BUILD)/release_checks.log; \
+	$(MAKE) --no-print-directory release-checks || status=1; \
 	exit $$status
 
-# The release's own checks run beside release 2.2's sign-off, which only
-# reads the release's layout.
 release-checks:
 	status=0; \
 	$(MAKE) -k checks check-spares check-endpoints CHECK_CHAINS=scripts/checks/scan_chains.tsv || status=1; \
@@ -453,7 +436,7 @@ ring16: $(RING_DIR)/bench.f
 ring16-case: $(RING_DIR)/bench.f
 	sh tests/cases/ring16_late_apply/run.sh $(call ring_sim,$<,+period_ns=$(PERIOD_NS))
 
-ci: bench eco-bench-ci bench-case bench-cancel place equivalence early layout-checks check-floorplan check-floorplan-case check-spares-place ring16 ring16-case eco-ring16
+ci: bench bench-case bench-cancel place equivalence early layout-checks check-floorplan check-floorplan-case check-spares-place ring16 ring16-case
 
 # The floorplan check must refuse a pin on the wrong side, an outline that
 # is not the frozen one, a failed grid via, a supply pad on a reserved M7
@@ -478,167 +461,5 @@ prove-mutant:
 prove-mutant-case:
 	sh $(MUTANT_CASE)/run.sh
 
-# FUNCTIONAL ECO
-# An ECO is built on the release's routed database. Its RTL, model and bench
-# changes are patches in eco/, applied to a copy in the build folder, so that
-# rtl/, model/ and tb/ still build the release. Release 1.1 was built so, and
-# its patches now stand in the sources. Release 2.2 is a metal-only fix on
-# release 2.1 with its own sign-off configuration, signoff/rxcorr_eco.toml.
-ECO := build/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := design.json $(RTL_FILES) model/rxcorr_model.sv $(sort $(wildcard tb/*.sv tb/models/*.sv))
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_CONFIG := signoff/rxcorr_eco.toml
-
-$(ECO)/src.stamp: FORCE
-	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES) scripts/eco/design.py,)
-
-$(ECO_SRC)/design.json: $(ECO)/src.stamp
-	@test -n "$(ECO_PATCHES)" || { echo "make eco: no patch in eco/, so there is no ECO to build"; exit 1; }
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	python3 scripts/eco/design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@.new
-	mv $@.new $@
-
-eco-src: $(ECO_SRC)/design.json
-
-# SYNTHESIS OF THE PATCHED RTL
-# Release 1.0's synthesis script and settings, on the patched copy. The
-# layout does not use it; sign-off compares the fix's netlist with it.
-$(ECO)/synth.stamp: $(ECO_SRC)/design.json FORCE
-	$(call stamp,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(MACROS))
-
-$(ECO)/1_synth.v: private BUILD := $(ECO)
-$(ECO)/1_synth.v: private RTL_FILES := $(ECO_RTL_FILES)
-$(ECO)/1_synth.v: $(ECO)/synth.stamp
-	$(synthesize)
-	$(count_cells)
-	@cat $(ECO)/synth_count.txt
-
-# METAL-ONLY FIX
-# The spare map's cells are reconnected on the release's routed database and
-# only the fix's nets are routed again, on M2 to M5. The release's finishing
-# stage then writes the result; it adds no fill, since no cell moved.
-SPARE_MAP := eco/spares_map.tsv
-ECO_SPARES_USED := eco/spares_used.txt
-
-$(ECO)/route.stamp: $(RELEASE)/6_final.odb FORCE
-	$(call stamp,$(RELEASE)/6_final.odb $(SPARE_MAP) $(ECO_SPARES_USED) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SCRIPTS) \
-	  flow/eco_spares.tcl,)
-
-$(ECO)/7_2_eco_route.odb: private BUILD := $(ECO)
-$(ECO)/7_2_eco_route.odb: $(ECO)/route.stamp
-	SPARE_MAP=$(SPARE_MAP) SPARE_USED=$(ECO_SPARES_USED) $(call layout,flow/eco_spares.tcl,7_2_eco_route,$(RELEASE)/6_final.odb)
-	@head -1 $(ECO)/7_2_eco_route.rpt
-
-$(ECO)/finish.stamp: $(ECO)/7_2_eco_route.odb FORCE
-	$(call stamp,$(ECO)/7_2_eco_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SCRIPTS),)
-
-$(ECO)/6_final.odb: private BUILD := $(ECO)
-$(ECO)/6_final.odb: $(ECO)/finish.stamp
-	$(call layout,flow/finish.tcl,6_final,$(ECO)/7_2_eco_route.odb)
-
-$(ECO)/6_final.gds: $(ECO)/6_final.odb flow/gds.py
-	python3 flow/gds.py --def $(ECO)/6_final.def --out $@ --top $(TOP) --platform $(PLATFORM_DIR)
-
-eco: $(ECO)/6_final.gds
-
-# Where the fix took its spares (red) among the others (blue), for the ECO
-# notes.
-$(ECO)/eco_spares.png: $(ECO)/6_final.gds $(ECO_SPARES_USED) scripts/eco/picture.py
-	python3 scripts/eco/picture.py $(ECO)/6_final.def --used $(ECO_SPARES_USED) --lef-dir $(PLATFORM_DIR)/lef --out $@
-
-eco-picture: $(ECO)/eco_spares.png
-
-# The fix's whole layout, as make picture draws the release's.
-eco-layout-picture: $(ECO)/6_final.gds
-	$(MAKE) --no-print-directory $(ECO_MAKE_FLAGS) picture
-
-# The nets whose wires differ from the release's must be the fix's own list.
-eco-rerouted: $(ECO)/6_final.gds
-	python3 scripts/eco/rerouted.py $(RELEASE)/6_final.def $(ECO)/6_final.def --list $(ECO)/7_1_eco_nets.txt
-
-# SIGN-OFF OF THE ECO
-# The release targets run on the ECO database in a make of their own, which
-# takes the ECO's final database as made.
-ECO_MAKE_FLAGS = -o $(ECO)/6_final.odb -o $(ECO)/6_final.gds BUILD=$(ECO) RTL_FILES="$(ECO_RTL_FILES)" \
-	CHECK_DIR=$(ECO)/checks CHECK_CHAINS=eco/scan_chains.tsv SPARE_USED=eco/spares_used.txt \
-	CHECK_FLOORPLAN=$(RELEASE)/2_floorplan.def EQ_HINTS=$(RELEASE)/stages \
-	CHECK_BENCH="$(addprefix $(ECO_SRC)/,model/rxcorr_model.sv tb/rxcorr_stimulus_pkg.sv tb/tb_rxcorr.sv)"
-
-eco-equivalence: $(ECO)/6_final.gds
-	$(MAKE) --no-print-directory $(ECO_MAKE_FLAGS) EQ_STAGE=6_final equivalence
-
-# The release's own checks on the fix's layout, the spare and endpoint checks
-# with the used-spare list among them. The floorplan check's scan item reads
-# a placed DEF, which the fix does not make; the chain check covers it here.
-eco-checks: $(ECO)/6_final.gds
-	$(MAKE) --no-print-directory -k $(ECO_MAKE_FLAGS) checks check-spares check-endpoints
-
-# The apply run with its frame status cases on the fix's routed netlist, and
-# its case on release 2.1's netlist, which must fail. It stands in for the
-# equivalence check, which gives no answer on the fix (pending list).
-eco-netlist-run: $(ECO)/6_final.gds $(ECO_SRC)/design.json
-	$(MAKE) --no-print-directory $(ECO_MAKE_FLAGS) check-netlist-run
-	sh tests/cases/netlist_run_old_fix/run.sh $(RELEASE)/6_final.v $(ECO_SRC) $(ECO)/checks/cases/netlist_run_old_fix
-
-eco-check-views: $(ECO)/6_final.gds
-	$(MAKE) --no-print-directory -k -j3 $(ECO_MAKE_FLAGS) THREADS=1 check-views
-
-eco-check-view-side: $(ECO)/6_final.gds
-	$(MAKE) --no-print-directory -k $(ECO_MAKE_FLAGS) check-views-case check-view-side
-
-# MASKS
-# Release 2.2's GDS against release 2.1's, layer by layer. The layers that
-# differ are the new masks of the hand-off; one outside the fix's layers
-# fails.
-ECO_MASKS := M1,M2,M3,M4,M5,V1,V2,V3,V4
-ECO_MASK_LIST := $(ECO)/new_masks.txt
-
-eco-masks: $(ECO)/6_final.gds $(RELEASE)/6_final.gds
-	$(MAKE) --no-print-directory check-masks MASK_NEW=$(ECO)/6_final.gds MASK_OLD=$(RELEASE)/6_final.gds \
-	  MASK_ALLOWED=$(ECO_MASKS) MASK_LIST=$(ECO_MASK_LIST)
-
-eco-signoff: $(ECO)/1_synth.v $(ECO)/6_final.gds
-	status=0; signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco-rerouted eco-masks eco-equivalence eco-checks eco-ring16 eco-netlist-run || status=1; \
-	$(MAKE) -k eco-check-views || status=1; \
-	$(MAKE) -k eco-check-view-side || status=1; \
-	exit $$status
-
-# Every bench run on the patched copy, in the simulator.
-eco-sim: $(ECO_SRC)/design.json
-	$(MAKE) --no-print-directory sim BUILD=$(ECO) DESIGN_JSON=$(ECO_SRC)/design.json
-
-eco-bench: $(ECO_SRC)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage
-
-eco-bench-ci: $(ECO_SRC)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench
-
 clean:
-	rm -rf $(BUILD) $(ECO)
-
-# RING OF SIXTEEN ON THE PATCHED COPY
-ECO_RING_DIR := $(ECO)/ring16
-ECO_RING_FILES := $(addprefix $(ECO_SRC)/,$(wildcard tb/models/*.sv) model/rxcorr_model.sv $(RTL_FILES) tb/tb_ring16.sv)
-
-.PHONY: eco-ring16
-
-$(ECO_RING_DIR)/bench.f: $(ECO_SRC)/design.json
-	@mkdir -p $(@D)
-	@printf '%s\n' $(ECO_RING_FILES) > $@
-
-eco-ring16: $(ECO_RING_DIR)/bench.f
-	@$(call ring_sim,$<,+period_ns=$(PERIOD_NS)) > $(ECO_RING_DIR)/ring16.log 2>&1; status=$$?; \
-	grep -E '^(SUMMARY|FIGURE)' $(ECO_RING_DIR)/ring16.log; \
-	if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(ECO_RING_DIR)/ring16.log && ! grep -q 'BENCH FAIL' $(ECO_RING_DIR)/ring16.log; then \
-	  echo "pass eco-ring16"; \
-	else \
-	  echo "FAIL eco-ring16, see $(ECO_RING_DIR)/ring16.log"; exit 1; \
-	fi
+	rm -rf $(BUILD)
