@@ -77,7 +77,9 @@ or ``BENCH FAIL`` and stops after 20 errors or a 2 ms watchdog.
 |                | firing in the first clk_q cycle after release, ring reset  |
 |                | in a line and in a write frame, a write in the first ring  |
 |                | cycle after release, a frame cut by the ring reset, both   |
-|                | resets with an apply waiting                               |
+|                | resets with an apply waiting, the release sweep (both      |
+|                | resets at least lengths over a clk_ring period, an A       |
+|                | firing in the first clk_q cycle after release, 120 cases)  |
 +----------------+------------------------------------------------------------+
 | ``handshake``  | core, ring and both resets as an apply is taken, while it  |
 |                | waits and as a firing loads it, after an even and an odd   |
@@ -105,7 +107,8 @@ or ``BENCH FAIL`` and stops after 20 errors or a 2 ms watchdog.
 |                | second and fourth clk_f edge after the acknowledge edge of |
 |                | a firing off the divider's edges, ``strobe_error`` and     |
 |                | ``fire_error``, ``core_in_reset`` around ``div_sync``, the |
-|                | release edge                                               |
+|                | release edge, one firing in 220 samples from the first     |
+|                | accepted edge with the design's assertions on              |
 +----------------+------------------------------------------------------------+
 
 The ``testmode`` run has a start of its own. It holds ``test_mode`` high
@@ -119,9 +122,16 @@ At each release two ``adc_valid`` strobes two edges apart are sent, the first
 on the release edge or on the one after. Only a first strobe that the core
 accepts makes the second one early, so ``strobe_error`` shows on which side of
 the release edge it fell. The envelope is not defined in this mode, so clk_h
-is not observed. A long run of samples after a firing trips the design's
-decimator queue assertion in this mode, so a core reset comes between the
-firings.
+is not observed. A core reset comes between the firings of the timed reads.
+
+The run ends with one firing in a long run of samples. After a core reset
+and ``div_sync``, ``adc_valid`` comes on every fourth clk_f edge from the
+31st after the edge that registers ``div_sync``, 220 times, and the 21st
+strobe carries an A firing that loads a pending apply. That is about 8 us of
+samples after the firing. No assertion of the design may fire, 0xC0 must read
+0 after the load, and 0xC1 must read 0 after the firing and after the last
+strobe. The envelope is not judged, but ``env_valid`` must stay low as after
+every A firing in this mode.
 
 The ``cancel`` run resets the ring while an apply is pending and the core
 already sees it. ``ring_rst_n`` falls 1 ns after a clk_ring edge, and the run
@@ -146,8 +156,42 @@ After each case ``apply_pending`` must read 0 and the core flags must match
 the model. The run prints the phase, edge and outcome of every case and the
 count per edge.
 
-All eleven runs take about 8.5 s together in Verilator, about 2 s of it in
-``cancel``.
+The ``resets`` run ends with the release sweep. Each case asserts both resets
+at their least lengths, with ``rst_n`` low for 4 clk_f cycles, ``div_sync``
+registered on the fourth clk_f edge after its rise and ``ring_rst_n`` low for
+8 clk_ring cycles. The release firing is an A firing whose ``adc_valid`` and
+``fire_start`` are sampled in the first clk_q cycle after the core's release.
+``rst_n`` falls a set time before a clk_ring rising edge, and the times cover
+one whole clk_ring period:
+
+- both resets fall together, 0.25 to 9.75 ns before the edge in steps of
+  0.5 ns (20 phases);
+- ``rst_n`` falls 4, 25, 46 or 55 ns after ``ring_rst_n``, 0.5 to 9.5 ns
+  before the edge in steps of 1 ns (10 phases each). At 46 ns the core leaves
+  reset about 5 ns before ``ring_rst_n`` rises, and at 55 ns about 4 ns after.
+
+Every phase runs with two states of the apply handshake. In one an apply is
+pending at the fall. In the other the toggles have settled after one load,
+with 0xC0 read as 0, and 0x80 has been written since without an apply. This
+gives 120 cases. The run moves on to a later clk_ring edge until no reset
+edge lies within 20 ps of a clk_f rising edge.
+
+The B firing comes 128 samples after the release firing and another A firing
+128 samples later. A second model runs the same line with the staging set
+loaded by the release firing. Words from depth 40 on must match the model
+with the reset set, and the earlier depths are judged on beam and
+``env_first`` only (see Specification decisions). At most a tenth of the
+judged words may be alike under both sets, or the run fails, and with noise
+of +/-300 LSB almost none are. Once both resets have settled 0xC0 must read
+0, and after the B firing 0xC0, 0xC1 and 0xC3 must match the model, which
+sets no flag. A new weight is then written and applied, and the closing A
+firing must load it, so 0xC0 reads 0 from the fourth clk_ring edge after the
+acknowledge edge. Each case prints its phase and the words that differ from
+either set, and the run prints the number of cases in a line that starts
+with ``SUMMARY release sweep``.
+
+When every run passes, the twelve runs take about 13 s together in
+Verilator, about 2.5 s of it in ``resets`` and 2 s in ``cancel``.
 
 Latency and rate
 ----------------
@@ -282,6 +326,18 @@ The bench relies on these readings of the interface specification:
   and one sampled on it or later must keep the previous set.
 - After a core reset, words of the dropped line that come out in the first
   24 clk_f cycles are still accepted.
+- A firing in the first clk_q cycle after the core's release runs with the
+  reset set whatever the apply handshake held, because a reset cancels an
+  apply and never creates one (interface specification, Resets).
+- The interface specification (Sampling) defines outputs once the ADC has
+  run for 256 samples after the core reset. We read this as a rule on data,
+  so a word whose samples all came after the release is judged before then.
+  For the line fired at the release with the reset set that holds from depth
+  39, and the release sweep judges data from depth 40.
+- In test mode a firing followed by a long run of legal samples must not
+  trip any assertion of the design, because the slice plan (section Clocking)
+  has the apply handshake and the status flags work there as in the
+  functional mode.
 
 Results
 -------
@@ -475,7 +531,10 @@ Not covered
   single-slice ``conflicts`` run, and seed 1 of the ring). Random starts are
   left to the netlist runs, which carry no assertions.
 - The clk_ring phase against clk_f is fixed by one offset, and only the
-  ``cancel`` run picks phases. Metastable outcomes of the synchronizers are
+  ``cancel`` run and the release sweep pick phases. The release sweep sets
+  the reset fall against clk_ring alone, and the clk_f phase at the fall
+  follows from the case's place in the run. Its pending apply always follows
+  an odd number of loads. Metastable outcomes of the synchronizers are
   never produced, so where the specification allows either outcome the bench
   sees only the one that the design gives in zero-delay simulation. An apply
   frame and ``fire_start`` close together are never driven in one slice.
@@ -499,9 +558,8 @@ Not covered
   the ports, since the envelope is not defined there. The scan check on the
   netlist catches it (bad input ``scan_clk_h_bypass`` in the checks notes):
   with the bypass held at 1, chains 4 to 7 shift unknown bits.
-- In test mode the decimator's queue overflows after a firing followed by a
-  run of samples, and its assertion fires; the ``testmode`` run therefore
-  resets the core between its firings.
+- In test mode only A firings are sent, and only the last of them is
+  followed by a long run of samples.
 - The interval between ``adc_valid`` strobes of five to seven clk_q cycles
   just before an odd-interval firing, where the specification leaves open
   which held beams are kept, is never driven.

@@ -171,6 +171,7 @@ module tb_rxcorr;
   rxcorr_model model;
   rxcorr_model alternative;                     // kept-set outcome, until the envelope tells
   rxcorr_model steady;                          // the same line with its new mask in force before it
+  rxcorr_model staged;                          // the line after a core release, had it loaded the staging set
   echo_source  source;
   int          beams;
   bit          q_known;
@@ -228,6 +229,15 @@ module tb_rxcorr;
   bit      cancel_either;                       // sampled before the cancel edge: may load or not
   int      cancel_outcome;                      // 1 loaded, 0 kept, -1 not yet told
   int      cancel_shared;                       // words that fit both outcomes
+
+  // Line fired in the first clk_q cycle after a core release
+  bit      release_staged;                      // run a staged model from the next release
+  int      release_line;
+  int      release_judged;
+  int      release_misfits;
+  int      release_staged_misfits;
+  int      release_shared;                      // judged words that both sets give alike
+  string   release_misfit;
 
   // SETTINGS: STAGING, APPLY HANDSHAKE
   rxc_settings_t staging;
@@ -356,6 +366,12 @@ module tb_rxcorr;
       if (release_fire_on)
         firing_plan[0] = release_fire;
       release_fire_on = 0;
+      if (release_staged) begin
+        staged = new model;
+        staged.active = staging;
+        release_line = model.line + 1;
+        release_staged = 0;
+      end
     end
 
     valid = 0;
@@ -409,6 +425,8 @@ module tb_rxcorr;
         alternative.q_cycle(valid, data, fire, second, request == 1, staging);
       if (steady != null)
         steady.q_cycle(valid, data, fire, second, request == 1, staging);
+      if (staged != null)
+        staged.q_cycle(valid, data, fire, second, request == 1, staging);
     end
     if (model.accepted) begin
       launch_cycle[index] = cycle;
@@ -521,8 +539,38 @@ module tb_rxcorr;
                      word.line, word.depth, word.beam, env_data, other.value));
   endfunction
 
+  // RELEASE LINE AGAINST BOTH SETS
+  // Depths below RELEASE_DEPTH still take samples from before the release into the FIR, the
+  // correlator or the decimator filter, so they are judged on beam and first only.
+  localparam int RELEASE_DEPTH = 40;
+
+  function automatic void judge_release(rxc_envelope_t word, rxc_envelope_t other);
+    bit fits;
+    if (other.line != word.line || other.depth != word.depth || other.beam != word.beam)
+      report_error($sformatf("bench: staged model gave line %0d depth %0d beam %0d for line %0d depth %0d beam %0d",
+                     other.line, other.depth, other.beam, word.line, word.depth, word.beam));
+    if (word.depth < RELEASE_DEPTH)
+      word.known = 0;
+    fits = word_fits(word);
+    if (word.depth >= RELEASE_DEPTH) begin
+      release_judged++;
+      if (other.value == word.value)
+        release_shared++;
+      if (!word_fits(other))
+        release_staged_misfits++;
+    end
+    if (fits)
+      return;
+    release_misfits++;
+    if (release_misfits == 1)
+      release_misfit = $sformatf("depth %0d beam %0d: reset set gives data %0d, staged set %0d, seen beam %0d first %0d data %0d",
+                                 word.depth, word.beam, word.value, other.value, env_beam, env_first,
+                                 env_data);
+  endfunction
+
   function automatic void sample_q(longint launched);
     rxc_envelope_t word;
+    rxc_envelope_t other;
     bit            judge;
     if (!check_on || model == null)
       return;
@@ -531,6 +579,8 @@ module tb_rxcorr;
       model.out_q.delete();
       if (alternative != null)
         alternative.out_q.delete();
+      if (staged != null)
+        staged.out_q.delete();
     end
     if (env_valid) begin
       if (model.out_q.size() == 0) begin
@@ -542,6 +592,13 @@ module tb_rxcorr;
       judge = alternative == null || settle_outcome(word, alternative.out_q.pop_front(), word);
       if (steady != null)
         judge_steady(word, steady.out_q.pop_front());
+      if (staged != null) begin
+        other = staged.out_q.pop_front();
+        if (word.line == release_line) begin
+          judge_release(word, other);
+          judge = 0;
+        end
+      end
       words_checked++;
       if (word.saturated)
         saturated_words++;
@@ -563,6 +620,8 @@ module tb_rxcorr;
           void'(alternative.out_q.pop_front());
         if (steady != null)
           void'(steady.out_q.pop_front());
+        if (staged != null)
+          void'(staged.out_q.pop_front());
       end
     end
   endfunction
@@ -1078,6 +1137,13 @@ module tb_rxcorr;
   // RESETS
   task automatic core_reset_low(int low_cycles);
     @(negedge clk_f);
+    core_reset_assert();
+    repeat (low_cycles) @(negedge clk_f);
+    rst_n = 1;
+    rst_rise_cycle = cycle;
+  endtask
+
+  function automatic void core_reset_assert();
     rst_n = 0;
     core_running = 0;
     release_cycle = -1;
@@ -1089,10 +1155,7 @@ module tb_rxcorr;
     end
     request_live = 0;
     sync_slip = 0;
-    repeat (low_cycles) @(negedge clk_f);
-    rst_n = 1;
-    rst_rise_cycle = cycle;
-  endtask
+  endfunction
 
   // Pulses div_sync at least after_rise cycles after the rise of rst_n, registered on an edge
   // that puts the next clk_q rising edge at the given divider phase (-1 for the next edge).
@@ -1543,6 +1606,8 @@ module tb_rxcorr;
     line(400, 400, 0);
     finish_line();
     check_status();
+
+    release_sweep();
   endtask
 
   // Resets in each phase of the apply handshake, after an even and an odd number of applies.
@@ -1903,6 +1968,140 @@ module tb_rxcorr;
     end
     note($sformatf("ring reset cases: %0d, %0d loaded, %0d kept", cancel_cases, loaded,
                    cancel_cases - loaded));
+  endtask
+
+  // CORE RELEASE SWEEP
+  // Both resets at their least lengths, with rst_n falling at each phase of the clk_ring period,
+  // and an A firing in the first clk_q cycle after the core's release. Whatever the handshake
+  // held before, that line must run with the reset set.
+  localparam int  SWEEP_INTERVAL = 128;
+  localparam int  SWEEP_CLEARANCE_PS = 20;      // reset edges keep this far from clk_f rising edges
+
+  int sweep_cases;
+  int sweep_failed;
+
+  function automatic bit clear_of_clk_f(realtime at);
+    longint offset;
+    offset = ((ps(at) - ps(edge_time)) % ps(period_f) + ps(period_f)) % ps(period_f);
+    return offset >= SWEEP_CLEARANCE_PS && offset <= ps(period_f) - SWEEP_CLEARANCE_PS;
+  endfunction
+
+  task automatic wait_until(realtime at);
+    if (at > $realtime)
+      #(at - $realtime);
+  endtask
+
+  // rst_n falls lead ns before a clk_ring edge, and ring_rst_n falls ahead ns before it (0 for
+  // both together). With pending set an apply waits at the fall; otherwise the toggles have
+  // settled after the last case's load and 0x80 has been written since.
+  task automatic release_case(real lead, real ahead, bit pending);
+    realtime ring_edge;
+    realtime core_fall;
+    realtime ring_fall;
+    realtime released;
+    string   name;
+
+    // handshake state
+    ring_write('h80, pending ? 8'h03 : 8'h06);
+    if (pending) begin
+      ring_apply();
+      check_register('hc0);
+      wait_ns(APPLY_TO_FIRE);
+    end
+
+    // fall times, each clear of the clk_f rising edges
+    ring_edge = ring_edge_after($realtime + ahead + lead + 1.0, 1);
+    forever begin
+      core_fall = ring_edge - lead;
+      ring_fall = core_fall - ahead;
+      if (clear_of_clk_f(core_fall) && clear_of_clk_f(ring_fall)
+          && clear_of_clk_f(ring_fall + 8.0 * RING_PERIOD))
+        break;
+      ring_edge = ring_edge_after(ring_edge, 1);
+    end
+
+    // rst_n low for 4 clk_f cycles and div_sync on the fourth edge after its rise, ring_rst_n
+    // low for 8 clk_ring cycles. The core reset cancels the apply too, so no cancel window of
+    // the ring reset outlives it.
+    release_fire = bare(0);
+    release_fire_on = 1;
+    release_staged = 1;
+    quiet_until = 0;
+    release_judged = 0;
+    release_misfits = 0;
+    release_staged_misfits = 0;
+    release_shared = 0;
+    wait_until(ring_fall);
+    ring_reset_assert(ahead == 0);
+    wait_until(core_fall);
+    core_reset_assert();
+    cancel_from = 0;
+    cancel_until = 0;
+    wait_ns(4.0 * period_f);
+    rst_n = 1;
+    rst_rise_cycle = cycle;
+    pulse_div_sync(4);
+    released = time_of(release_cycle);
+    wait_until(ring_fall + 8.0 * RING_PERIOD);
+    ring_reset_release();
+    wait_release();
+    plan_fire(SWEEP_INTERVAL, bare(1));
+    plan_fire(2 * SWEEP_INTERVAL, bare(0));
+    next_fire = 2 * SWEEP_INTERVAL;
+
+    // nothing pending and no flag once both resets have settled
+    wait_ns(RESET_SETTLE);
+    check_register('hc0);
+    wait_sample(SWEEP_INTERVAL + 1);
+    check_status();
+
+    // a later apply loads at the closing firing
+    ring_write('h80, 8'h09);
+    ring_apply();
+    check_register('hc0);
+    wait_sample(2 * SWEEP_INTERVAL + 1);
+    if (request_live)
+      report_error("bench: the closing firing did not load the apply");
+    wait_until(pending_clear_time);
+    check_register('hc0);
+    drain();
+    staged = null;
+
+    sweep_cases++;
+    name = $sformatf("rst_n %0.2f ns before a clk_ring edge, %s, %s", lead,
+                     ahead == 0.0 ? "ring_rst_n with it" : $sformatf("ring_rst_n %0.0f ns before it", ahead),
+                     pending ? "apply pending" : "toggles settled");
+    note($sformatf("release sweep: %s, core released %0.1f ns after ring_rst_n fell: %0d words judged, %0d differ from the reset set, %0d from the staged set",
+                   name, released - ring_fall, release_judged, release_misfits, release_staged_misfits));
+    if (release_judged == 0 || release_shared * 10 > release_judged)
+      report_error($sformatf("bench: release sweep, %s: %0d of %0d judged words are alike under both sets",
+                     name, release_shared, release_judged));
+    if (release_misfits != 0) begin
+      sweep_failed++;
+      report_error($sformatf("release sweep, %s: the line fired at the release does not run with the reset set, %0d words differ from it and %0d from the staged set; first at %s",
+                     name, release_misfits, release_staged_misfits, release_misfit));
+    end
+  endtask
+
+  // rst_n with ring_rst_n at 0.5 ns steps, then rst_n early, midway and late in a running ring
+  // reset at 1 ns steps. The two late places put the core's release about 5 ns before and 4 ns
+  // after the rise of ring_rst_n.
+  task automatic release_sweep();
+    real ahead [5] = '{0.0, 4.0, 25.0, 46.0, 55.0};
+    real step;
+    int  noise;
+    noise = source.noise;
+    source.noise = CANCEL_NOISE;
+    foreach (ahead[i]) begin
+      step = i == 0 ? 0.5 : 1.0;
+      for (int k = 0; k * step < RING_PERIOD; k++) begin
+        release_case(step / 2.0 + k * step, ahead[i], 1);
+        release_case(step / 2.0 + k * step, ahead[i], 0);
+      end
+    end
+    source.noise = noise;
+    $display("SUMMARY release sweep: %0d cases, %0d with the reset set", sweep_cases,
+             sweep_cases - sweep_failed);
   endtask
 
   // CHANNEL MUTE
@@ -2398,6 +2597,66 @@ module tb_rxcorr;
     if (test_mode && core_running && env_valid !== 1'b0)
       report_error($sformatf("env_valid %b in test mode", env_valid));
 
+  // A strobe on every fourth clk_f edge from stream_first on, with fire_start on one of them.
+  localparam int STREAM_SAMPLES = 220;
+  localparam int STREAM_FIRE = 21;              // counted from 1
+
+  longint stream_first = 0;                     // edge of the first strobe, 0 with no stream
+  longint stream_step;
+
+  always @(negedge clk_f)
+    if (stream_first != 0 && cycle + 1 >= stream_first) begin
+      stream_step = cycle + 1 - stream_first;
+      adc_valid = stream_step % 4 == 0 && stream_step < 4 * STREAM_SAMPLES;
+      adc_data = {next_junk(), next_junk(), next_junk()};
+      fire_start = stream_step == 4 * (STREAM_FIRE - 1);
+      fire_second = 0;
+      if (stream_step >= 4 * STREAM_SAMPLES)
+        stream_first = 0;
+    end
+
+  // One A firing in a long run of samples from the first edge that the core accepts. The
+  // design's assertions stay on, the firing loads a pending apply, and no flag may be set.
+  task automatic stream_after_release();
+    longint registered;
+    longint fired;
+    core_reset_low(4);
+    repeat (4) @(negedge clk_f);
+    check_flags(8'h20, "before div_sync");
+    @(negedge clk_f);
+    div_sync = 1;
+    registered = cycle + 1;
+    @(negedge clk_f);
+    div_sync = 0;
+
+    // strobes from the first edge after the release
+    stream_first = registered + RELEASE_F_EDGES + 1;
+    fired = stream_first + 4 * (STREAM_FIRE - 1);
+    while (cycle < registered + RELEASE_F_EDGES)
+      @(negedge clk_f);
+    core_running = 1;
+
+    // an apply that the firing loads
+    ring_write('h80, 8'h0c);
+    ring_apply();
+    check_register('hc0);
+    while (cycle <= fired)
+      @(negedge clk_f);
+    acknowledged(time_of(fired + ACK_Q_EDGES));
+    wait_until(pending_clear_time);
+    check_register('hc0);
+    check_flags(8'h00, "after the firing in the stream");
+
+    // flags after the last strobe
+    while (stream_first != 0)
+      @(negedge clk_f);
+    check_flags(8'h00, $sformatf("after %0d samples", STREAM_SAMPLES));
+    check_register('hc0);
+    check_register('h80);
+    $display("SUMMARY test mode stream: firing at sample %0d of %0d, %0.1f us of samples after it",
+             STREAM_FIRE, STREAM_SAMPLES, real'(4 * (STREAM_SAMPLES - STREAM_FIRE)) * period_f / 1000.0);
+  endtask
+
   task automatic test_testmode();
     bit [7:0] value;
     longint   sampled;
@@ -2468,6 +2727,8 @@ module tb_rxcorr;
     check_register('hc0);
     fire_read_pending(8, PENDING_CLEAR_RING_EDGES);
     check_flags(8'h00, "after the last firing");
+
+    stream_after_release();
   endtask
 
   initial begin
@@ -2504,12 +2765,16 @@ module tb_rxcorr;
     third_byte_edge = 0;
     alternative = null;
     steady = null;
+    staged = null;
+    release_staged = 0;
     mute_clear_due = 0;
     cancel_index = -1;
     cancel_either = 0;
     cancel_outcome = -1;
     cancel_shared = 0;
     cancel_cases = 0;
+    sweep_cases = 0;
+    sweep_failed = 0;
     write_refused = 0;
     ring_live = 0;
     ring_reset_cycle = 0;
