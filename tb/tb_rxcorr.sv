@@ -2714,9 +2714,7 @@ module tb_rxcorr;
     check_register('hc2);
     check_register(4);
 
-    // apply_pending on the second and the fourth edge. A long run of samples after a firing
-    // trips the design's decimator queue assertion in this mode, so a core reset comes between
-    // the firings.
+    // apply_pending on the second and the fourth edge, with a core reset between the firings
     ring_apply();
     check_register('hc0);
     fire_read_pending(8, PENDING_HELD_RING_EDGES);
