@@ -69,8 +69,12 @@ it. Bench runs are named by their ``+test=`` argument.
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 | S2  | Both resets together: each toggle copies    | serious  | The core synchronizes the ring reset into    | ``resets`` (both resets from a      |
 |     | the other's synchronized value, a pulse     |          | clk_q and, while both are in reset, sets its | random start, apply_pending read    |
-|     | circulates, and the release can leave an    |          | toggle to 0; the ring toggle follows.        | back, the next firing loads         |
-|     | apply that nobody sent.                     |          | Included in the least ring reset length.     | nothing)                            |
+|     | circulates, and the release can leave an    |          | toggle to 0; the ring toggle follows. Loads  | back, the next firing loads         |
+|     | apply that nobody sent.                     |          | are held from then until a second            | nothing; the release sweep: both    |
+|     |                                             |          | synchronizer shows the ring side out of      | resets at least lengths, together   |
+|     |                                             |          | reset, and the core then takes the ring      | and with rst_n inside a running     |
+|     |                                             |          | toggle (release 2.2.1).                      | ring reset, a firing in the first   |
+|     |                                             |          |                                              | clk_q cycle after release)          |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 | S3  | A ring reset clears staging while the core  | serious  | Staging is left out of the ring reset; no    | ``cancel`` (ring reset with an      |
 |     | can still load it for a few clk_q cycles.   |          | write is accepted during the reset, which    | apply pending, fire_start on each   |

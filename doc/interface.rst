@@ -206,13 +206,14 @@ Registers
 +-----------+-------+--------+------------------------------------------+---------+
 | 0xC2      | 3:0   | r      | BEAMS                                    | BEAMS   |
 +-----------+-------+--------+------------------------------------------+---------+
-| 0xC3      | 0     | r      | frame_cut (sticky, release 2.2)          | 0 at    |
+| 0xC3      | 0     | r      | frame_cut (sticky, release 2.2 on)       | 0 at    |
 |           |       |        |                                          | ring    |
 |           |       |        |                                          | reset   |
 +-----------+-------+--------+------------------------------------------+---------+
 | 0xC3      | 3:1   | r      | read 0                                   |         |
 +-----------+-------+--------+------------------------------------------+---------+
-| 0xC3      | 7:4   | r      | layout revision: 1 in release 2.2        | 1       |
+| 0xC3      | 7:4   | r      | layout revision: 1 in release 2.2, 2 in  | 2       |
+|           |       |        | release 2.2.1                            |         |
 +-----------+-------+--------+------------------------------------------+---------+
 
 Bits that the table does not list read 0 and ignore writes.
@@ -306,11 +307,12 @@ staged value unchanged, and the next apply takes the old value.
 - The ring reset clears frame_cut and holds it at 0 while it is asserted.
   The core reset leaves it alone. Writes to 0xC3 are ignored, and the host
   clears the flag with a ring reset.
-- Bits 7:4 count metal revisions of the release 2.x base layers. They read 1
-  in release 2.2, and a later metal fix increments them.
+- Bits 7:4 give the layout revision of the release 2.x slice. They read 1
+  in release 2.2 and 2 in release 2.2.1, and a later layout or metal fix
+  increments them.
 - Releases 1.0 to 2.1 read 0xC3 as 0, like every unused address. A host sees
-  a difference only on a read of 0xC3, which is how it tells release 2.2 from
-  the earlier releases. 0xC0 keeps its meaning and value exactly.
+  a difference only on a read of 0xC3, which is how it tells releases 2.2 and
+  2.2.1 from the earlier releases. 0xC0 keeps its meaning and value exactly.
 
 Apply
 -----
@@ -450,9 +452,15 @@ Resets
   slice and beyond, so that no byte from its middle is taken as a header.
 - On its own reset each side of the apply handshake takes the other side's
   synchronized toggle, so a reset cancels an apply and never creates one. When
-  both resets are asserted together, the core side sees the ring reset through
-  its own synchronizer, sets its toggle to 0, and the ring side follows, so
-  the pair settles within the least ring reset length.
+  both resets are asserted at once, in either order, the core sees the ring
+  reset through its own synchronizer of ``ring_rst_n`` and sets its toggle to
+  0, and the ring side follows while its reset lasts. From that clk_q edge the
+  core loads nothing until a second synchronizer shows the ring side out of
+  reset. The core then takes the ring side's toggle, so a firing in the first
+  clk_q cycle after the core's release runs with the reset set. The hold
+  ends within three clk_q edges of the ring's release, before the request of
+  an apply frame taken after the release can reach the core, so an apply is
+  never delayed by it.
 - The ring reset leaves the staging registers alone, except for the mute
   register of release 1.1 (see Channel mute). The ring side takes
   back its request on the third clk_ring edge after ``ring_rst_n`` falls, and

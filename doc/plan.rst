@@ -756,3 +756,32 @@ reroutes (rxcorr ECO notes):
 - The checks that count spare flops take the used-spare list: the tied
   spare flops number twice the groups less the used flops, and a used flop
   must be clocked and on a chain.
+
+Release 2.2.1: reset handshake repair
+-------------------------------------
+
+Release 2.2.1 is release 2.2's function with the apply handshake repaired
+for both resets at their least lengths, laid out anew from the RTL with
+release 2.1's floorplan, spare groups and flow. The run records give the
+case that release 2.2 fails.
+
+- With both resets seen, the core forces its acknowledge toggle to 0 and
+  holds loads from that clk_q edge until a second two-register synchronizer
+  shows the ring side's own reset released. The ring side follows the
+  forced toggle while its reset lasts, and the core then takes the ring
+  side's toggle, so no firing loads a request that no apply sent. A ring
+  reset alone keeps its cancel window (interface specification, Resets), and
+  the load path keeps its latency.
+- The new synchronizer takes the ring side's synchronized reset, a clk_ring
+  register, so the crossing is one more two-register synchronizer from
+  clk_ring to clk_q under the ring crossing's bound.
+- The decimator's queue and pair register checks rest on the clock ratios,
+  so they are off in test mode, where every clock is clk_f. They are not in
+  the netlist.
+- 0xC3 reads a layout revision of 2. Every register keeps release 2.2's
+  meaning.
+
+The layout keeps the outline, ports, pin shapes, pin order, macro sites,
+grid and M7 reservation of releases 1.1 to 2.2, so a top built for release
+2.2 takes it in the same slots, but every mask is new. Release 2.2's metal
+fix (rxcorr ECO notes) is no longer built.
