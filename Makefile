@@ -1,7 +1,9 @@
 TOP := rxcorr
 BUILD := build/$(TOP)
 RELEASE := $(BUILD)
-THREADS ?= 4
+# Release 2.2.1 is laid out with 8 threads. The placer and router repeat
+# exactly only at a fixed count, so the release run keeps it.
+THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_SDC_DIR := /opt/signoff
 SIGNOFF_CONFIG := signoff/rxcorr.toml
@@ -365,6 +367,7 @@ signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds $(PREVIOUS_DEF)
 release-checks:
 	status=0; \
 	$(MAKE) -k checks check-spares check-endpoints CHECK_CHAINS=scripts/checks/scan_chains.tsv || status=1; \
+	$(MAKE) --no-print-directory equivalence EQ_STAGE=6_final || status=1; \
 	$(MAKE) -k check-cases check-spares-case check-floorplan-case check-masks-case bench-case bench-cancel ring16 ring16-case \
 	  prove-mutant prove-mutant-case || status=1; \
 	$(MAKE) -k -j3 THREADS=1 check-views || status=1; \
