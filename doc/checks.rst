@@ -589,3 +589,39 @@ in the pending list. The apply run on the fix's netlist was added after run
 39 to stand in for the first, and passed on the fix's netlist (5.5 minutes)
 and failed on release 2.1's as its case requires.
 
+Release 2.2.1
+-------------
+
+On run 42 (the layout of run 41), with the chain table of release 2.2.1
+and an empty used-spare list:
+
++------------+--------+------------------------------------------------------+
+| Check      | Result | Detail                                               |
++============+========+======================================================+
+| scan       | pass   | chains 0, 1, 2, 4, 5 and 6 of 1,465 flops inverted,  |
+|            |        | chains 3 and 7 of 1,466 as shifted in, none wrong    |
++------------+--------+------------------------------------------------------+
+| reset      | pass   | no control output unknown after the reset            |
++------------+--------+------------------------------------------------------+
+| clocks     | pass   | latest register 300.5 ps (clk_f), 292.2 ps (clk_h),  |
+|            |        | 314.8 ps (clk_q) at SS; skew at most 14.4 ps;        |
+|            |        | crossing skew 18.4 ps (SS), 7.9 ps (FF), 18.1 ps     |
+|            |        | (shift)                                              |
++------------+--------+------------------------------------------------------+
+| layout     | pass   | SLVT 4.0%, outline, pins and M7 reservation;         |
+|            |        | utilization 52.03% at the floorplan                  |
++------------+--------+------------------------------------------------------+
+| latency    | pass   | 184 cycles in both runs                              |
++------------+--------+------------------------------------------------------+
+| drop       | pass   | 1.49% on VDD, 1.35% on VSS                           |
++------------+--------+------------------------------------------------------+
+| spares     | pass   | 83 groups, 1,245 cells tied off, farthest 13.505 um  |
++------------+--------+------------------------------------------------------+
+| endpoints  | pass   | both modes, 166 tied spare clock pins left out       |
++------------+--------+------------------------------------------------------+
+| equivalence| pass   | the routed netlist proved equal to the RTL in 20 s   |
++------------+--------+------------------------------------------------------+
+
+The view check fails on two setup arcs of the ring inputs at SS, 5.58 and
+5.54 ps pessimistic, and stays in the pending list. The safe-side check
+passes.

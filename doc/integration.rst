@@ -5,14 +5,11 @@ The SoC places sixteen copies of ``rxcorr`` side by side, each beamforming
 its own eight-element sub-aperture. These notes give what the top needs to
 place, feed, clock, reset, chain and time them. The ports and registers are
 specified in the interface specification. ``make handoff`` builds the
-hand-off views of release 2.2 from the sources into ``build/eco/handoff``,
-and ``make handoff HANDOFF_RELEASE=2.1`` those of release 2.1 into
-``build/rxcorr/handoff``. The views of releases 1.0, 1.1 and 2.0 are built
-from their release commits, which the README names. Each measured figure
-names the run that gave it in the run records. Release 1.1 changes only what
-the section Release 1.1 lists, release 2.0 only what the section Release 2.0
-lists, release 2.1 only what the section Release 2.1 lists, and release 2.2
-only what the section Release 2.2 lists.
+hand-off views of release 2.2.1 from the sources into
+``build/rxcorr/handoff``. The views of the earlier releases are built from
+their release commits, which the README names. Each measured figure names
+the run that gave it in the run records. Each release changes only what its
+section below lists against the release before it.
 
 Placing the slice
 -----------------
@@ -423,6 +420,46 @@ For the slice array it changes these points and nothing else:
   (up to 38.1 ps at SS).
 - The timing views, netlist, SPEF, reports and figures of the hand-off are
   those of the fix (run 39).
+
+Release 2.2.1
+-------------
+
+Release 2.2.1 is release 2.2's function with the apply handshake repaired
+for both resets at their least lengths (slice plan, Release 2.2.1), laid out
+anew from the RTL. The ports, pin shapes, pin order, outline, macro sites,
+M8 and M9 grid and M7 reservation are those of releases 1.1 to 2.2, so a top
+built for release 2.2 takes it in the same slots. For the slice array it
+changes these points and nothing else:
+
+- Every mask is new. Cells, their places and the clock tree are those of a
+  new run of release 2.1's flow (run 41).
+- 0xC3 reads 0x20 or 0x21, the layout revision 2 and ``frame_cut``.
+- With both resets asserted at once, the core takes no load until its new
+  synchronizer shows the ring side out of reset, which is within three
+  clk_q edges of the ring's release (interface specification, Resets). A
+  host sees the difference only in that a firing right after the core's
+  release now always runs with the reset set.
+- ``frame_cut`` is an RTL register of the ring stage, so no spare is used.
+  The 166 spare flops keep their clock pins tied low, as in release 2.1,
+  and a top's check can leave them all out by ``spare_*_flop_*/CLK``.
+- clk_ring has 636 sinks. The chains are:
+
+  +---------------+-----------+---------------------------+
+  | Chain         | Registers | Bit at ``scan_out``       |
+  +===============+===========+===========================+
+  | 0, 1, 2, 4,   | 1,465     | complement of the bit     |
+  | 5, 6          |           | shifted in                |
+  +---------------+-----------+---------------------------+
+  | 3, 7          | 1,466     | as shifted in             |
+  +---------------+-----------+---------------------------+
+
+  They hold 11,722 registers, so a top's patterns change for every chain.
+- The timing models agree with flat timing within 5 ps at every port but
+  ``ring_in_data[5]`` and ``ring_in_data[6]``, whose setup arcs at SS read
+  5.6 ps less slack, on the safe side. The large pessimistic hold arcs of
+  ``ring_in_data[0]`` and ``[1]`` in releases 2.1 and 2.2 are gone.
+- The timing views, netlist, SPEF, reports and figures of the hand-off are
+  those of the release 2.2.1 layout (run 42).
 
 What rests on estimates
 -----------------------

@@ -787,3 +787,40 @@ of sixteen. That check was run once and is not part of the build.
 The netlist runs read the fix's final netlist: sign-off's gate simulation
 and equivalence, and the project's scan flush, reset and latency runs, with
 the used-spare list in the chain and endpoint checks.
+
+Release 2.2.1
+-------------
+
+Release 2.2's bench patches are folded into ``tb/``, and the bench gains
+the release sweep at the end of the ``resets`` run and the long test-mode
+stream at the end of the ``testmode`` run (section Runs). On release 2.2's
+RTL the sweep failed 40 of its 120 cases, with both resets together and with
+``rst_n`` inside a running ring reset, and in one arrangement the resets left
+an apply pending that the B firing loaded. The stream stopped on the
+decimator's queue check. On release 2.2.1's RTL both pass, with every other
+run (run 41).
+
+Sign-off's draw (run 42) put no mutant in the new hold logic of the
+settings. Five mutants of it were made by hand in copies of the RTL and run
+once through the ``resets``, ``handshake`` and ``cancel`` runs, outside the
+build:
+
++----------------------------------------------+---------------------------+
+| Mutant                                       | Result                    |
++==============================================+===========================+
+| loads not held                               | killed by ``resets``      |
++----------------------------------------------+---------------------------+
+| hold ended by the ``ring_rst_n`` pin alone   | killed by ``resets``      |
++----------------------------------------------+---------------------------+
+| hold never ended                             | killed by all three       |
++----------------------------------------------+---------------------------+
+| hold set by a ring reset alone               | survived every run        |
++----------------------------------------------+---------------------------+
+| no take of the ring toggle at the hold's end | survived every run        |
++----------------------------------------------+---------------------------+
+
+The last one changes the outcome only when the ring side fails to follow
+the forced toggle before its own reset ends while the core is already out of
+reset. With the least lengths that needs a synchronizer to resolve a cycle
+late at the ring reset's end, which a zero-delay simulation never produces,
+so no bench case can reach it.

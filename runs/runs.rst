@@ -212,3 +212,14 @@ taps included. Each run has a record of its own, titled by its number.
 |     | release 2.2)      | handoff |             |           | shift   |           | 1.37%,   |     |
 |     |                   |         |             |           | FF      |           | 1.23%    |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 41  | c72127b (release  | final   | +44.2       | 0         | +32.4   | 4 tracks  | 0 router | 54% |
+|     | 2.2.1, new        |         |             |           | SS,     |           |          |     |
+|     | layout)           |         |             |           | +12.2   |           |          |     |
+|     |                   |         |             |           | FF      |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 42  | 2f56fae (run 41's | sign-   | +52.0       | 0         | +11.3   | 0         | 0 beyond | 54% |
+|     | layout)           | off:    | (sign-off)  |           | FF,     |           | stock;   |     |
+|     |                   | PASS    |             |           | +10.0   |           | IR       |     |
+|     |                   |         |             |           | shift   |           | 1.49%,   |     |
+|     |                   |         |             |           | FF      |           | 1.35%    |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
