@@ -86,8 +86,8 @@ or ``BENCH FAIL`` and stops after 20 errors or a 2 ms watchdog.
 |                | number of applies                                          |
 +----------------+------------------------------------------------------------+
 | ``cancel``     | ring reset with an apply pending and an A firing on each   |
-|                | clk_q edge from the fall of ``ring_rst_n`` to three edges  |
-|                | past the cancel edge, at four clk_ring phases              |
+|                | of the first 14 clk_q edges after the fall of              |
+|                | ``ring_rst_n``, at four clk_ring phases                    |
 +----------------+------------------------------------------------------------+
 | ``apply``      | register widths, reserved addresses, bit 8 kept by a       |
 |                | low-byte write, frames for other slices, broadcast, short  |
@@ -139,11 +139,11 @@ picks the edge so that the third clk_ring edge after the fall, where the ring
 side takes back its request, lies 0.35, 1.1, 1.85 or 2.6 ns (within 0.25 ns)
 before a clk_q edge. The ADC strobe before the A firing is moved so that its
 ``fire_start`` is sampled on the wanted clk_q edge after the fall, from the
-first to three past the cancel edge. The cancel edge is the third clk_q edge
-after that clk_ring edge, and at the 0.888889 ns period it is always the
-eleventh after the fall (the twelfth or thirteenth at 0.78125 ns).
-The B firing follows 128 samples later and another A firing 128 after that,
-so each case is a line of 64 depths.
+first to the fourteenth. The cancel edge is the third clk_q edge after that
+clk_ring edge. At the 0.888889 ns period it is always the eleventh after the
+fall, three edges short of the last firing, and at 0.78125 ns it is the
+twelfth or thirteenth. The B firing follows 128 samples later and another A
+firing 128 after that, so each case is a line of 64 depths.
 
 The staged and active sets differ in every delay entry, in the weights and
 in the shift. With ADC noise of +/-300 LSB no word of the line has the same
@@ -151,10 +151,19 @@ value under both outcomes, and the run fails if one does. From the firing on,
 the model runs twice, once with the staged set loaded and once with the
 previous set kept. The first envelope word decides which outcome the slice
 took, and every later word must fit that outcome, so a partial load fails. A
-word that fits neither fails, and so does a load from the cancel edge on.
-After each case ``apply_pending`` must read 0 and the core flags must match
-the model. The run prints the phase, edge and outcome of every case and the
-count per edge.
+word that fits neither fails.
+
+The outcome must then be the one that the edge sampling ``fire_start``
+allows (see Specification decisions). The bench finds the third clk_ring edge
+after the fall and the cancel edge from its own clock timing. Each firing
+comes more than 220 ns after the apply frame, so the header is always old
+enough for a load to be required, and the run fails if no apply is pending
+at the fall. A load is therefore required on edges 1 to 8 at the
+0.888889 ns period, and at 0.78125 ns on edges 1 to 9, or 1 to 10 at the
+2.6 ns phase. After each case ``apply_pending`` must read 0 and the core
+flags must match the model. The run prints the phase, edge, rule and
+outcome of every case, with the edge's distance from the third clk_ring edge
+and the header's age, and the count per edge.
 
 The ``resets`` run ends with the release sweep. Each case asserts both resets
 at their least lengths, with ``rst_n`` low for 4 clk_f cycles, ``div_sync``
@@ -321,9 +330,14 @@ The bench relies on these readings of the interface specification:
   release edge.
 - A run of valid bytes that meets the ring reset is dropped to its end, so
   ``ring_out_valid`` must stay low for it after the release.
-- After a ring reset that cancels a pending apply, a firing sampled before
-  the cancel edge may load the whole staged set or keep the previous set,
-  and one sampled on it or later must keep the previous set.
+- After a ring reset that cancels a pending apply, a firing must load the
+  whole staged set when its ``fire_start`` is sampled more than 0.1 ns
+  before the third clk_ring edge after the fall and the apply header was
+  taken four clk_q periods or more before that sampling edge. A firing
+  sampled from there up to the cancel edge may load the whole staged set or
+  keep the previous set, and one sampled on the cancel edge or later must
+  keep the previous set. The 0.1 ns margin keeps a zero-delay race between
+  the two clocks from deciding a case.
 - After a core reset, words of the dropped line that come out in the first
   24 clk_f cycles are still accepted.
 - A firing in the first clk_q cycle after the core's release runs with the
@@ -598,8 +612,10 @@ samples before the A firing. Every word from depth 34 on must equal that
 model's word (from depth 33 on in a beam whose changed channels all have
 fraction 0), and some earlier depth must differ. The staged sets of the ring
 reset case differ from the active one in delays, weights, shift and mask, so
-a set loaded without its mask fits neither allowed outcome. The case fails
-unless both outcomes occur.
+a set loaded without its mask fits neither allowed outcome. Each firing must
+give the outcome that its edge allows, as in ``cancel``, so the early edges
+must load the mask with the set. The case also fails unless both outcomes
+occur.
 
 The mute run must also fail on two faults planted in a copy of the patched
 RTL (``make eco-bench-case``, bad inputs in ``tests/cases/mute_rtl_faults``):

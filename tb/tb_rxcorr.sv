@@ -14,6 +14,8 @@ module tb_rxcorr;
   localparam real    WATCHDOG_NS = 2.0e6;
   localparam int     TIMED_START = 40;
   localparam int     TIMED_DEPTH = 55;
+  localparam int     HEADER_Q_EDGES = 4;        // clk_q periods from an apply header to a firing that must load it
+  localparam real    CANCEL_GUARD = 0.1;        // ns before the third clk_ring edge left to either outcome
 
   // CLOCKS
   real     period_f;
@@ -226,7 +228,8 @@ module tb_rxcorr;
 
   // Firing under a ring reset with an apply pending
   int      cancel_index;
-  bit      cancel_either;                       // sampled before the cancel edge: may load or not
+  int      cancel_rule;                         // 1 must load, 0 must keep, 2 either
+  realtime cancel_sampled;                      // clk_q edge that sampled its fire_start
   int      cancel_outcome;                      // 1 loaded, 0 kept, -1 not yet told
   int      cancel_shared;                       // words that fit both outcomes
 
@@ -251,6 +254,7 @@ module tb_rxcorr;
   realtime     pending_clear_time;
   realtime     cancel_from;                     // a ring reset takes back a pending request
   realtime     cancel_until;                    // and the core holds it from this clk_q edge
+  bit          cancel_pending;                  // an apply was pending at that fall
   realtime     third_byte_edge;                 // clk_ring edge that took byte 2 of the last frame
   bit          write_refused;
   bit          ring_live;
@@ -305,6 +309,23 @@ module tb_rxcorr;
     realtime taken_back;
     taken_back = ring_edge_after(fall, CANCEL_RING_EDGES);
     return time_of(q_edge_after(taken_back) + 4 * (CANCEL_Q_EDGES - 1));
+  endfunction
+
+  // Outcome allowed for a firing after a ring reset with an apply pending, coded as in request_state.
+  // An apply whose header is old enough still loads at a firing sampled ahead of the third clk_ring
+  // edge after the fall. Edges within CANCEL_GUARD of that clk_ring edge are left to either outcome,
+  // so that a zero-delay race between the two clocks cannot decide the case.
+  function automatic int cancel_rule_at(realtime sampled);
+    realtime taken_back;
+    int      request;
+    request = request_state(sampled);
+    if (request != 2 || !cancel_pending)
+      return request;
+    taken_back = ring_edge_after(cancel_from, CANCEL_RING_EDGES);
+    if (ps(sampled) < ps(taken_back - CANCEL_GUARD)
+        && ps(apply_take_time) <= ps(sampled - HEADER_Q_EDGES * period_q))
+      return 1;
+    return 2;
   endfunction
 
   // 0 when the core cannot see an apply at this edge, 1 when it must, 2 when either can happen.
@@ -414,7 +435,8 @@ module tb_rxcorr;
     if (fire && valid && index == cancel_index && alternative == null) begin
       // Both outcomes run on until the envelope tells them apart: model loads, alternative keeps.
       alternative = new model;
-      cancel_either = request == 2;
+      cancel_sampled = time_of(cycle + 4);
+      cancel_rule = cancel_rule_at(cancel_sampled);
       model.q_cycle(valid, data, fire, second, 1, staging);
       alternative.q_cycle(valid, data, fire, second, 0, staging);
     end else begin
@@ -1199,9 +1221,11 @@ module tb_rxcorr;
     ring_live = 0;
     ring_reset_cycle = ring_cycle;
     ring_release_cycle = 1 << 30;
+    cancel_pending = 0;
     if (!with_core && (request_live || $realtime < pending_clear_time)) begin
       cancel_from = $realtime;
       cancel_until = cancel_edge($realtime);
+      cancel_pending = request_live;
     end
     request_live = 0;
     pending_held_until = 0;
@@ -1853,8 +1877,9 @@ module tb_rxcorr;
   endfunction
 
   // An A firing sampled on the offset-th clk_q edge after ring_rst_n falls, with an apply pending,
-  // then a B firing, both checked against whichever outcome the envelope shows. ring_rst_n falls
-  // 1 ns after a clk_ring edge whose third successor lies about phase ns before a clk_q edge.
+  // then a B firing, both checked against whichever outcome the envelope shows, and that outcome
+  // against the edge's rule. ring_rst_n falls 1 ns after a clk_ring edge whose third successor
+  // lies about phase ns before a clk_q edge.
   // With mute set the set's mask is staged too; the ring reset clears it, so it is written again
   // before every apply.
   task automatic cancel_case(real phase, int offset, bit mute = 0);
@@ -1899,8 +1924,12 @@ module tb_rxcorr;
     adc_next = launch;
     cancel_from = fall;
     cancel_until = cancel_edge(fall);
+    cancel_pending = request_live;
+    if (!cancel_pending)
+      report_error("bench: no apply pending ahead of the ring reset");
     edges = int'((q_edge_after(cancel_until - 0.001) - first_q) / 4) + 1;
     cancel_index = index;
+    cancel_rule = 2;
     cancel_outcome = -1;
     cancel_shared = 0;
     plan_fire(index, bare(0));
@@ -1932,12 +1961,17 @@ module tb_rxcorr;
       loads++;
     end else
       cancel_keeps[offset]++;
-    note($sformatf("ring reset case: phase %0.3f ns, firing on clk_q edge %0d, cancel edge %0d: %0s, %0d words fit both",
-                   seen_phase, offset, edges, cancel_outcome == 1 ? "loaded" : cancel_outcome == 0
-                   ? "kept" : "not told", cancel_shared));
-    if (cancel_outcome == 1 && !cancel_either)
+    note($sformatf("ring reset case: phase %0.3f ns, firing on clk_q edge %0d, %0.3f ns before the third clk_ring edge, header %0.1f ns before, cancel edge %0d, rule %0s: %0s, %0d words fit both",
+                   seen_phase, offset, taken_back - cancel_sampled, cancel_sampled - apply_take_time,
+                   edges, cancel_rule == 1 ? "load" : cancel_rule == 0 ? "keep" : "either",
+                   cancel_outcome == 1 ? "loaded" : cancel_outcome == 0 ? "kept" : "not told",
+                   cancel_shared));
+    if (cancel_outcome == 1 && cancel_rule == 0)
       report_error($sformatf("firing on clk_q edge %0d after ring_rst_n fell loaded the apply, cancelled from edge %0d",
                      offset, edges));
+    if (cancel_outcome == 0 && cancel_rule == 1)
+      report_error($sformatf("firing on clk_q edge %0d after ring_rst_n fell, %0.3f ns before the third clk_ring edge, kept the previous set instead of loading the staged one",
+                     offset, taken_back - cancel_sampled));
     if (cancel_shared != 0)
       report_error($sformatf("bench: %0d words of the line fit both outcomes", cancel_shared));
     cancel_index = -1;
@@ -2767,7 +2801,9 @@ module tb_rxcorr;
     release_staged = 0;
     mute_clear_due = 0;
     cancel_index = -1;
-    cancel_either = 0;
+    cancel_rule = 2;
+    cancel_sampled = 0;
+    cancel_pending = 0;
     cancel_outcome = -1;
     cancel_shared = 0;
     cancel_cases = 0;
