@@ -410,11 +410,13 @@ bench-case: $(CASE_COPIED)
 	cp --parents $(CASE_COPIED) $(CASE_SRC)/
 	sh tests/cases/mute_rtl_faults/run.sh $(CASE_SRC) $(call case_sim,+period_ns=$(PERIOD_NS))
 
-# PLANTED CANCEL FAULT
-# The cancel run must pass on the design and fail on a ring reset that keeps
-# the apply request, planted in a copy of the RTL.
+# PLANTED CANCEL FAULTS
+# The cancel run must pass on the design and fail on two faults planted in
+# copies of the RTL: a ring reset that keeps the apply request, and loads
+# held through a ring reset alone.
 bench-cancel: $(CASE_COPIED)
 	sh tests/cases/cancel_kept_request/run.sh $(call case_sim,+period_ns=$(PERIOD_NS))
+	sh tests/cases/cancel_held_load/run.sh $(call case_sim,+period_ns=$(PERIOD_NS))
 
 # RING OF SIXTEEN
 # Sixteen slices chained by their ring ports, in the simulator.

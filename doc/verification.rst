@@ -818,8 +818,9 @@ run (run 41).
 
 Sign-off's draw (run 42) put no mutant in the new hold logic of the
 settings. Five mutants of it were made by hand in copies of the RTL and run
-once through the ``resets``, ``handshake`` and ``cancel`` runs, outside the
-build:
+once through every bench run, outside the build. The one that holds loads
+through a ring reset alone stands in the build as a planted fault of the
+``cancel`` run (``make bench-cancel``, ``tests/cases/cancel_held_load``):
 
 +----------------------------------------------+---------------------------+
 | Mutant                                       | Result                    |
@@ -830,7 +831,8 @@ build:
 +----------------------------------------------+---------------------------+
 | hold never ended                             | killed by all three       |
 +----------------------------------------------+---------------------------+
-| hold set by a ring reset alone               | survived every run        |
+| hold set by a ring reset alone               | killed by ``cancel`` and  |
+|                                              | ``mute``                  |
 +----------------------------------------------+---------------------------+
 | no take of the ring toggle at the hold's end | survived every run        |
 +----------------------------------------------+---------------------------+
