@@ -223,3 +223,9 @@ taps included. Each run has a record of its own, titled by its number.
 |     |                   |         |             |           | shift   |           | 1.49%,   |     |
 |     |                   |         |             |           | FF      |           | 1.35%    |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 43  | 8fbd5cf (release  | release | +52.0       | 0         | +11.3   | 0         | 0 beyond | 54% |
+|     | 2.2.1)            | run:    | (sign-off)  |           | FF,     |           | stock;   |     |
+|     |                   | PASS,   |             |           | +10.0   |           | IR       |     |
+|     |                   | handoff |             |           | shift   |           | 1.49%,   |     |
+|     |                   |         |             |           | FF      |           | 1.35%    |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
