@@ -73,8 +73,8 @@ it. Bench runs are named by their ``+test=`` argument.
 |     | apply that nobody sent.                     |          | are held from then until a second            | nothing; the release sweep: both    |
 |     |                                             |          | synchronizer shows the ring side out of      | resets at least lengths, together   |
 |     |                                             |          | reset, and the core then takes the ring      | and with rst_n inside a running     |
-|     |                                             |          | toggle (release 2.2.1).                      | ring reset, a firing in the first   |
-|     |                                             |          |                                              | clk_q cycle after release)          |
+|     |                                             |          | toggle (release 2.2.1). Rows T1 to T3 of     | ring reset, a firing in the first   |
+|     |                                             |          | release 2.2.1 stay open.                     | clk_q cycle after release)          |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 | S3  | A ring reset clears staging while the core  | serious  | Staging is left out of the ring reset; no    | ``cancel`` (ring reset with an      |
 |     | can still load it for a few clk_q cycles.   |          | write is accepted during the reset, which    | apply pending, fire_start on each   |
@@ -347,3 +347,62 @@ for each before the fix was built.
 |     | or touches such a net moves frozen wiring   |          | retired.                                     |                                     |
 |     | and reroutes more nets than its own list.   |          |                                              |                                     |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+
+Release 2.2.1: reset handshake repair
+-------------------------------------
+
+The repair was reviewed after its layout and sign-off by a reviewer who had
+no part in it, with the requirements, the plan and the interface
+specification. The reviewer worked the resets at their least lengths and
+longer ones against every clk_ring phase, in the handshake units alone with
+crossing delays within the SDC's bounds and synchronizers resolving a cycle
+late, about 80,000 cases. Both resets together, ``rst_n`` falling up to
+60 ns into a running ring reset, ``ring_rst_n`` falling inside a running
+core reset, toggles at 0, applies in flight and the firing after the core's
+release all passed. Three faults remain when ``rst_n`` falls late in a ring
+reset with the toggles at 1.
+
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| #   | Failing case                                | Severity | Fix                                          | Covered by                          |
++=====+=============================================+==========+==============================================+=====================================+
+| T1  | Toggles at 1, rst_n falls 10 to 17 ns       | serious  | Open. The acknowledge must not change once   | Review simulation of the handshake  |
+|     | before ring_rst_n rises. The ring side      |          | both resets are seen (hold instead of        | units with crossing delays, outside |
+|     | follows the forced acknowledge on its last  |          | force), but a held toggle stays unknown from | the build; not in the bench         |
+|     | reset edge, the same edge on which it       |          | power-up in a four-state simulation, which   |                                     |
+|     | leaves reset, and when the request crossing |          | the reset check refuses. No design that      |                                     |
+|     | is 0.5 ns slower than the release crossing  |          | meets both was found in this release.        |                                     |
+|     | (or its first stage resolves a cycle late)  |          |                                              |                                     |
+|     | the core ends the hold on the old request.  |          |                                              |                                     |
+|     | The toggles then differ with no apply sent, |          |                                              |                                     |
+|     | writes are refused and the next firing      |          |                                              |                                     |
+|     | loads the staging set.                      |          |                                              |                                     |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| T2  | Toggles at 1, rst_n falls 0.25 to 8.5 ns    | serious  | Open, as T1. The integration notes give the  | Review simulation, zero-delay,      |
+|     | before ring_rst_n rises. The core forces    |          | host rule that avoids T1 to T3.              | outside the build; not in the bench |
+|     | its acknowledge to 0 too late for the ring  |          |                                              |                                     |
+|     | side to follow, so the ring leaves reset    |          |                                              |                                     |
+|     | with the toggles apart and apply_pending at |          |                                              |                                     |
+|     | 1 until the core takes the ring's toggle    |          |                                              |                                     |
+|     | back. An apply frame in the first clk_ring  |          |                                              |                                     |
+|     | cycle after the ring's release is ignored,  |          |                                              |                                     |
+|     | and 0xC0 then reads 0 without a load.       |          |                                              |                                     |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| T3  | rst_n falls in the last few ns before the   | serious  | Open, as T1.                                 | Review simulation, outside the      |
+|     | ring's release edge. The core forces and    |          |                                              | build; not in the bench             |
+|     | takes back its toggle within about one      |          |                                              |                                     |
+|     | clk_ring cycle after the release, and a     |          |                                              |                                     |
+|     | write in the first clk_ring cycle is        |          |                                              |                                     |
+|     | refused when the acknowledge crossing is    |          |                                              |                                     |
+|     | slower than 0.21 ns or a synchronizer       |          |                                              |                                     |
+|     | resolves late. In test mode it happens      |          |                                              |                                     |
+|     | every time.                                 |          |                                              |                                     |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| T4  | The plan and interface specification said   | minor    | Corrected to state the cases T1 to T3 and    | Slice plan and interface            |
+|     | that the ring side follows the forced       |          | the fourth edge.                             | specification, Resets               |
+|     | toggle while its reset lasts, that no       |          |                                              |                                     |
+|     | firing loads a request that no apply sent,  |          |                                              |                                     |
+|     | and that the hold ends within three clk_q   |          |                                              |                                     |
+|     | edges of the ring's release (four with a    |          |                                              |                                     |
+|     | late synchronizer).                         |          |                                              |                                     |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+

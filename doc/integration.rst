@@ -439,6 +439,17 @@ changes these points and nothing else:
   clk_q edges of the ring's release (interface specification, Resets). A
   host sees the difference only in that a firing right after the core's
   release now always runs with the reset set.
+- The handshake repair leaves three faults open (review rows T1 to T3).
+  With the toggles at 1, a ``rst_n`` that falls less than about 20 ns
+  before ``ring_rst_n`` rises, or after it rises but before the ring's
+  release, can refuse a write or drop an apply in the first clk_ring cycle
+  after the ring's release, and with a crossing delay or a late
+  synchronizer it can leave a request that the next firing loads. The top's
+  reset controller avoids all three by keeping ``ring_rst_n`` low for at
+  least 30 ns after each fall of ``rst_n`` that comes during a ring reset,
+  or by asserting ``rst_n`` only after the ring has left reset. After such
+  a reset the host reads 0xC0 and, if it reads 1 with no apply sent, sends
+  a ring reset again.
 - ``frame_cut`` is an RTL register of the ring stage, so no spare is used.
   The 166 spare flops keep their clock pins tied low, as in release 2.1,
   and a top's check can leave them all out by ``spare_*_flop_*/CLK``.

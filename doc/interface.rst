@@ -458,9 +458,12 @@ Resets
   core loads nothing until a second synchronizer shows the ring side out of
   reset. The core then takes the ring side's toggle, so a firing in the first
   clk_q cycle after the core's release runs with the reset set. The hold
-  ends within three clk_q edges of the ring's release, before the request of
-  an apply frame taken after the release can reach the core, so an apply is
-  never delayed by it.
+  ends within three clk_q edges of the ring's release (four when a
+  synchronizer resolves late), before the request of an apply frame taken
+  after the release can reach the core, so an apply is never delayed by it.
+  This holds when ``ring_rst_n`` stays low for at least 30 ns after
+  ``rst_n`` falls. Release 2.2.1 does not meet it when ``rst_n`` falls later
+  in a ring reset (integration notes, Release 2.2.1).
 - The ring reset leaves the staging registers alone, except for the mute
   register of release 1.1 (see Channel mute). The ring side takes
   back its request on the third clk_ring edge after ``ring_rst_n`` falls, and

@@ -768,10 +768,17 @@ case that release 2.2 fails.
 - With both resets seen, the core forces its acknowledge toggle to 0 and
   holds loads from that clk_q edge until a second two-register synchronizer
   shows the ring side's own reset released. The ring side follows the
-  forced toggle while its reset lasts, and the core then takes the ring
-  side's toggle, so no firing loads a request that no apply sent. A ring
-  reset alone keeps its cancel window (interface specification, Resets), and
-  the load path keeps its latency.
+  forced toggle when its reset lasts about 30 ns beyond the force, and the
+  core then takes the ring side's toggle, so no firing loads a request that
+  no apply sent. A ring reset alone keeps its cancel window (interface
+  specification, Resets), and the load path keeps its latency.
+- When ``rst_n`` falls less than about 20 ns before ``ring_rst_n`` rises,
+  or after it rises but before the ring's release, with the toggles at 1,
+  the ring side can leave reset before it follows. The handshake can then
+  refuse a write or drop an apply in the first clk_ring cycle after the
+  ring's release, or, with a crossing delay or a late synchronizer, load a
+  request that no apply sent (review rows T1 to T3, open). The integration
+  notes give the host rule that avoids these cases.
 - The new synchronizer takes the ring side's synchronized reset, a clk_ring
   register, so the crossing is one more two-register synchronizer from
   clk_ring to clk_q under the ring crossing's bound.

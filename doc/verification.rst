@@ -545,7 +545,10 @@ Not covered
   single-slice ``conflicts`` run, and seed 1 of the ring). Random starts are
   left to the netlist runs, which carry no assertions.
 - The clk_ring phase against clk_f is fixed by one offset, and only the
-  ``cancel`` run and the release sweep pick phases. The release sweep sets
+  ``cancel`` run and the release sweep pick phases. The sweep lets
+  ``rst_n`` fall at most 55 ns into the 80 ns ring reset and makes no
+  access in the first clk_ring cycle after the ring's release, so it does
+  not reach the cases of review rows T1 to T3, which stay open. The release sweep sets
   the reset fall against clk_ring alone, and the clk_f phase at the fall
   follows from the case's place in the run. Its pending apply always follows
   an odd number of loads. Metastable outcomes of the synchronizers are
