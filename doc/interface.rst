@@ -450,30 +450,34 @@ Resets
   nor passed on. A frame whose header is in the first clk_ring cycle after the
   release is taken. A frame cut by the reset is dropped to its end, in this
   slice and beyond, so that no byte from its middle is taken as a header.
-- On its own reset each side of the apply handshake takes the other side's
-  synchronized toggle, so a reset cancels an apply and never creates one. When
-  both resets are asserted at once, in either order, the core sees the ring
-  reset through its own synchronizer of ``ring_rst_n`` and sets its toggle to
-  0, and the ring side follows while its reset lasts. From that clk_q edge the
-  core loads nothing until a second synchronizer shows the ring side out of
-  reset. The core then takes the ring side's toggle, so a firing in the first
-  clk_q cycle after the core's release runs with the reset set. The hold
-  ends within three clk_q edges of the ring's release (four when a
-  synchronizer resolves late), before the request of an apply frame taken
-  after the release can reach the core, so an apply is never delayed by it.
-  This holds when ``ring_rst_n`` stays low for at least 30 ns after
-  ``rst_n`` falls. Release 2.2.1 does not meet it when ``rst_n`` falls later
-  in a ring reset (integration notes, Release 2.2.1).
+- The ring reset sets the ring side's request toggle to 0, and the core takes
+  the ring side's synchronized toggle, loading nothing, while either reset
+  acts on the handshake. So a reset cancels an apply and never creates one,
+  alone or with the other reset, in either order and at any distance. The
+  core takes the toggle on every clk_q edge of its own reset. For the ring
+  reset it takes it from the third clk_q edge after the third clk_ring edge
+  after ``ring_rst_n`` falls, up to the second clk_q edge after
+  ``ring_rst_n`` rises (each one edge later when a synchronizer resolves
+  late). The ring side clears its toggle on the fourth clk_ring edge after
+  the fall and holds it at 0 while its reset lasts, so the core has taken
+  the 0 before the ring leaves reset, and ``apply_pending`` reads 0 from the
+  ring's release.
+- An apply frame in the first clk_ring cycle after the ring's release is
+  taken as any other. A write in that cycle is accepted. When the core is
+  out of reset, the apply loads at the next accepted ``fire_start`` (see
+  Apply), and a core reset still in progress cancels it. A firing in the
+  first clk_q cycle after the core's release runs with the reset set, unless
+  the ring side's toggle changed less than three clk_q edges before the
+  release.
 - The ring reset leaves the staging registers alone, except for the mute
-  register of release 1.1 (see Channel mute). The ring side takes
-  back its request on the third clk_ring edge after ``ring_rst_n`` falls, and
-  the core's two-register synchronizer holds the cancelled request from the
-  third clk_q edge after that. A ``fire_start`` sampled before then, with an
-  apply pending, either loads the whole staged set or loads nothing and keeps
-  the previous set; it never loads part of it. From then on it loads
-  nothing. When the apply header was taken at least four clk_q edges before,
-  a ``fire_start`` sampled before the third clk_ring edge after the fall
-  loads the whole staged set, and in release 1.1 the staged mask with it. A staging write can only come after the ring reset ends, by which
-  time the core holds the cancelled request.
+  register of release 1.1 (see Channel mute). A ``fire_start`` sampled
+  before the core takes the cleared toggle, with an apply pending, either
+  loads the whole staged set or loads nothing and keeps the previous set; it
+  never loads part of it. From then on it loads nothing. When the apply
+  header was taken at least four clk_q edges before, a ``fire_start``
+  sampled before the third clk_ring edge after the fall loads the whole
+  staged set, and in release 1.1 the staged mask with it. A staging write
+  can only come after the ring reset ends, by which time the core has
+  taken the cleared toggle.
 - A core reset in mid-line drops the line: no output comes from firings begun
   before it, and the first B firing after it is an orphan.

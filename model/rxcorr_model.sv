@@ -461,7 +461,7 @@ package rxcorr_model_pkg;
 
   // RING FRAME STATUS
   localparam bit [7:0] STATUS_ADDRESS = 8'hC3;
-  localparam bit [3:0] LAYOUT_REVISION = 4'd2;  // bits 7:4 of the status register
+  localparam bit [3:0] LAYOUT_REVISION = 4'd3;  // bits 7:4 of the status register
 
   // Register 0xC3 of one slice, stepped once per clk_ring edge with the byte that the slice
   // samples on it.

@@ -4,7 +4,7 @@ module rxc_ring #(
 ) (
   input  logic            clk_r,
   input  logic            ring_rst_n,
-  output logic            ring_released,
+  output logic            ring_clearing,
   input  logic [7:0]      ring_in_data,
   input  logic            ring_in_valid,
   output logic [7:0]      ring_out_data,
@@ -35,10 +35,12 @@ module rxc_ring #(
   localparam logic [7:0] ADDR_BEAMS   = 8'hC2;
   localparam logic [7:0] ADDR_STATUS  = 8'hC3;
 
-  localparam logic [3:0] LAYOUT_REVISION = 4'd2;
+  localparam logic [3:0] LAYOUT_REVISION = 4'd3;
 
   // RESET
+  logic ring_released;
   logic ring_reset;
+  logic ring_reset_last;
 
   rxc_sync u_rst_sync (
     .clk      (clk_r),
@@ -47,6 +49,14 @@ module rxc_ring #(
   );
 
   assign ring_reset = !ring_released;
+
+  always_ff @(posedge clk_r) begin
+    ring_reset_last <= ring_reset;
+  end
+
+  // The core follows the request toggle from the clk_q edge where this shows,
+  // so the toggle is cleared only on the edge after it.
+  assign ring_clearing = ring_reset_last;
 
   // CORE FLAGS
   logic [5:0] core_flags;
@@ -177,10 +187,7 @@ module rxc_ring #(
   // edge after the ring leaves reset, so a host that never writes it mutes
   // nothing. Clearing it at the reset's start instead could let a firing in
   // the cancel window load the staged set without its mask.
-  logic ring_reset_last;
-
   always_ff @(posedge clk_r) begin
-    ring_reset_last <= ring_reset;
     if (ring_reset_last && !ring_reset) begin
       stage_mute <= 8'd0;
     end else if (write_accept && address == ADDR_MUTE) begin
@@ -193,7 +200,9 @@ module rxc_ring #(
 
   always_ff @(posedge clk_r) begin
     if (ring_reset) begin
-      apply_req     <= ack_sync;
+      if (ring_reset_last) begin
+        apply_req <= 1'b0;
+      end
       write_refused <= 1'b0;
     end else begin
       if (apply_now && !apply_pending) begin

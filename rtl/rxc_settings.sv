@@ -5,7 +5,7 @@ module rxc_settings #(
   input  logic            clk_q,
   input  logic            rst_q,
   input  logic            ring_rst_n,
-  input  logic            ring_released,     // the ring side's own reset synchronizer
+  input  logic            ring_clearing,     // the ring side clears its request toggle
   input  logic            apply_req,
   output logic            apply_ack,
   input  logic [64*9-1:0] stage_delay,
@@ -24,8 +24,8 @@ module rxc_settings #(
   // SYNCHRONIZERS
   logic request_sync;
   logic ring_pin_released;
-  logic ring_side_released;
-  logic ring_in_reset;
+  logic ring_clearing_seen;
+  logic follow_ring;
 
   rxc_sync u_request_sync (
     .clk      (clk_q),
@@ -39,43 +39,33 @@ module rxc_settings #(
     .data_out (ring_pin_released)
   );
 
-  rxc_sync u_ring_side_sync (
+  rxc_sync u_ring_clear_sync (
     .clk      (clk_q),
-    .data_in  (ring_released),
-    .data_out (ring_side_released)
+    .data_in  (ring_clearing),
+    .data_out (ring_clearing_seen)
   );
 
-  // The pin shows the ring reset's start early, and the ring side shows its
-  // end once the ring's request toggle can no longer follow the acknowledge.
-  assign ring_in_reset = !ring_pin_released || !ring_side_released;
+  // The ring side clears its request toggle one clk_ring edge after it shows
+  // ring_clearing, and an apply taken after its release flips the toggle at
+  // least a clk_ring cycle after the pin shows released here. Following the
+  // request in between therefore takes every change that a ring reset makes
+  // and none that an apply makes.
+  assign follow_ring = ring_clearing_seen && !ring_pin_released;
 
   // ACKNOWLEDGE
   // The staging set is held steady by the ring side while a request is
   // pending, so it is sampled here without synchronizers.
   logic toggles_differ;
-  logic load_held;
   logic load;
 
   assign toggles_differ = request_sync != apply_ack;
-  assign load           = fire_accept && toggles_differ && !load_held;
-
-  // With both resets asserted the acknowledge is forced to 0 and the ring
-  // side follows it, or not, before its own reset ends. Loads are held from
-  // that edge until the ring side is out of reset, and the acknowledge then
-  // takes the request, so that no firing loads a request that no apply sent.
-  always_ff @(posedge clk_q) begin
-    if (ring_in_reset) begin
-      load_held <= load_held || rst_q;
-    end else begin
-      load_held <= 1'b0;
-    end
-  end
+  assign load           = fire_accept && toggles_differ && !follow_ring;
 
   always_ff @(posedge clk_q) begin
     if (rst_q) begin
-      apply_ack       <= ring_in_reset ? 1'b0 : request_sync;
+      apply_ack       <= request_sync;
       apply_on_second <= 1'b0;
-    end else if (load_held && !ring_in_reset) begin
+    end else if (follow_ring) begin
       apply_ack <= request_sync;
     end else if (load) begin
       apply_ack <= ~apply_ack;

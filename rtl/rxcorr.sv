@@ -71,7 +71,7 @@ module rxcorr #(
   logic [3:0]      stage_weights;
   logic [2:0]      stage_shift;
   logic [7:0]      stage_mute;
-  logic            ring_released;
+  logic            ring_clearing;
   logic            apply_req;
   logic            apply_ack;
   logic [64*9-1:0] act_delay;
@@ -88,7 +88,7 @@ module rxcorr #(
   rxc_ring #(.BEAMS(BEAMS)) u_ring (
     .clk_r           (clk_r),
     .ring_rst_n      (ring_rst_n),
-    .ring_released   (ring_released),
+    .ring_clearing   (ring_clearing),
     .ring_in_data    (ring_in_data),
     .ring_in_valid   (ring_in_valid),
     .ring_out_data   (ring_out_data),
@@ -111,7 +111,7 @@ module rxcorr #(
     .clk_q              (clk_q),
     .rst_q              (rst_q),
     .ring_rst_n         (ring_rst_n),
-    .ring_released      (ring_released),
+    .ring_clearing      (ring_clearing),
     .apply_req          (apply_req),
     .apply_ack          (apply_ack),
     .stage_delay        (stage_delay),
