@@ -67,14 +67,16 @@ it. Bench runs are named by their ``+test=`` argument.
 |     | settings under the previous line's last     |          | line's last depths keep the old set.         | last depths checked against the     |
 |     | depths still in the pipeline.               |          |                                              | model)                              |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
-| S2  | Both resets together: each toggle copies    | serious  | The core synchronizes the ring reset into    | ``resets`` (both resets from a      |
-|     | the other's synchronized value, a pulse     |          | clk_q and, while both are in reset, sets its | random start, apply_pending read    |
-|     | circulates, and the release can leave an    |          | toggle to 0; the ring toggle follows. Loads  | back, the next firing loads         |
-|     | apply that nobody sent.                     |          | are held from then until a second            | nothing; the release sweep: both    |
-|     |                                             |          | synchronizer shows the ring side out of      | resets at least lengths, together   |
-|     |                                             |          | reset, and the core then takes the ring      | and with rst_n inside a running     |
-|     |                                             |          | toggle (release 2.2.1). Rows T1 to T3 of     | ring reset, a firing in the first   |
-|     |                                             |          | release 2.2.1 stay open.                     | clk_q cycle after release)          |
+| S2  | Both resets together: each toggle copies    | serious  | The ring reset sets the ring side's toggle   | ``resets`` (both resets from a      |
+|     | the other's synchronized value, a pulse     |          | to 0, and the core takes the ring side's     | random start, apply_pending read    |
+|     | circulates, and the release can leave an    |          | toggle, loading nothing, during its own      | back, the next firing loads         |
+|     | apply that nobody sent.                     |          | reset and while the ring side clears its     | nothing; the release sweeps: both   |
+|     |                                             |          | toggle, so neither side copies the other     | resets at least lengths, together   |
+|     |                                             |          | and nothing depends on the order of the      | and with rst_n early to late in a   |
+|     |                                             |          | resets (release 2.2.2; rows T1 to T3).       | running ring reset, a firing in the |
+|     |                                             |          |                                              | first clk_q cycle after release and |
+|     |                                             |          |                                              | a ring access in the first clk_ring |
+|     |                                             |          |                                              | cycle)                              |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 | S3  | A ring reset clears staging while the core  | serious  | Staging is left out of the ring reset; no    | ``cancel`` (ring reset with an      |
 |     | can still load it for a few clk_q cycles.   |          | write is accepted during the reset, which    | apply pending, fire_start on each   |

@@ -5,7 +5,7 @@ The SoC places sixteen copies of ``rxcorr`` side by side, each beamforming
 its own eight-element sub-aperture. These notes give what the top needs to
 place, feed, clock, reset, chain and time them. The ports and registers are
 specified in the interface specification. ``make handoff`` builds the
-hand-off views of release 2.2.1 from the sources into
+hand-off views of release 2.2.2 from the sources into
 ``build/rxcorr/handoff``. The views of the earlier releases are built from
 their release commits, which the README names. Each measured figure names
 the run that gave it in the run records. Each release changes only what its
@@ -439,17 +439,9 @@ changes these points and nothing else:
   clk_q edges of the ring's release (interface specification, Resets). A
   host sees the difference only in that a firing right after the core's
   release now always runs with the reset set.
-- The handshake repair leaves three faults open (review rows T1 to T3).
-  With the toggles at 1, a ``rst_n`` that falls less than about 20 ns
-  before ``ring_rst_n`` rises, or after it rises but before the ring's
-  release, can refuse a write or drop an apply in the first clk_ring cycle
-  after the ring's release, and with a crossing delay or a late
-  synchronizer it can leave a request that the next firing loads. The top's
-  reset controller avoids all three by keeping ``ring_rst_n`` low for at
-  least 30 ns after each fall of ``rst_n`` that comes during a ring reset,
-  or by asserting ``rst_n`` only after the ring has left reset. After such
-  a reset the host reads 0xC0 and, if it reads 1 with no apply sent, sends
-  a ring reset again.
+- The handshake repair leaves three faults open (review rows T1 to T3)
+  when ``rst_n`` falls late in a running ring reset. Release 2.2.2 removes
+  them.
 - ``frame_cut`` is an RTL register of the ring stage, so no spare is used.
   The 166 spare flops keep their clock pins tied low, as in release 2.1,
   and a top's check can leave them all out by ``spare_*_flop_*/CLK``.
@@ -471,6 +463,40 @@ changes these points and nothing else:
   ``ring_in_data[0]`` and ``[1]`` in releases 2.1 and 2.2 are gone.
 - The timing views, netlist, SPEF, reports and figures of the hand-off are
   those of the release 2.2.1 layout (run 42).
+
+Release 2.2.2
+-------------
+
+Release 2.2.2 is release 2.2.1's function with the apply handshake settled
+by the ring reset alone (slice plan, Release 2.2.2), laid out anew from the
+RTL. The ports, pin shapes, pin order, outline, macro sites, M8 and M9 grid
+and M7 reservation are those of releases 1.1 to 2.2.1, so a top built for
+release 2.2 takes it in the same slots. For the slice array it changes
+these points and nothing else:
+
+- Every mask is new. Cells, their places and the clock tree are those of a
+  new run of release 2.1's flow (run 44).
+- 0xC3 reads 0x30 or 0x31, the layout revision 3 and ``frame_cut``.
+- The resets need no order and no distance between them. The host rule of
+  release 2.2.1 (``ring_rst_n`` held low 30 ns after a fall of ``rst_n``)
+  is no longer needed, and the ring accepts an apply, a write and a read in
+  its first clk_ring cycle after any reset. An apply frame that the ring
+  takes while the core is in reset is cancelled by the core reset, as in
+  every release, so the host still applies once ``core_in_reset`` reads 0.
+- clk_ring has 636 sinks. The chains are:
+
+  +---------------+-----------+---------------------------+
+  | Chain         | Registers | Bit at ``scan_out``       |
+  +===============+===========+===========================+
+  | 0 to 6        | 1,465     | complement of the bit     |
+  |               |           | shifted in                |
+  +---------------+-----------+---------------------------+
+  | 7             | 1,466     | as shifted in             |
+  +---------------+-----------+---------------------------+
+
+  They hold 11,721 registers, so a top's patterns change for every chain.
+- The timing views, netlist, SPEF, reports and figures of the hand-off are
+  those of the release 2.2.2 layout (run 45).
 
 What rests on estimates
 -----------------------

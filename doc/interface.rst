@@ -212,8 +212,8 @@ Registers
 +-----------+-------+--------+------------------------------------------+---------+
 | 0xC3      | 3:1   | r      | read 0                                   |         |
 +-----------+-------+--------+------------------------------------------+---------+
-| 0xC3      | 7:4   | r      | layout revision: 1 in release 2.2, 2 in  | 2       |
-|           |       |        | release 2.2.1                            |         |
+| 0xC3      | 7:4   | r      | layout revision: 1 in release 2.2, 2 in  | 3       |
+|           |       |        | release 2.2.1, 3 in release 2.2.2        |         |
 +-----------+-------+--------+------------------------------------------+---------+
 
 Bits that the table does not list read 0 and ignore writes.
@@ -243,8 +243,8 @@ returns the staged mask, not the active one.
   the ring reset, on the first clk_ring rising edge after the ring leaves
   reset (the third after ``ring_rst_n`` rises). It is not cleared while the
   reset is asserted, because the core can still load the staged set in the
-  cancel window (see Resets). By the clear the core holds the cancelled
-  request, and no write can come before it, so a firing loads the whole staged
+  cancel window (see Resets). By the clear the core has taken the ring
+  side's cleared toggle, and no write can come before it, so a firing loads the whole staged
   set, mask included, or nothing.
 - The active mask is cleared by the core reset only. After a ring reset alone
   the active mask stays in force while 0x82 reads 0, and the next apply loads
@@ -308,11 +308,11 @@ staged value unchanged, and the next apply takes the old value.
   The core reset leaves it alone. Writes to 0xC3 are ignored, and the host
   clears the flag with a ring reset.
 - Bits 7:4 give the layout revision of the release 2.x slice. They read 1
-  in release 2.2 and 2 in release 2.2.1, and a later layout or metal fix
-  increments them.
+  in release 2.2, 2 in release 2.2.1 and 3 in release 2.2.2, and a later
+  layout or metal fix increments them.
 - Releases 1.0 to 2.1 read 0xC3 as 0, like every unused address. A host sees
-  a difference only on a read of 0xC3, which is how it tells releases 2.2 and
-  2.2.1 from the earlier releases. 0xC0 keeps its meaning and value exactly.
+  a difference only on a read of 0xC3, which is how it tells releases 2.2 to
+  2.2.2 from the earlier releases. 0xC0 keeps its meaning and value exactly.
 
 Apply
 -----
@@ -471,9 +471,9 @@ Resets
   release.
 - The ring reset leaves the staging registers alone, except for the mute
   register of release 1.1 (see Channel mute). A ``fire_start`` sampled
-  before the core takes the cleared toggle, with an apply pending, either
-  loads the whole staged set or loads nothing and keeps the previous set; it
-  never loads part of it. From then on it loads nothing. When the apply
+  before the core starts to take the ring side's toggle, with an apply
+  pending, either loads the whole staged set or loads nothing and keeps the
+  previous set; it never loads part of it. From then on it loads nothing. When the apply
   header was taken at least four clk_q edges before, a ``fire_start``
   sampled before the third clk_ring edge after the fall loads the whole
   staged set, and in release 1.1 the staged mask with it. A staging write

@@ -403,7 +403,10 @@ from the reset to ``div_sync``.
 
 ``ring_rst_n`` resets the clk_ring domain alone, through its own two-register
 synchronizer, and a copy of it is synchronized into clk_q for the apply
-handshake. Resets are synchronous inside, because the ASAP7 scan flip-flops
+handshake. The ring reset clears the ring side's request toggle, and the
+core takes that toggle, loading nothing, while either reset acts on it, so a
+reset cancels an apply and never creates one (interface specification,
+Resets). Resets are synchronous inside, because the ASAP7 scan flip-flops
 have no asynchronous reset. Only control registers are reset; data path
 registers and memories start unknown and are defined once data has passed
 through.
@@ -765,23 +768,11 @@ for both resets at their least lengths, laid out anew from the RTL with
 release 2.1's floorplan, spare groups and flow. The run records give the
 case that release 2.2 fails.
 
-- With both resets seen, the core forces its acknowledge toggle to 0 and
-  holds loads from that clk_q edge until a second two-register synchronizer
-  shows the ring side's own reset released. The ring side follows the
-  forced toggle when its reset lasts about 30 ns beyond the force, and the
-  core then takes the ring side's toggle, so no firing loads a request that
-  no apply sent. A ring reset alone keeps its cancel window (interface
-  specification, Resets), and the load path keeps its latency.
-- When ``rst_n`` falls less than about 20 ns before ``ring_rst_n`` rises,
-  or after it rises but before the ring's release, with the toggles at 1,
-  the ring side can leave reset before it follows. The handshake can then
-  refuse a write or drop an apply in the first clk_ring cycle after the
-  ring's release, or, with a crossing delay or a late synchronizer, load a
-  request that no apply sent (review rows T1 to T3, open). The integration
-  notes give the host rule that avoids these cases.
-- The new synchronizer takes the ring side's synchronized reset, a clk_ring
-  register, so the crossing is one more two-register synchronizer from
-  clk_ring to clk_q under the ring crossing's bound.
+- With both resets seen, the core forced its acknowledge toggle to 0 and
+  held loads until a second synchronizer showed the ring side out of reset.
+  When ``rst_n`` fell late in a running ring reset the ring side could
+  leave reset before it followed the force (review rows T1 to T3). Release
+  2.2.2 replaces this repair.
 - The decimator's queue and pair register checks rest on the clock ratios,
   so they are off in test mode, where every clock is clk_f. They are not in
   the netlist.
@@ -792,3 +783,40 @@ The layout keeps the outline, ports, pin shapes, pin order, macro sites,
 grid and M7 reservation of releases 1.1 to 2.2, so a top built for release
 2.2 takes it in the same slots, but every mask is new. Release 2.2's metal
 fix (rxcorr ECO notes) is no longer built.
+
+Release 2.2.2: reset handshake without a forced acknowledge
+-----------------------------------------------------------
+
+Release 2.2.2 is release 2.2.1's function with the apply handshake settled
+by the ring side alone, laid out anew from the RTL with release 2.1's
+floorplan, spare groups and flow.
+
+- The ring reset sets the ring side's request toggle to 0. The ring side
+  holds the toggle on the third clk_ring edge after ``ring_rst_n`` falls and
+  clears it from the fourth, and shows the clear one edge ahead on
+  ``ring_clearing`` (its reset register delayed by one clk_ring cycle).
+- The core takes the ring side's synchronized toggle, and loads nothing, on
+  every clk_q edge of its own reset, and from the edge where its
+  synchronizer of ``ring_clearing`` shows the clear until its synchronizer of
+  ``ring_rst_n`` shows the pin released. The clear reaches the core at
+  least a clk_ring period less two synchronizer delays after the follow
+  starts, and an apply taken after the ring's release flips the toggle at
+  least a clk_ring period after the follow ends, so the core takes every
+  change that a reset makes and none that an apply makes.
+- The core never forces its acknowledge, so nothing depends on when
+  ``rst_n`` falls against the ring reset. The ring leaves reset with the
+  toggles equal and ``apply_pending`` at 0, and both toggles are known
+  after the first ring reset from power-up.
+- A ring reset alone keeps its cancel window, since the follow starts on
+  the same clk_q edge at which the ring side's taken-back request used to
+  arrive. The load path keeps its latency.
+- ``ring_clearing`` is a clk_ring register, so the crossing is one
+  two-register synchronizer from clk_ring to clk_q under the ring
+  crossing's bound, in place of release 2.2.1's synchronizer of the ring
+  side's reset. The hold register of release 2.2.1 is gone.
+- 0xC3 reads a layout revision of 3. Every register keeps release 2.2's
+  meaning.
+
+The layout keeps the outline, ports, pin shapes, pin order, macro sites,
+grid and M7 reservation of releases 1.1 to 2.2.1, so a top built for release
+2.2 takes it in the same slots, but every mask is new.

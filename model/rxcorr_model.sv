@@ -18,8 +18,8 @@ package rxcorr_model_pkg;
   localparam int ACK_Q_EDGES = 2;                // acknowledge edge, clk_q edges after the one sampling fire_start
   localparam int PENDING_HELD_RING_EDGES = 2;    // apply_pending reads 1 up to this clk_ring edge after the acknowledge edge
   localparam int PENDING_CLEAR_RING_EDGES = 4;   // and reads 0 from this one on
-  localparam int CANCEL_RING_EDGES = 3;          // ring side takes back its request, clk_ring edges after ring_rst_n falls
-  localparam int CANCEL_Q_EDGES = 3;             // core holds the cancelled request, clk_q edges after that
+  localparam int CANCEL_RING_EDGES = 3;          // ring side shows its clear, clk_ring edges after ring_rst_n falls
+  localparam int CANCEL_Q_EDGES = 3;             // core follows the ring side's toggle, clk_q edges after that
 
   // SETTINGS AND ENVELOPE WORDS
   typedef struct {

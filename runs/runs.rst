@@ -229,3 +229,8 @@ taps included. Each run has a record of its own, titled by its number.
 |     |                   | handoff |             |           | shift   |           | 1.49%,   |     |
 |     |                   |         |             |           | FF      |           | 1.35%    |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 44  | 0146fbf (release  | final   | +35.6       | 0         | +32.7   | 3 tracks  | 0 router | 54% |
+|     | 2.2.2, new        |         |             |           | SS,     |           |          |     |
+|     | layout)           |         |             |           | +10.1   |           |          |     |
+|     |                   |         |             |           | FF      |           |          |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+

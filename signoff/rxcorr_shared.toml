@@ -80,8 +80,8 @@ reason = "the staging set, mute mask included, is held while an apply is pending
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_rst_sync.stage2*"]
-reason = "the ring side's reset state enters clk_q through a two-register synchronizer, so that the core holds loads until the ring's request toggle is settled"
+from = ["u_ring.ring_reset_last*"]
+reason = "the ring side shows the clear of its request toggle one clk_ring edge ahead, through a two-register synchronizer on clk_q, so that the core follows the toggle and loads nothing while a ring reset clears it"
 
 [[crossing]]
 scheme = "synchroniser"
