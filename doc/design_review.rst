@@ -361,27 +361,27 @@ crossing delays within the SDC's bounds and synchronizers resolving a cycle
 late, about 80,000 cases. Both resets together, ``rst_n`` falling up to
 60 ns into a running ring reset, ``ring_rst_n`` falling inside a running
 core reset, toggles at 0, applies in flight and the firing after the core's
-release all passed. Three faults remain when ``rst_n`` falls late in a ring
-reset with the toggles at 1.
+release all passed. Three faults remained when ``rst_n`` fell late in a
+ring reset with the toggles at 1. Release 2.2.2 removes their cause.
 
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 | #   | Failing case                                | Severity | Fix                                          | Covered by                          |
 +=====+=============================================+==========+==============================================+=====================================+
-| T1  | Toggles at 1, rst_n falls 10 to 17 ns       | serious  | Open. The acknowledge must not change once   | Review simulation of the handshake  |
-|     | before ring_rst_n rises. The ring side      |          | both resets are seen (hold instead of        | units with crossing delays, outside |
-|     | follows the forced acknowledge on its last  |          | force), but a held toggle stays unknown from | the build; not in the bench         |
-|     | reset edge, the same edge on which it       |          | power-up in a four-state simulation, which   |                                     |
-|     | leaves reset, and when the request crossing |          | the reset check refuses. No design that      |                                     |
-|     | is 0.5 ns slower than the release crossing  |          | meets both was found in this release.        |                                     |
+| T1  | Toggles at 1, rst_n falls 10 to 17 ns       | serious  | Release 2.2.2: the core never forces its     | ``resets`` (late release sweep);    |
+|     | before ring_rst_n rises. The ring side      |          | toggle. The ring reset clears the ring       | review simulation of release 2.2.2  |
+|     | follows the forced acknowledge on its last  |          | side's toggle early in its reset, and the    | (section Release 2.2.2)             |
+|     | reset edge, the same edge on which it       |          | core takes that toggle during either reset   |                                     |
+|     | leaves reset, and when the request crossing |          | (slice plan, Release 2.2.2).                 |                                     |
+|     | is 0.5 ns slower than the release crossing  |          |                                              |                                     |
 |     | (or its first stage resolves a cycle late)  |          |                                              |                                     |
 |     | the core ends the hold on the old request.  |          |                                              |                                     |
 |     | The toggles then differ with no apply sent, |          |                                              |                                     |
 |     | writes are refused and the next firing      |          |                                              |                                     |
 |     | loads the staging set.                      |          |                                              |                                     |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
-| T2  | Toggles at 1, rst_n falls 0.25 to 8.5 ns    | serious  | Open, as T1. The integration notes give the  | Review simulation, zero-delay,      |
-|     | before ring_rst_n rises. The core forces    |          | host rule that avoids T1 to T3.              | outside the build; not in the bench |
-|     | its acknowledge to 0 too late for the ring  |          |                                              |                                     |
+| T2  | Toggles at 1, rst_n falls 0.25 to 8.5 ns    | serious  | As T1. The ring leaves reset with the        | ``resets`` (late release sweep,     |
+|     | before ring_rst_n rises. The core forces    |          | toggles equal whatever the reset order.      | first-cycle apply, write and read); |
+|     | its acknowledge to 0 too late for the ring  |          |                                              | review simulation of release 2.2.2  |
 |     | side to follow, so the ring leaves reset    |          |                                              |                                     |
 |     | with the toggles apart and apply_pending at |          |                                              |                                     |
 |     | 1 until the core takes the ring's toggle    |          |                                              |                                     |
@@ -389,9 +389,9 @@ reset with the toggles at 1.
 |     | cycle after the ring's release is ignored,  |          |                                              |                                     |
 |     | and 0xC0 then reads 0 without a load.       |          |                                              |                                     |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
-| T3  | rst_n falls in the last few ns before the   | serious  | Open, as T1.                                 | Review simulation, outside the      |
-|     | ring's release edge. The core forces and    |          |                                              | build; not in the bench             |
-|     | takes back its toggle within about one      |          |                                              |                                     |
+| T3  | rst_n falls in the last few ns before the   | serious  | As T1.                                       | ``resets`` and ``testmode`` (late   |
+|     | ring's release edge. The core forces and    |          |                                              | cases, first-cycle write); review   |
+|     | takes back its toggle within about one      |          |                                              | simulation of release 2.2.2         |
 |     | clk_ring cycle after the release, and a     |          |                                              |                                     |
 |     | write in the first clk_ring cycle is        |          |                                              |                                     |
 |     | refused when the acknowledge crossing is    |          |                                              |                                     |
@@ -399,8 +399,8 @@ reset with the toggles at 1.
 |     | resolves late. In test mode it happens      |          |                                              |                                     |
 |     | every time.                                 |          |                                              |                                     |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
-| T4  | The plan and interface specification said   | minor    | Corrected to state the cases T1 to T3 and    | Slice plan and interface            |
-|     | that the ring side follows the forced       |          | the fourth edge.                             | specification, Resets               |
+| T4  | The plan and interface specification said   | minor    | Corrected in release 2.2.1, and rewritten    | Slice plan and interface            |
+|     | that the ring side follows the forced       |          | for release 2.2.2's handshake.               | specification, Resets               |
 |     | toggle while its reset lasts, that no       |          |                                              |                                     |
 |     | firing loads a request that no apply sent,  |          |                                              |                                     |
 |     | and that the hold ends within three clk_q   |          |                                              |                                     |
@@ -408,3 +408,40 @@ reset with the toggles at 1.
 |     | late synchronizer).                         |          |                                              |                                     |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 
+Release 2.2.2: handshake without a forced acknowledge
+-----------------------------------------------------
+
+The new handshake (slice plan, Release 2.2.2) was reviewed before its
+sign-off by a reviewer who had no part in it, with the interface
+specification, the RTL of the handshake units and the SDC's crossing
+bounds. The reviewer ran 52,539 cases of the handshake units alone: ring
+resets of 8 to 20 cycles at every clk_ring and clk_f phase, ``rst_n`` from
+320 ns before to 320 ns after the ring reset's fall with core resets of
+3.2 to 320 ns, resets back to back, power-up, test mode, an apply pending in
+each phase of the handshake, and an apply, write or read in the first
+clk_ring cycle after the release. Crossing delays went up to 0.78 ns,
+``ring_rst_n`` reached the two sides up to 4.78 ns apart in either order,
+and in about 60% of the cases one of six synchronizers took a chosen change
+one edge late. No case broke a rule of the specification.
+
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| #   | Finding                                     | Severity | Fix                                          | Covered by                          |
++=====+=============================================+==========+==============================================+=====================================+
+| U1  | Margins. The core starts to follow at least | note     | None needed.                                 | Review simulation                   |
+|     | two clk_q edges (6.25 ns) before the        |          |                                              |                                     |
+|     | cleared request can arrive, and stops at    |          |                                              |                                     |
+|     | least 15.6 ns before the request of an      |          |                                              |                                     |
+|     | apply taken after the ring's release, both  |          |                                              |                                     |
+|     | with a late synchronizer and the worst      |          |                                              |                                     |
+|     | crossing delays. In test mode the margins   |          |                                              |                                     |
+|     | are one and three clk_f edges. Neither      |          |                                              |                                     |
+|     | depends on rst_n.                           |          |                                              |                                     |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| U2  | In a four-state simulation of power-up, the | note     | None in the design: clk_q runs from          | Reset check (``div_sync`` before    |
+|     | divided clocks stay unknown until the first |          | power-up in silicon, and the core then takes | the ring's release)                 |
+|     | ``div_sync``, so the core's acknowledge and |          | the cleared toggle during its reset. A       |                                     |
+|     | ``apply_pending`` read X when the ring      |          | four-state test of power-up gives            |                                     |
+|     | leaves its first reset before it. Release   |          | ``div_sync`` before the ring's release.      |                                     |
+|     | 2.2.1 behaves the same, as its forced       |          |                                              |                                     |
+|     | acknowledge is a clk_q register too.        |          |                                              |                                     |
++-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
