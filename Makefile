@@ -411,12 +411,14 @@ bench-case: $(CASE_COPIED)
 	sh tests/cases/mute_rtl_faults/run.sh $(CASE_SRC) $(call case_sim,+period_ns=$(PERIOD_NS))
 
 # PLANTED CANCEL FAULTS
-# The cancel run must pass on the design and fail on two faults planted in
-# copies of the RTL: a ring reset that keeps the apply request, and loads
-# held through a ring reset alone.
+# The cancel run must pass on the design and fail on three faults planted in
+# copies of the RTL: a ring reset alone that leaves an apply standing, loads
+# held from the fall of ring_rst_n, and an apply in the first clk_ring cycle
+# after the ring's release taken back by the core.
 bench-cancel: $(CASE_COPIED)
 	sh tests/cases/cancel_kept_request/run.sh $(call case_sim,+period_ns=$(PERIOD_NS))
 	sh tests/cases/cancel_held_load/run.sh $(call case_sim,+period_ns=$(PERIOD_NS))
+	sh tests/cases/cancel_late_follow/run.sh $(call case_sim,+period_ns=$(PERIOD_NS))
 
 # RING OF SIXTEEN
 # Sixteen slices chained by their ring ports, in the simulator.

@@ -50,7 +50,7 @@ after ``rst_n`` rises (5 by default). The apply toggles are unknown until
 clk_q runs, and this overlap lets the core side settle them, which a
 four-state simulation needs. The standard settings are then written and
 applied, and 256 samples of warm-up follow. Each run ends with ``BENCH PASS``
-or ``BENCH FAIL`` and stops after 20 errors or a 2 ms watchdog.
+or ``BENCH FAIL`` and stops after 20 errors or a 4 ms watchdog.
 
 +----------------+------------------------------------------------------------+
 | Run            | Covers                                                     |
@@ -845,3 +845,201 @@ the forced toggle before its own reset ends while the core is already out of
 reset. With the least lengths that needs a synchronizer to resolve a cycle
 late at the ring reset's end, which a zero-delay simulation never produces,
 so no bench case can reach it.
+
+Release 2.2.2
+-------------
+
+In release 2.2.2 the ring reset clears the ring side's request toggle and
+the core follows it (interface specification, Resets). The bench adds cases
+for the first clk_ring cycle after the ring's release, with ``rst_n``
+falling late in a running ring reset and after a ring reset alone. They sit
+in the ``resets``, ``testmode`` and ``cancel`` runs, so the bench keeps its
+twelve runs.
+
+Late release sweep
+~~~~~~~~~~~~~~~~~~
+
+The ``resets`` run ends with the late release sweep, after the release
+sweep. ``ring_rst_n`` falls 1 ns after a clk_ring edge and is low for 8
+clk_ring cycles, so it rises 80 ns after the fall and the ring leaves reset
+on the edge 99 ns after it. ``rst_n`` falls at one of 126 places after the
+fall of ``ring_rst_n``:
+
+- 60.5 to 69.5 ns in steps of 1 ns;
+- 70.125 to 98.875 ns in steps of 0.25 ns, which covers the last 10 ns
+  before the rise and the time up to the ring's release edge.
+
+No place lies on a clk_ring edge or on the rise. Both resets keep their
+least lengths as in the release sweep, and the run moves to a later clk_ring
+edge until no reset edge lies within 20 ps of a clk_f rising edge. Each
+place runs once with an apply pending at the fall and once with the toggles
+at 1, after one loaded apply since the last resets. When the case before
+left the toggles at 0, the run first sends an apply that a firing loads.
+
+Each case makes one ring access whose header is taken on the first clk_ring
+edge after the ring's release edge. The accesses take turns, and the two
+states of a place get different ones:
+
++------------------+----------------------------------------------------------+
+| Access           | Asserts                                                  |
++==================+==========================================================+
+| write            | to a delay register of beam 1, which reads back the new  |
+|                  | value; 0xC0 reads exactly 0x00 300 ns after the core's   |
+|                  | release                                                  |
++------------------+----------------------------------------------------------+
+| read of 0xC0     | reads exactly 0x00, and again after the core's release   |
++------------------+----------------------------------------------------------+
+| apply            | a read of 0xC0 follows after one idle cycle; the outcome |
+|                  | must be one that the table below allows                  |
++------------------+----------------------------------------------------------+
+
+The release firing, the B firing and the closing apply are those of the
+release sweep, and a release line with the reset set is judged from depth
+40. For an apply the bench compares the clk_ring edge T that takes its
+header with the clk_q edge R on which the core leaves reset, with q the
+clk_q period. Each bound is widened by 0.1 ns, so that no zero-delay race
+between the two clocks decides a case.
+
++------------------+----------------------------------------------------------+
+| Header taken     | Allowed outcome                                          |
++==================+==========================================================+
+| before R - 3q    | cancelled by the core reset with no load                 |
++------------------+----------------------------------------------------------+
+| R - 3q to R      | cancelled, or loaded by the release firing               |
++------------------+----------------------------------------------------------+
+| R to R + 2q      | loaded by the release firing, or by the B firing         |
++------------------+----------------------------------------------------------+
+| after R + 2q     | loaded by the B firing; 0xC0 reads exactly 0x01 right    |
+|                  | after the apply and after the core's release             |
++------------------+----------------------------------------------------------+
+
+Where the release firing may load, two models run from it as in the
+``cancel`` run, and the first word that fits one of them tells the outcome.
+The read of 0xC0 after the core's release tells whether the apply still
+waits for the B firing. A release firing with the staged set reads samples
+from before the release as far back as its longest delay, so such a line is
+256 samples long and is judged from depth 40 plus half the longest staged
+integer delay. Each case prints its place, state, access and outcome, and
+the run prints the counts in a line that starts with
+``SUMMARY late release sweep``. On the RTL the 84 applies give 34 cancelled,
+27 loaded by the release firing and 23 loaded by the B firing.
+
+Test mode
+~~~~~~~~~
+
+The ``testmode`` run ends with 48 late release cases on clk_f. Each of 8
+places runs in both states with every access. ``rst_n`` falls 31.5, 44.5,
+58.75, 64.5, 79.75, 80.25, 89.5 or 98.75 ns after ``ring_rst_n``. It reaches
+the handshake through the core's reset synchronizer, which takes about
+30 ns at the 10 ns test clock, so the places start earlier than in the
+functional mode. Two places lie 0.25 ns before and after the rise of
+``ring_rst_n``, and the last 0.25 ns before the ring's release edge.
+
+Each case starts from both resets together and one apply that a firing
+loads. A ring reset alone would clear the toggles too, but both resets also
+clear them in a design whose ring side follows the acknowledge, so the
+toggles are at 1 before every case on such a design too. The core then
+stays in reset for 38 clk_f cycles after the fall of ``rst_n``, and every
+apply must be cancelled. With no envelope in this mode, the firing after the
+release is judged by 0xC0 alone, which must read exactly 0x00 once the core
+runs. An apply sent after that must load at the next firing. The run prints
+the counts in a line that starts with ``SUMMARY test mode late release``.
+
+First cycle after a ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``cancel`` run ends with eight ring resets alone while the core runs,
+each followed by an access whose header is taken on the first clk_ring edge
+after the ring's release edge. Four are applies of a new small set, after
+which 0xC0 must read 0x01, and the line fired 220 ns later must run with
+the new set, word by word against the model. The other four are writes to
+delay registers of beam 1, which must read back, with 0xC0 at 0x00. The run
+prints ``SUMMARY first cycle after a ring reset``.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``make bench-cancel`` runs three planted faults, each a patch of
+``rtl/rxc_settings.sv`` in ``tests/cases``. The ``cancel`` run must pass on
+the design and fail on the patched copy.
+
++-------------------------+--------------------------------+-----------------------------------+
+| Case                    | Fault                          | First error on the patched copy   |
++=========================+================================+===================================+
+| ``cancel_kept_request`` | the core takes the ring side's | 0xC1 reads 0x10 after the second  |
+|                         | toggle only in its own reset,  | ring reset case: the B firing     |
+|                         | so a ring reset alone leaves   | loaded a request that the reset   |
+|                         | an apply standing              | left standing                     |
++-------------------------+--------------------------------+-----------------------------------+
+| ``cancel_held_load``    | the core follows from its      | the firing on clk_q edge 1 after  |
+|                         | synchronizer of the            | the fall keeps the previous set   |
+|                         | ``ring_rst_n`` pin instead of  | where it must load                |
+|                         | ring_clearing's, which holds   |                                   |
+|                         | loads from the pin's fall      |                                   |
++-------------------------+--------------------------------+-----------------------------------+
+| ``cancel_late_follow``  | the core follows until a       | 0xC0 reads 0x00 right after the   |
+|                         | registered copy of             | first apply after a ring reset,   |
+|                         | ring_clearing's synchronizer   | and the next line keeps the       |
+|                         | shows the ring out of reset,   | previous set                      |
+|                         | ignoring the pin               |                                   |
++-------------------------+--------------------------------+-----------------------------------+
+
+The late follow needs the extra register to show in a simulation. The ring
+side drops ring_clearing on the same clk_ring edge that takes an apply in
+the first cycle after the release, and both pass equal two-register
+synchronizers. Following ring_clearing's synchronizer alone therefore ends
+on the clk_q edge where the core first sees the new request, and no
+zero-delay run can tell it from the design. In silicon the request can cross
+a cycle ahead of ring_clearing, and the register stands for that.
+
+Readings
+~~~~~~~~
+
+The new cases rely on these readings of the interface specification:
+
+- We read "less than three clk_q edges before the release" as the span in
+  which the firing in the first clk_q cycle after the core's release may
+  load an apply. A core reset cancels an apply only while it lasts. After
+  the release the apply loads as the Apply section says, and within one
+  clk_q period of the sampling edge either firing may load it.
+- An apply taken while the core is in reset shows at the ports only as the
+  0xC0 read right after it, and the core's reset may have cancelled it by
+  then. That read is judged on bit 1 alone unless the core was out of
+  reset more than two clk_q periods before the header.
+- In test mode the firing after the core's release runs with the reset set
+  exactly when 0xC0 reads 0 before it.
+
+Results of the new cases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run passes in the simulator and in Verilator, and so does
+``make bench-cancel``. The twelve runs take about 15 s together in
+Verilator, 7.5 s of it in ``resets``, whose simulated time grows to 1.6 ms.
+The watchdog is 4 ms for that reason.
+
+With release 2.2.1's ``rtl/rxc_settings.sv``, ``rtl/rxc_ring.sv`` and
+``rtl/rxcorr.sv`` in place of the current ones, outside the build, the new
+cases fail as rows T2 and T3 of the design review (Release 2.2.1) describe.
+Every read of 0xC3 fails there too, since that RTL gives revision 2, and
+``+error_limit=N`` raises the limit of 20 errors so that such a run still
+reaches the new cases.
+
++-----------------------+-------------------+-----------------------------------------+
+| Cases                 | Failed            | Errors                                  |
++=======================+===================+=========================================+
+| late release sweep,   | 22 of 84, all     | the apply is lost with no load, and     |
+| applies               | with ``rst_n``    | 0xC0 reads 0x00 right after it where    |
+|                       | 0.1 to 8.4 ns     | the core was already running (row T2)   |
+|                       | before the rise   |                                         |
++-----------------------+-------------------+-----------------------------------------+
+| late release sweep,   | none              |                                         |
+| writes and reads      |                   |                                         |
++-----------------------+-------------------+-----------------------------------------+
+| test mode             | 12 of 48, the     | the write is refused (0xC0 reads 0x02,  |
+|                       | writes and reads  | the register keeps its value), and 0xC0 |
+|                       | at 31.5, 44.5 and | reads 0x01 in the first cycle (row T3)  |
+|                       | 58.75 ns          |                                         |
++-----------------------+-------------------+-----------------------------------------+
+
+In the functional mode rows T1 and T3 need a crossing delay or a late
+synchronizer, which a zero-delay run never gives, so only T2 shows there.

@@ -11,7 +11,7 @@ module tb_rxcorr;
   localparam int     ERROR_LIMIT = 20;
   localparam real    APPLY_TO_FIRE = 220.0;
   localparam real    RESET_SETTLE = 300.0;
-  localparam real    WATCHDOG_NS = 2.0e6;
+  localparam real    WATCHDOG_NS = 4.0e6;
   localparam int     TIMED_START = 40;
   localparam int     TIMED_DEPTH = 55;
   localparam int     HEADER_Q_EDGES = 4;        // clk_q periods from an apply header to a firing that must load it
@@ -125,6 +125,7 @@ module tb_rxcorr;
   bit    run_started = 0;
   int    sync_offset;
   int    errors;
+  int    error_limit;
   int    latency_count;
   int    latency_value;
   int    rate_min;
@@ -133,7 +134,7 @@ module tb_rxcorr;
   function automatic void report_error(string message);
     errors++;
     $display("%0.1f ns ERROR %s", $realtime, message);
-    if (errors >= ERROR_LIMIT)
+    if (errors >= error_limit)
       finish_run();
   endfunction
 
@@ -439,6 +440,8 @@ module tb_rxcorr;
       cancel_rule = cancel_rule_at(cancel_sampled);
       model.q_cycle(valid, data, fire, second, 1, staging);
       alternative.q_cycle(valid, data, fire, second, 0, staging);
+      if (staged != null)
+        staged.q_cycle(valid, data, fire, second, 1, staging);
     end else begin
       if (fire && valid && request == 2)
         report_error($sformatf("bench: firing at sample %0d cannot tell whether the apply loads", index));
@@ -563,18 +566,30 @@ module tb_rxcorr;
 
   // RELEASE LINE AGAINST BOTH SETS
   // Depths below RELEASE_DEPTH still take samples from before the release into the FIR, the
-  // correlator or the decimator filter, so they are judged on beam and first only.
+  // correlator or the decimator filter, so they are judged on beam and first only. A release
+  // firing that may load the staged set reaches further back by its longest delay.
   localparam int RELEASE_DEPTH = 40;
+
+  int release_depth = RELEASE_DEPTH;
+
+  function automatic int staged_release_depth();
+    int longest;
+    longest = 0;
+    for (int e = 0; e < 8 * beams; e++)
+      if (rxc_delay_samples(staging.delay[e]) > longest)
+        longest = rxc_delay_samples(staging.delay[e]);
+    return RELEASE_DEPTH + (longest + 1) / 2;
+  endfunction
 
   function automatic void judge_release(rxc_envelope_t word, rxc_envelope_t other);
     bit fits;
     if (other.line != word.line || other.depth != word.depth || other.beam != word.beam)
       report_error($sformatf("bench: staged model gave line %0d depth %0d beam %0d for line %0d depth %0d beam %0d",
                      other.line, other.depth, other.beam, word.line, word.depth, word.beam));
-    if (word.depth < RELEASE_DEPTH)
+    if (word.depth < release_depth)
       word.known = 0;
     fits = word_fits(word);
-    if (word.depth >= RELEASE_DEPTH) begin
+    if (word.depth >= release_depth) begin
       release_judged++;
       if (other.value == word.value)
         release_shared++;
@@ -585,13 +600,14 @@ module tb_rxcorr;
       return;
     release_misfits++;
     if (release_misfits == 1)
-      release_misfit = $sformatf("depth %0d beam %0d: reset set gives data %0d, staged set %0d, seen beam %0d first %0d data %0d",
+      release_misfit = $sformatf("depth %0d beam %0d: expected data %0d, staged set %0d, seen beam %0d first %0d data %0d",
                                  word.depth, word.beam, word.value, other.value, env_beam, env_first,
                                  env_data);
   endfunction
 
   function automatic void sample_q(longint launched);
     rxc_envelope_t word;
+    rxc_envelope_t kept;
     rxc_envelope_t other;
     bit            judge;
     if (!check_on || model == null)
@@ -611,7 +627,15 @@ module tb_rxcorr;
         return;
       end
       word = model.out_q.pop_front();
-      judge = alternative == null || settle_outcome(word, alternative.out_q.pop_front(), word);
+      judge = 1;
+      if (alternative != null) begin
+        kept = alternative.out_q.pop_front();
+        if (staged != null && word.line == release_line && word.depth < release_depth) begin
+          word.known = 0;
+          kept.known = 0;
+        end
+        judge = settle_outcome(word, kept, word);
+      end
       if (steady != null)
         judge_steady(word, steady.out_q.pop_front());
       if (staged != null) begin
@@ -1632,6 +1656,7 @@ module tb_rxcorr;
     check_status();
 
     release_sweep();
+    late_release_sweep();
   endtask
 
   // Resets in each phase of the apply handshake, after an even and an odd number of applies.
@@ -1983,6 +2008,54 @@ module tb_rxcorr;
     check_status();
   endtask
 
+  // FIRST CYCLE AFTER A RING RESET
+  // A ring reset alone with the core running, then an apply or a write whose header is in the
+  // first clk_ring cycle after the ring's release. The apply loads at the first firing after the
+  // apply window, and the write is accepted.
+  localparam int FIRST_CYCLE_CASES = 8;
+
+  int first_cycle_loads;
+  int first_cycle_writes;
+
+  task automatic first_cycle_case(int index);
+    realtime take;
+    int      address;
+    int      loads_before;
+    bit      apply;
+    apply = index % 2 == 0;
+    if (apply)
+      write_small_set(standard_set(index / 2 % 3 + 1));
+
+    // the release edge follows the return, and the header is taken on the edge after it
+    ring_reset_low(8);
+    take = ring_edge_after($realtime, 2);
+    loads_before = loads;
+    if (apply) begin
+      ring_apply();
+      if (!request_live || ps(apply_take_time) != ps(take))
+        report_error("bench: the apply header was not taken in the first clk_ring cycle after the release");
+      check_register('hc0);
+      wait_ns(APPLY_TO_FIRE);
+      line(400, 400, 0);
+      finish_line();
+      if (loads != loads_before + 1)
+        report_error("bench: the firing after the apply window did not load the apply");
+      first_cycle_loads++;
+    end else begin
+      address = 2 * (8 + index);
+      ring_write(address, ~staging.delay[address / 2][7:0]);
+      if (ps(third_byte_edge) != ps(take + 2.0 * RING_PERIOD))
+        report_error("bench: the write's header was not in the first clk_ring cycle after the release");
+      check_register(address);
+      first_cycle_writes++;
+    end
+    check_register('hc0);
+    note($sformatf("first cycle case: %s, header taken %0.3f ns before a clk_q edge",
+                   apply ? "an apply that the next line loads" : "a write that is read back",
+                   time_of(q_edge_after(take)) - take));
+    check_status();
+  endtask
+
   task automatic test_cancel();
     real phases [4] = '{0.35, 1.1, 1.85, 2.6};
     int  loaded;
@@ -2002,6 +2075,11 @@ module tb_rxcorr;
     end
     note($sformatf("ring reset cases: %0d, %0d loaded, %0d kept", cancel_cases, loaded,
                    cancel_cases - loaded));
+
+    for (int index = 0; index < FIRST_CYCLE_CASES; index++)
+      first_cycle_case(index);
+    $display("SUMMARY first cycle after a ring reset: %0d applies loaded at the next line, %0d writes accepted",
+             first_cycle_loads, first_cycle_writes);
   endtask
 
   // CORE RELEASE SWEEP
@@ -2136,6 +2214,348 @@ module tb_rxcorr;
     source.noise = noise;
     $display("SUMMARY release sweep: %0d cases, %0d with the reset set", sweep_cases,
              sweep_cases - sweep_failed);
+  endtask
+
+  // LATE RELEASE SWEEP
+  // rst_n falls late in a running ring reset, from 60 ns after ring_rst_n up to the edge on which
+  // the ring leaves reset, with the toggles at 1 or an apply pending. One ring access, a write, a
+  // read of 0xC0 or an apply in turn, has its header in the first clk_ring cycle after the ring's
+  // release, and the firing in the first clk_q cycle after the core's release is judged as in the
+  // release sweep.
+  localparam real LATE_FIRST = 60.0;            // ns after ring_rst_n falls
+  localparam real LATE_FINE = 70.0;             // fine steps from here up to the ring's release
+  localparam real LATE_COARSE_STEP = 1.0;
+  localparam real LATE_FINE_STEP = 0.25;
+  localparam int  LATE_ADDRESS = 16;            // delay registers of beam 1 take the writes
+  localparam int  LATE_WRITE = 0;
+  localparam int  LATE_READ = 1;
+  localparam int  LATE_APPLY = 2;
+
+  // Outcomes of an apply taken in the first cycle: 0 cancelled with no load, 1 loaded by the
+  // firing in the first clk_q cycle after the core's release, 2 loaded by the next firing.
+  string    late_access_name [3] = '{"write", "read of C0", "apply"};
+  string    late_outcome_name [3] = '{"cancelled with no load", "loaded by the release firing",
+                                      "loaded by the next firing"};
+  bit       late_toggles_odd;                   // both toggles stand at 1
+  realtime  late_take;                          // clk_ring edge that takes the access's header
+  bit [2:0] late_allowed;                       // outcomes that the apply may have, by code
+  int       late_cases;
+  int       late_failed;
+  int       late_accesses [3];
+  int       late_outcomes [3];
+
+  // The core can still take the toggle in reset up to its release edge, the release firing loads
+  // an apply from three clk_q edges before the release up to one clk_q cycle after its sampling
+  // edge, and an apply that it leaves is loaded by the next firing. Each bound is widened by
+  // CANCEL_GUARD so that no zero-delay race between clk_ring and clk_q decides a case.
+  function automatic bit [2:0] apply_outcomes(realtime take, realtime released);
+    real      q_cycle;
+    bit [2:0] allowed;
+    q_cycle = test_mode ? period_f : period_q;
+    allowed[0] = ps(take) < ps(released + CANCEL_GUARD);
+    allowed[1] = ps(take) >= ps(released - 3.0 * q_cycle - CANCEL_GUARD)
+                 && ps(take) <= ps(released + 2.0 * q_cycle + CANCEL_GUARD);
+    allowed[2] = ps(take) >= ps(released - CANCEL_GUARD);
+    return allowed;
+  endfunction
+
+  // Before div_sync is registered the release lies at least 30 clk_f cycles ahead.
+  function automatic bit [2:0] late_rule();
+    if (release_cycle < 0)
+      return 3'b001;
+    return apply_outcomes(late_take, time_of(release_cycle));
+  endfunction
+
+  function automatic string outcome_list(bit [2:0] allowed);
+    string text;
+    text = "";
+    for (int i = 0; i < 3; i++)
+      if (allowed[i])
+        text = {text, text == "" ? "" : " or ", late_outcome_name[i]};
+    return text;
+  endfunction
+
+  // An apply header for this slice in the next ring cycle, with nothing booked until its edge:
+  // the core may be in reset. An apply that only the next firing can load is booked there.
+  task automatic late_apply_header();
+    @(posedge ring_clock);
+    #1;
+    ring_in_valid = 1;
+    ring_in_data = 8'h40;
+    @(posedge ring_clock);
+    if (ps($realtime) != ps(late_take))
+      report_error($sformatf("bench: apply header taken at %0.3f ns, planned at %0.3f ns", $realtime,
+                             late_take));
+    late_allowed = late_rule();
+    if (late_allowed == 3'b100) begin
+      request_live = 1;
+      apply_drive_time = $realtime - RING_PERIOD + 1.0;
+      apply_take_time = $realtime;
+    end
+    #1;
+    ring_in_valid = 0;
+    ring_in_data = next_junk();
+    #3;
+    if (ring_out_valid !== 1'b1 || ring_out_data != 8'h4f)
+      report_error($sformatf("apply header came out as valid %b data %02h", ring_out_valid,
+                             ring_out_data));
+  endtask
+
+  // The access from the edge before the ring's release; an apply is followed by a read of 0xC0
+  // after one idle cycle.
+  task automatic late_access(int access, int address, output bit [7:0] value);
+    if (access == LATE_WRITE) begin
+      ring_write(address, ~staging.delay[address / 2][7:0]);
+      if (ps(third_byte_edge) != ps(late_take + 2.0 * RING_PERIOD))
+        report_error("bench: the write's header was not in the first clk_ring cycle after the release");
+    end else if (access == LATE_READ) begin
+      ring_read('hc0, value);
+      if (ps(third_byte_edge) != ps(late_take + 2.0 * RING_PERIOD))
+        report_error("bench: the read's header was not in the first clk_ring cycle after the release");
+    end else begin
+      late_apply_header();
+      ring_read('hc0, value);
+    end
+  endtask
+
+  // The read of 0xC0 in the first cycle finds nothing pending and nothing refused, and the one
+  // after an apply finds it pending unless the core can have taken or loaded it by then.
+  function automatic void judge_first_read(int access, bit [7:0] value, string name);
+    if (access == LATE_READ && value != 8'h00)
+      report_error($sformatf("late release, %s: register C0 read %02h in the first clk_ring cycle after the release, expected 00",
+                             name, value));
+    if (access == LATE_APPLY && late_allowed == 3'b100 && value != 8'h01)
+      report_error($sformatf("late release, %s: register C0 read %02h right after the apply, expected 01",
+                             name, value));
+    if (access == LATE_APPLY && value[7:1] != 0)
+      report_error($sformatf("late release, %s: register C0 read %02h right after the apply, expected 00 or 01",
+                             name, value));
+  endfunction
+
+  // 0xC0 once both resets have settled: 0 after a write or a read, and after an apply 1 exactly
+  // when it waits for the next firing. Returns the apply's outcome when the read tells it, else -1.
+  function automatic int judge_settled_read(int access, bit [7:0] value, string name);
+    if (access != LATE_APPLY) begin
+      if (value != 8'h00)
+        report_error($sformatf("late release, %s: register C0 read %02h after the release, expected 00",
+                               name, value));
+      return -1;
+    end
+    if (value[7:1] != 0)
+      report_error($sformatf("late release, %s: register C0 read %02h after the release, expected 00 or 01",
+                             name, value));
+    if (!value[0]) begin
+      request_live = 0;
+      return -1;
+    end
+
+    // Pending: the release firing kept the previous set and the next firing loads.
+    if (alternative != null) begin
+      model = alternative;
+      alternative = null;
+    end
+    cancel_index = -1;
+    if (!request_live) begin
+      request_live = 1;
+      apply_drive_time = late_take - RING_PERIOD + 1.0;
+      apply_take_time = late_take;
+    end
+    return 2;
+  endfunction
+
+  task automatic late_toggles_to_one();
+    ring_apply();
+    check_register('hc0);
+    wait_ns(APPLY_TO_FIRE);
+    single(0, 64);
+    if (request_live)
+      report_error("bench: the firing did not load the apply that sets the toggles");
+    late_toggles_odd = 1;
+  endtask
+
+  // rst_n falls delay ns after ring_rst_n, which is low for 8 clk_ring cycles from 1 ns after a
+  // clk_ring edge. Both resets keep their least lengths, as in the release sweep.
+  task automatic late_case(real delay, bit pending, int access);
+    realtime  ring_edge;
+    realtime  ring_fall;
+    realtime  core_fall;
+    realtime  rise;
+    realtime  released;
+    bit [7:0] first_value;
+    bit [7:0] value;
+    int       address;
+    int       outcome;
+    int       interval;
+    int       errors_before;
+    string    name;
+
+    errors_before = errors;
+    name = $sformatf("rst_n %0.3f ns after ring_rst_n, %s, %s", delay,
+                     pending ? "apply pending" : "toggles at 1", late_access_name[access]);
+    if (!late_toggles_odd)
+      late_toggles_to_one();
+
+    // handshake state
+    ring_write('h80, pending ? 8'h03 : 8'h06);
+    if (pending) begin
+      ring_apply();
+      check_register('hc0);
+      wait_ns(APPLY_TO_FIRE);
+    end
+
+    // fall and rise times, each clear of the clk_f rising edges
+    ring_edge = ring_edge_after($realtime + 1.0, 1);
+    forever begin
+      ring_fall = ring_edge + 1.0;
+      core_fall = ring_fall + delay;
+      rise = ring_fall + 8.0 * RING_PERIOD;
+      if (clear_of_clk_f(ring_fall) && clear_of_clk_f(core_fall) && clear_of_clk_f(rise))
+        break;
+      ring_edge = ring_edge_after(ring_edge, 1);
+    end
+    late_take = ring_edge_after(rise, 3);
+
+    release_fire = bare(0);
+    release_fire_on = 1;
+    release_staged = 1;
+    quiet_until = 0;
+    release_judged = 0;
+    release_misfits = 0;
+    release_staged_misfits = 0;
+    release_shared = 0;
+    late_allowed = 0;
+    address = LATE_ADDRESS + 2 * (late_cases % 8);
+    first_value = 0;
+    fork
+      begin
+        wait_until(ring_fall);
+        ring_reset_assert(0);
+        wait_until(rise);
+        ring_reset_release();
+        late_access(access, address, first_value);
+      end
+      begin
+        wait_until(core_fall);
+        core_reset_assert();
+        cancel_from = 0;
+        cancel_until = 0;
+        wait_ns(4.0 * period_f);
+        rst_n = 1;
+        rst_rise_cycle = cycle;
+        pulse_div_sync(4);
+
+        // An apply that the release firing may load runs both outcomes until the envelope tells.
+        if (access == LATE_APPLY) begin
+          late_allowed = late_rule();
+          if (late_allowed[1]) begin
+            cancel_index = 0;
+            cancel_outcome = -1;
+            cancel_shared = 0;
+            release_depth = staged_release_depth();
+          end
+        end
+      end
+    join
+    released = time_of(release_cycle);
+    judge_first_read(access, first_value, name);
+
+    // a longer line where the release firing may load, whose early depths are not judged
+    interval = release_depth > RELEASE_DEPTH ? 2 * SWEEP_INTERVAL : SWEEP_INTERVAL;
+    wait_release();
+    plan_fire(interval, bare(1));
+    plan_fire(2 * interval, bare(0));
+    next_fire = 2 * interval;
+
+    // both resets settled
+    wait_ns(RESET_SETTLE);
+    ring_read('hc0, value);
+    outcome = judge_settled_read(access, value, name);
+    if (access == LATE_WRITE)
+      check_register(address);
+    wait_sample(interval + 1);
+    check_status();
+
+    // a later apply loads at the closing firing
+    ring_write('h80, 8'h09);
+    ring_apply();
+    check_register('hc0);
+    wait_sample(2 * interval + 1);
+    if (request_live)
+      report_error("bench: the closing firing did not load the apply");
+    wait_until(pending_clear_time);
+    check_register('hc0);
+    drain();
+    staged = null;
+    release_depth = RELEASE_DEPTH;
+
+    // the apply's outcome against its rule
+    if (access == LATE_APPLY && outcome < 0) begin
+      outcome = 0;
+      if (cancel_index == 0) begin
+        if (cancel_outcome < 0) begin
+          report_error($sformatf("late release, %s: no envelope word told the apply's outcomes apart",
+                                 name));
+          alternative = null;
+        end else if (cancel_outcome == 1) begin
+          outcome = 1;
+          loads++;
+        end
+      end
+    end
+    cancel_index = -1;
+    if (access == LATE_APPLY) begin
+      late_outcomes[outcome]++;
+      if (!late_allowed[outcome])
+        report_error($sformatf("late release, %s: the apply was %s, header taken %0.3f ns after the core's release, which allows %s",
+                               name, late_outcome_name[outcome], late_take - released,
+                               outcome_list(late_allowed)));
+    end
+
+    // the line fired at the release
+    note($sformatf("late release: %s, core released %0.1f ns and header taken %0.1f ns after ring_rst_n fell%s: %0d words judged, %0d differ from the %s set, %0d from the staged set",
+                   name, released - ring_fall, late_take - ring_fall,
+                   access == LATE_APPLY ? {", ", late_outcome_name[outcome]} : "", release_judged,
+                   release_misfits, outcome == 1 ? "staged" : "reset", release_staged_misfits));
+    if (release_judged == 0 || (outcome != 1 && release_shared * 10 > release_judged))
+      report_error($sformatf("bench: late release, %s: %0d of %0d judged words are alike under both sets",
+                             name, release_shared, release_judged));
+    if (release_misfits != 0)
+      report_error($sformatf("late release, %s: the line fired at the release does not run with the %s set, %0d words differ from it; first at %s",
+                             name, outcome == 1 ? "staged" : "reset", release_misfits, release_misfit));
+    late_cases++;
+    late_accesses[access]++;
+    if (errors != errors_before)
+      late_failed++;
+    late_toggles_odd = access != LATE_APPLY;
+  endtask
+
+  // Each place is run with an apply pending and with the toggles at 1, on different accesses.
+  task automatic late_place(real delay, int place);
+    late_case(delay, 1, (place + 1) % 3);
+    late_case(delay, 0, place % 3);
+  endtask
+
+  // 1 ns steps from 60 ns after ring_rst_n falls, then 0.25 ns steps from 10 ns before its rise
+  // up to the ring's release edge, 99 ns after the fall. No place lies on a clk_ring edge or on
+  // the rise.
+  task automatic late_release_sweep();
+    real released_after;
+    int  noise;
+    int  place;
+    noise = source.noise;
+    source.noise = CANCEL_NOISE;
+    released_after = 10.0 * RING_PERIOD - 1.0;
+    late_toggles_odd = 1;                       // one apply since the last case's resets
+    place = 0;
+    for (int k = 0; LATE_FIRST + (k + 0.5) * LATE_COARSE_STEP < LATE_FINE; k++)
+      late_place(LATE_FIRST + (k + 0.5) * LATE_COARSE_STEP, place++);
+    for (int k = 0; LATE_FINE + (k + 0.5) * LATE_FINE_STEP < released_after; k++)
+      late_place(LATE_FINE + (k + 0.5) * LATE_FINE_STEP, place++);
+    source.noise = noise;
+    $display("SUMMARY late release sweep: %0d cases at %0d places, %0d writes, %0d reads of C0, %0d applies (%0d cancelled, %0d loaded by the release firing, %0d by the next firing), %0d failed",
+             late_cases, place, late_accesses[LATE_WRITE], late_accesses[LATE_READ],
+             late_accesses[LATE_APPLY], late_outcomes[0], late_outcomes[1], late_outcomes[2],
+             late_failed);
   endtask
 
   // CHANNEL MUTE
@@ -2691,6 +3111,121 @@ module tb_rxcorr;
              STREAM_FIRE, STREAM_SAMPLES, real'(4 * (STREAM_SAMPLES - STREAM_FIRE)) * period_f / 1000.0);
   endtask
 
+  // LATE RELEASE IN TEST MODE
+  // The late release cases on clk_f, where the core stays in reset for 38 clk_f cycles past the
+  // fall of rst_n, so that it is still in reset when the ring's first access comes. With no
+  // envelope the firing after the release is judged by 0xC0 alone: nothing may be pending.
+  task automatic late_case_f(real delay, bit pending, int access);
+    realtime  ring_edge;
+    realtime  ring_fall;
+    realtime  core_fall;
+    realtime  rise;
+    bit [7:0] first_value;
+    bit [7:0] value;
+    int       address;
+    int       outcome;
+    int       errors_before;
+    string    name;
+
+    errors_before = errors;
+    name = $sformatf("test mode, rst_n %0.2f ns after ring_rst_n, %s, %s", delay,
+                     pending ? "apply pending" : "toggles at 1", late_access_name[access]);
+
+    // Toggles at 1 from both resets and one loaded apply. The ring reset alone would clear them
+    // too, but both together also clear them in a design whose ring side follows the acknowledge.
+    both_resets_low();
+    while (cycle < release_cycle)
+      @(negedge clk_f);
+    core_running = 1;
+    ring_apply();
+    check_register('hc0);
+    fire_read_pending(8, PENDING_CLEAR_RING_EDGES);
+
+    // handshake state
+    ring_write('h80, pending ? 8'h03 : 8'h06);
+    if (pending) begin
+      ring_apply();
+      check_register('hc0);
+    end
+
+    ring_edge = ring_edge_after($realtime + 1.0, 1);
+    ring_fall = ring_edge + 1.0;
+    core_fall = ring_fall + delay;
+    rise = ring_fall + 8.0 * RING_PERIOD;
+    if (!clear_of_clk_f(core_fall))
+      report_error($sformatf("bench: %s: rst_n falls on a clk_f edge", name));
+    late_take = ring_edge_after(rise, 3);
+    late_allowed = 0;
+    address = LATE_ADDRESS + 2 * (late_cases % 8);
+    first_value = 0;
+    fork
+      begin
+        wait_until(ring_fall);
+        ring_reset_assert(0);
+        wait_until(rise);
+        ring_reset_release();
+        late_access(access, address, first_value);
+      end
+      begin
+        wait_until(core_fall);
+        core_reset_assert();
+        wait_ns(4.0 * period_f);
+        rst_n = 1;
+        rst_rise_cycle = cycle;
+        pulse_div_sync(4);
+      end
+    join
+    judge_first_read(access, first_value, name);
+    while (cycle < release_cycle)
+      @(negedge clk_f);
+    core_running = 1;
+
+    // nothing pending once the core runs; a write is read back
+    wait_ns(6.0 * RING_PERIOD);
+    ring_read('hc0, value);
+    outcome = judge_settled_read(access, value, name);
+    if (access == LATE_WRITE)
+      check_register(address);
+    if (access == LATE_APPLY) begin
+      if (outcome < 0)
+        outcome = 0;
+      late_outcomes[outcome]++;
+      if (!late_allowed[outcome])
+        report_error($sformatf("late release, %s: the apply was %s, which the core's release %0.1f ns after it allows only as %s",
+                               name, late_outcome_name[outcome],
+                               time_of(release_cycle) - late_take, outcome_list(late_allowed)));
+    end
+
+    // a later apply loads at the next firing
+    ring_apply();
+    check_register('hc0);
+    fire_read_pending(8, PENDING_CLEAR_RING_EDGES);
+    check_flags(8'h00, $sformatf("after the late release, %s", name));
+    note($sformatf("late release: %s, core released %0.1f ns and header taken %0.1f ns after ring_rst_n fell%s",
+                   name, time_of(release_cycle) - ring_fall, late_take - ring_fall,
+                   access == LATE_APPLY ? {", ", late_outcome_name[outcome]} : ""));
+    late_cases++;
+    late_accesses[access]++;
+    if (errors != errors_before)
+      late_failed++;
+  endtask
+
+  // A few places, each with every access. rst_n reaches the handshake through the core's reset
+  // synchronizer, whose few clk_f cycles take about 30 ns at the 10 ns test clock, so the places
+  // start 30 ns after the fall of ring_rst_n. Two lie in the clk_f cycle of its rise, one on each
+  // side, and the last in the cycle before the ring's release.
+  task automatic late_release_f();
+    real places [8] = '{31.5, 44.5, 58.75, 64.5, 79.75, 80.25, 89.5, 98.75};
+    foreach (places[p])
+      for (int access = 0; access < 3; access++) begin
+        late_case_f(places[p], 1, access);
+        late_case_f(places[p], 0, access);
+      end
+    $display("SUMMARY test mode late release: %0d cases at %0d places, %0d writes, %0d reads of C0, %0d applies (%0d cancelled), %0d failed",
+             late_cases, $size(places), late_accesses[LATE_WRITE], late_accesses[LATE_READ],
+             late_accesses[LATE_APPLY], late_outcomes[0], late_failed);
+  endtask
+
   task automatic test_testmode();
     bit [7:0] value;
     longint   sampled;
@@ -2761,10 +3296,13 @@ module tb_rxcorr;
     check_flags(8'h00, "after the last firing");
 
     stream_after_release();
+    late_release_f();
   endtask
 
   initial begin
     errors = 0;
+    error_limit = ERROR_LIMIT;
+    void'($value$plusargs("error_limit=%d", error_limit));
     latency_count = 0;
     latency_value = 0;
     rate_min = -1;

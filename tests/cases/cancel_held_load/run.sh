@@ -5,9 +5,10 @@ root=$(cd "$here/../../.." && pwd)
 cd "$root"
 
 # The bench's cancel run must pass on the design and fail on a copy of the
-# RTL that holds every load from the core's view of a ring reset alone until
-# the ring side leaves reset, which loses the firings that the cancel window
-# must load. The arguments are the command that runs a bench.
+# RTL whose core follows the ring reset from its synchronizer of the
+# ring_rst_n pin, which holds loads from the pin's fall and loses the firings
+# that the cancel window must load. The arguments are the command that runs
+# a bench.
 work=build/checks/cases/cancel_held_load
 rm -rf "$work"
 mkdir -p "$work"
@@ -44,7 +45,7 @@ if grep -q 'BENCH FAIL' "$work/fault.log"; then
   echo "PASS cancel_held_load: the held load refused ($(grep -m1 'ERROR' "$work/fault.log" | cut -c1-110))"
 else
   tail -5 "$work/fault.log"
-  echo "FAIL cancel_held_load: the cancel run passed loads held through a ring reset alone"
+  echo "FAIL cancel_held_load: the cancel run passed loads held from the fall of ring_rst_n"
   status=1
 fi
 exit $status

@@ -5,8 +5,9 @@ root=$(cd "$here/../../.." && pwd)
 cd "$root"
 
 # The bench's cancel run must pass on the design and fail on a copy of the
-# RTL whose ring reset keeps the apply request. The arguments are the
-# command that runs a bench.
+# RTL whose core takes the ring side's toggle in its own reset only, so that
+# a ring reset alone leaves an apply standing. The arguments are the command
+# that runs a bench.
 work=build/checks/cases/cancel_kept_request
 rm -rf "$work"
 mkdir -p "$work"
@@ -40,10 +41,10 @@ fi
 # PLANTED FAULT
 "$@" -f "$work/fault.f" +test=cancel > "$work/fault.log" 2>&1
 if grep -q 'BENCH FAIL' "$work/fault.log"; then
-  echo "PASS cancel_kept_request: the kept request refused ($(grep -m1 'ERROR' "$work/fault.log" | cut -c1-100))"
+  echo "PASS cancel_kept_request: the standing apply refused ($(grep -m1 'ERROR' "$work/fault.log" | cut -c1-100))"
 else
   tail -5 "$work/fault.log"
-  echo "FAIL cancel_kept_request: the cancel run passed a ring reset that keeps the apply request"
+  echo "FAIL cancel_kept_request: the cancel run passed a ring reset alone that leaves an apply standing"
   status=1
 fi
 exit $status
