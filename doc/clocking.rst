@@ -76,6 +76,13 @@ stand about 3 to 4 um from their old sites, and the macro clock latencies
 stayed within 2 ps of their old values (315.6 ps at the stage 1 macro at SS,
 run 26).
 
+From release 2.2.2 every tree buffer is centred over its nearest core ground
+strap in the same way before the tree is legalized. In the channels beside
+the macros the strap in the halo is cut, and a BUFx16f leaf 4 um from the
+nearest ground strap set a drop of 1.70% on VSS (run 44). With all 397 tree
+buffers on the straps the drop is 1.12% on VSS and 1.25% on VDD, set by a
+macro again (run 45).
+
 Clock wires are estimated on M5 (set_wire_rc -clock -layer M5) and routed on
 M4 to M7.
 

@@ -9,7 +9,7 @@ built, ``rtl/``, ``model/``, ``tb/``, the constraints and the flow stages
 stay as in release 2.1, and ``make`` still rebuilds release 2.1's routed
 database bit for bit. The fix is a stage on that database.
 
-Release 2.2.1 is laid out anew from ``rtl/``, which holds the frame status
+Releases 2.2.1 and 2.2.2 are laid out anew from ``rtl/``, which holds the frame status
 register, so this fix is no longer built and its make targets are gone. The
 patches and tables in ``eco/``, ``flow/eco_spares.tcl``, ``scripts/eco/``,
 the fix's cases and ``signoff/rxcorr_eco.toml`` stay in the tree as the

@@ -475,7 +475,8 @@ release 2.2 takes it in the same slots. For the slice array it changes
 these points and nothing else:
 
 - Every mask is new. Cells, their places and the clock tree are those of a
-  new run of release 2.1's flow (run 44).
+  new run of release 2.1's flow, with every clock-tree buffer standing over
+  a ground strap (run 45).
 - 0xC3 reads 0x30 or 0x31, the layout revision 3 and ``frame_cut``.
 - The resets need no order and no distance between them. The host rule of
   release 2.2.1 (``ring_rst_n`` held low 30 ns after a fall of ``rst_n``)
@@ -496,7 +497,7 @@ these points and nothing else:
 
   They hold 11,721 registers, so a top's patterns change for every chain.
 - The timing views, netlist, SPEF, reports and figures of the hand-off are
-  those of the release 2.2.2 layout (run 45).
+  those of the release 2.2.2 layout (run 46).
 
 What rests on estimates
 -----------------------

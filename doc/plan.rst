@@ -816,6 +816,10 @@ floorplan, spare groups and flow.
   side's reset. The hold register of release 2.2.1 is gone.
 - 0xC3 reads a layout revision of 3. Every register keeps release 2.2's
   meaning.
+- The clock tree stage centres every tree buffer over its nearest ground
+  strap, as it already did for the macro leaf copies, so that no BUFx16f in
+  a channel beside a macro draws its current along the rails (rxcorr clock
+  trees).
 
 The layout keeps the outline, ports, pin shapes, pin order, macro sites,
 grid and M7 reservation of releases 1.1 to 2.2.1, so a top built for release

@@ -199,6 +199,27 @@ foreach entry $held_macro {
   $copy setPlacementStatus PLACED
   lappend macro_report [list $pin_name $clock [$leaf getName] $distance]
 }
+
+# TREE BUFFERS OVER THE GROUND STRAPS
+# A tree buffer switches every cycle and draws the largest current of any
+# standard cell. In the channels beside the macros the strap next to the
+# halo is cut, and a BUFx16f leaf 4 um from the nearest ground strap set the
+# worst ground drop (run 44), so every tree buffer is centred over its
+# nearest ground strap before legalization.
+set strap_moves 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_} [$inst getName]] || [regexp {^clkbuf_macro_} [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [box_centre $box] x y
+  set half [expr {([$box xMax] - [$box xMin]) / 2}]
+  set strap [nearest_strap_x VSS $x $y]
+  if {$strap != $x} {
+    $inst setLocation [expr {$strap - $half}] [$box yMin]
+    incr strap_moves
+  }
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -305,6 +326,7 @@ puts $report "pads at the tree roots (buffers, mean latency reached at slow)"
 dict for {clock entry} $pads {
   puts $report [format "  %-9s %2d %8.1f" $clock {*}$entry]
 }
+puts $report "tree buffers moved over a ground strap $strap_moves"
 puts $report "shift mode, tree against clk_f at slow, before and after (ps)"
 puts $report [join $shift_report \n]
 puts $report "macro clock pins (latency at slow and fast, leaf copied, distance to its driver in um)"

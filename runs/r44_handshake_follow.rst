@@ -82,5 +82,16 @@ The final DEF's sha256 starts 9135a5fa, the GDS's cd4672cd. The chain check
 netlist. A partial sign-off of the timing, layout and logic groups passed
 all 20 checks: setup +40.6 / +228.0 / +258.1 ps at SS / TT / FF, hold
 +32.0 / +20.8 / +9.2 ps, shift hold +32.0 / +17.4 / +7.4 ps, 96.5 mW, and the
-crossing check with the new ``ring_clearing`` synchronizer. The whole
-sign-off of this layout is run 45.
+crossing check with the new ``ring_clearing`` synchronizer. Its static drop
+was 1.67% on VDD and 1.70% on VSS. The sign-off bar of 2.25% holds the worse
+rail, but the specification holds VSS to 1.60%, so the project's drop split
+check fails on this layout:
+
+::
+
+    drop/VDD  1.6729 % (at most 3), 11.7 mV at clkbuf_3_5__f_clk_f (75.438, 94.23)
+    drop/VSS  1.6996 % (at most 3), 11.9 mV at clkbuf_leaf_48_clk_f (49.032, 143.1)
+
+Both worst points are BUFx16f clock-tree buffers in the channels beside the
+macros, which run 42's worst point (9.45 mV at ``clkbuf_3_0__f_clk_f``) was
+too. The layout was not signed off; run 45 is its repair.

@@ -229,8 +229,13 @@ taps included. Each run has a record of its own, titled by its number.
 |     |                   | handoff |             |           | shift   |           | 1.49%,   |     |
 |     |                   |         |             |           | FF      |           | 1.35%    |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
-| 44  | 0146fbf (release  | final   | +35.6       | 0         | +32.7   | 3 tracks  | 0 router | 54% |
-|     | 2.2.2, new        |         |             |           | SS,     |           |          |     |
-|     | layout)           |         |             |           | +10.1   |           |          |     |
-|     |                   |         |             |           | FF      |           |          |     |
+| 44  | 0146fbf (release  | final   | +35.6       | 0         | +32.7   | 3 tracks  | 0 router;| 54% |
+|     | 2.2.2, new        |         |             |           | SS,     |           | IR       |     |
+|     | layout)           |         |             |           | +10.1   |           | 1.67%,   |     |
+|     |                   |         |             |           | FF      |           | 1.70%    |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 45  | 0146fbf, tree     | final   | +35.2       | 0         | +27.6   | 2 tracks  | 0 router;| 54% |
+|     | buffers over the  |         |             |           | SS,     |           | IR       |     |
+|     | ground straps     |         |             |           | +10.1   |           | 1.25%,   |     |
+|     |                   |         |             |           | FF      |           | 1.12%    |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
