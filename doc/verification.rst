@@ -136,7 +136,7 @@ every A firing in this mode.
 The ``cancel`` run resets the ring while an apply is pending and the core
 already sees it. ``ring_rst_n`` falls 1 ns after a clk_ring edge, and the run
 picks the edge so that the third clk_ring edge after the fall, where the ring
-side takes back its request, lies 0.35, 1.1, 1.85 or 2.6 ns (within 0.25 ns)
+side shows the clear of its request toggle to the core, lies 0.35, 1.1, 1.85 or 2.6 ns (within 0.25 ns)
 before a clk_q edge. The ADC strobe before the A firing is moved so that its
 ``fire_start`` is sampled on the wanted clk_q edge after the fall, from the
 first to the fourteenth. The cancel edge is the third clk_q edge after that
@@ -342,7 +342,9 @@ The bench relies on these readings of the interface specification:
   24 clk_f cycles are still accepted.
 - A firing in the first clk_q cycle after the core's release runs with the
   reset set whatever the apply handshake held, because a reset cancels an
-  apply and never creates one (interface specification, Resets).
+  apply and never creates one (interface specification, Resets). The one
+  exception is an apply whose request changed less than three clk_q edges
+  before the release (section Release 2.2.2, Readings).
 - The interface specification (Sampling) defines outputs once the ADC has
   run for 256 samples after the core reset. We read this as a rule on data,
   so a word whose samples all came after the release is judged before then.
@@ -822,8 +824,9 @@ run (run 41).
 Sign-off's draw (run 42) put no mutant in the new hold logic of the
 settings. Five mutants of it were made by hand in copies of the RTL and run
 once through every bench run, outside the build. The one that holds loads
-through a ring reset alone stands in the build as a planted fault of the
-``cancel`` run (``make bench-cancel``, ``tests/cases/cancel_held_load``):
+through a ring reset alone was a planted fault of the ``cancel`` run in
+release 2.2.1. Release 2.2.2 replaces the hold logic and its planted faults
+(section Release 2.2.2):
 
 +----------------------------------------------+---------------------------+
 | Mutant                                       | Result                    |
@@ -1043,3 +1046,10 @@ reaches the new cases.
 
 In the functional mode rows T1 and T3 need a crossing delay or a late
 synchronizer, which a zero-delay run never gives, so only T2 shows there.
+
+The late follow without the extra register, a follow that ends on
+ring_clearing's synchronizer and ignores the pin, survives every run and
+stays a listed weakness of the bench. It changes the outcome only when the
+request synchronizer resolves a cycle ahead of ring_clearing's, which the
+review simulation of the handshake units models (design review, Release
+2.2.2) and no zero-delay case can reach.
