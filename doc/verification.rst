@@ -1047,9 +1047,41 @@ reaches the new cases.
 In the functional mode rows T1 and T3 need a crossing delay or a late
 synchronizer, which a zero-delay run never gives, so only T2 shows there.
 
+Sign-off's draw (run 46) put no mutant on the follow logic. Seven mutants
+of it were made by hand in copies of the RTL and run once through every
+bench run, outside the build:
+
++----------------------------------------------+---------------------------+
+| Mutant                                       | Result                    |
++==============================================+===========================+
+| no clear of the request toggle in the ring   | killed by every run       |
+| reset                                        | (unknown toggles)         |
++----------------------------------------------+---------------------------+
+| the core reset forces the acknowledge to 0   | killed by ``resets``,     |
+|                                              | ``handshake``,            |
+|                                              | ``testmode`` and two more |
++----------------------------------------------+---------------------------+
+| loads allowed while the core follows         | killed by ``cancel``,     |
+|                                              | ``mute`` and ``resets``   |
++----------------------------------------------+---------------------------+
+| ring_clearing taken one clk_ring edge early  | killed by ``cancel`` and  |
+| (the ring reset itself)                      | ``mute``                  |
++----------------------------------------------+---------------------------+
+| follow from the pin alone                    | killed by ``cancel`` and  |
+|                                              | ``mute``                  |
++----------------------------------------------+---------------------------+
+| follow ended by ring_clearing alone          | survived every run        |
++----------------------------------------------+---------------------------+
+| clear on the third clk_ring edge of the      | survived every run        |
+| reset instead of the fourth                  |                           |
++----------------------------------------------+---------------------------+
+
 The late follow without the extra register, a follow that ends on
 ring_clearing's synchronizer and ignores the pin, survives every run and
-stays a listed weakness of the bench. It changes the outcome only when the
-request synchronizer resolves a cycle ahead of ring_clearing's, which the
-review simulation of the handshake units models (design review, Release
-2.2.2) and no zero-delay case can reach.
+stays a listed weakness of the bench, as does the clear on the third edge.
+Each changes the outcome only when the request synchronizer resolves a cycle
+ahead of ring_clearing's, which no zero-delay case can reach. The review
+simulation of the handshake units (design review, Release 2.2.2) models
+that, and on 3,000 of its random cases it refused both mutants: the early
+clear with loads of cancelled applies and applies never loaded, the late
+follow with applies lost.

@@ -239,3 +239,9 @@ taps included. Each run has a record of its own, titled by its number.
 |     | ground straps     |         |             |           | +10.1   |           | 1.25%,   |     |
 |     |                   |         |             |           | FF      |           | 1.12%    |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 46  | f420e1f (run 45's | sign-   | +40.5       | 0         | +6.6    | 0         | 0 beyond | 54% |
+|     | layout)           | off:    | (sign-off)  |           | FF,     |           | stock;   |     |
+|     |                   | PASS    |             |           | +8.9    |           | IR       |     |
+|     |                   |         |             |           | shift   |           | 1.25%,   |     |
+|     |                   |         |             |           | FF      |           | 1.12%    |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
