@@ -1054,8 +1054,9 @@ bench run, outside the build:
 +----------------------------------------------+---------------------------+
 | Mutant                                       | Result                    |
 +==============================================+===========================+
-| no clear of the request toggle in the ring   | killed by every run       |
-| reset                                        | (unknown toggles)         |
+| no clear of the request toggle in the ring   | killed by every run (the  |
+| reset                                        | first apply reads as not  |
+|                                              | pending)                  |
 +----------------------------------------------+---------------------------+
 | the core reset forces the acknowledge to 0   | killed by ``resets``,     |
 |                                              | ``handshake``,            |
