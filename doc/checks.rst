@@ -625,3 +625,43 @@ and an empty used-spare list:
 The view check fails on two setup arcs of the ring inputs at SS, 5.58 and
 5.54 ps pessimistic, and stays in the pending list. The safe-side check
 passes.
+
+Release 2.2.2
+-------------
+
+On run 46 (the layout of run 45), with the chain table of release 2.2.2
+and an empty used-spare list:
+
++------------+--------+------------------------------------------------------+
+| Check      | Result | Detail                                               |
++============+========+======================================================+
+| scan       | pass   | chains 0 to 6 of 1,465 flops inverted, chain 7 of    |
+|            |        | 1,466 as shifted in, none wrong                      |
++------------+--------+------------------------------------------------------+
+| reset      | pass   | no control output unknown after the reset            |
++------------+--------+------------------------------------------------------+
+| clocks     | pass   | latest register 300.4 ps (clk_f), 299.3 ps (clk_h),  |
+|            |        | 308.6 ps (clk_q) at SS; skew at most 26.4 ps;        |
+|            |        | crossing skew 15.7 ps (SS), 13.7 ps (FF), 16.2 ps    |
+|            |        | (shift)                                              |
++------------+--------+------------------------------------------------------+
+| layout     | pass   | SLVT 4.3%, outline, pins and M7 reservation;         |
+|            |        | utilization 52.03% at the floorplan                  |
++------------+--------+------------------------------------------------------+
+| latency    | pass   | 184 cycles in both runs                              |
++------------+--------+------------------------------------------------------+
+| drop       | pass   | 1.25% on VDD, 1.12% on VSS                           |
++------------+--------+------------------------------------------------------+
+| spares     | pass   | 83 groups, 1,245 cells tied off, farthest 13.455 um  |
++------------+--------+------------------------------------------------------+
+| endpoints  | pass   | both modes, 166 tied spare clock pins left out       |
++------------+--------+------------------------------------------------------+
+| equivalence| pass   | the routed netlist proved equal to the RTL           |
++------------+--------+------------------------------------------------------+
+
+The view check fails on six arcs of the ring inputs ``ring_in_data[0]`` to
+``[2]``, 6.36 to 14.00 ps pessimistic, and stays in the pending list. The
+safe-side check passes. The drop split check failed on run 44's layout
+(1.70% on VSS) and passes on run 45's, after the tree buffers were moved
+over the ground straps.
+
