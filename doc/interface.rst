@@ -461,7 +461,9 @@ Resets
   late). The ring side clears its toggle on the fourth clk_ring edge after
   the fall and holds it at 0 while its reset lasts, so the core has taken
   the 0 before the ring leaves reset, and ``apply_pending`` reads 0 from the
-  ring's release.
+  ring's release. In a four-state simulation of power-up this needs clk_q
+  to run, that is a ``div_sync`` before the ring's first release, since the
+  divided clocks are unknown until then (slice plan, Resets).
 - An apply frame in the first clk_ring cycle after the ring's release is
   taken as any other. A write in that cycle is accepted. When the core is
   out of reset, the apply loads at the next accepted ``fire_start`` (see
