@@ -30,7 +30,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-.PHONY: handoff-views release-checks spares spares-picture check-spares-place previous-floorplan bench-cancel handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case clean FORCE
+.PHONY: handoff-views release-checks spares spares-picture check-spares-place previous-floorplan bench-cancel handoff bench-case views check-views check-views-case check-view-side view-unit-derate view-model-table check-floorplan-case all synth floorplan place cts route finish picture equivalence early layout-checks check-floorplan signoff bench sim ring16 ring16-case ci prove-mutant prove-mutant-case check-handshake check-handshake-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish handoff equivalence
@@ -369,7 +369,7 @@ release-checks:
 	$(MAKE) -k checks check-spares check-endpoints CHECK_CHAINS=scripts/checks/scan_chains.tsv || status=1; \
 	$(MAKE) --no-print-directory equivalence EQ_STAGE=6_final || status=1; \
 	$(MAKE) -k check-cases check-spares-case check-floorplan-case check-masks-case bench-case bench-cancel ring16 ring16-case \
-	  prove-mutant prove-mutant-case || status=1; \
+	  prove-mutant prove-mutant-case check-handshake check-handshake-case || status=1; \
 	$(MAKE) -k -j3 THREADS=1 check-views || status=1; \
 	$(MAKE) -k check-views-case check-view-side || status=1; \
 	exit $$status
@@ -443,7 +443,8 @@ ring16: $(RING_DIR)/bench.f
 ring16-case: $(RING_DIR)/bench.f
 	sh tests/cases/ring16_late_apply/run.sh $(call ring_sim,$<,+period_ns=$(PERIOD_NS))
 
-ci: bench bench-case bench-cancel place equivalence early layout-checks check-floorplan check-floorplan-case check-spares-place ring16 ring16-case
+ci: bench bench-case bench-cancel place equivalence early layout-checks check-floorplan check-floorplan-case check-spares-place ring16 ring16-case \
+	check-handshake check-handshake-case
 
 # The floorplan check must refuse a pin on the wrong side, an outline that
 # is not the frozen one, a failed grid via, a supply pad on a reserved M7

@@ -8,9 +8,10 @@ trees and crossing skew, the cell and floorplan figures of the final layout,
 the latency at two reset-to-``div_sync`` offsets, and the static drop of each
 rail, where sign-off bounds only the worse one. Release 2.1 adds two more,
 on the spare cells and on unclocked registers and unconstrained endpoints,
-and release 2.2 a comparison of two GDS files mask by mask. Each ends with a
-non-zero exit and a line that names the fault, and each has a bad input in
-``tests/cases`` that it must refuse.
+and release 2.2 a comparison of two GDS files mask by mask. Release 2.2.2
+adds a simulation of the handshake units with crossing delays, which reads
+the RTL alone. Each ends with a non-zero exit and a line that names the
+fault, and each has a bad input in ``tests/cases`` that it must refuse.
 
 The checks read the final layout in ``build/rxcorr``: the netlist
 ``6_final.v``, the DEF ``6_final.def`` and the parasitics ``6_final.spef``
@@ -56,6 +57,12 @@ Running
 +-------------------+-------------------------------------------+--------------+
 | ``check-masks-    | the mask comparison on a moved cell and   | 2 min        |
 | case``            | on a copy                                 |              |
++-------------------+-------------------------------------------+--------------+
+| ``check-          | the handshake units alone, with crossing  | 3 min        |
+| handshake``       | delays and late synchronizers             |              |
++-------------------+-------------------------------------------+--------------+
+| ``check-          | the judge on five bad inputs and the      | 2 min        |
+| handshake-case``  | check on two planted faults               |              |
 +-------------------+-------------------------------------------+--------------+
 
 The targets are defined in ``scripts/checks/checks.mk``, which the Makefile
@@ -399,6 +406,238 @@ since the equivalence check gives no answer there (pending list). Its case
 ``netlist_run_old_fix`` runs the same on release 2.1's netlist, which has no
 frame status register, and must see it fail on a read of 0xC3. Each build
 takes about 5 minutes.
+
+Handshake units
+---------------
+
+The top-level bench runs without delays, so the synchronizers of the apply
+handshake always resolve in step, and a fault that needs one of them to
+resolve ahead of another cannot show there. ``make check-handshake`` runs
+the RTL of the ring side, the settings, the reset control and the divider
+alone in the simulator, under ``tb/tb_handshake.sv``. The bench drives ring
+frames at the ring input and models the demodulator's firing at
+``fire_accept``. Within the bounds of the functional SDC:
+
+- the crossings of ``apply_req`` and ``ring_clearing`` to the core and of
+  ``apply_ack`` back to the ring side take up to 0.78125 ns each (0.5 ns in
+  test mode),
+- ``ring_rst_n`` reaches each side up to 4.78125 ns after the port, so that
+  either side can see it first,
+- in about half the cases one of the six synchronizers of the handshake and
+  of the two resets takes the first to fourth change of its input one
+  destination edge late. Its first stage is forced to the old value over
+  the edge that would have captured the change.
+
+Each case writes a staging set, loads it with an apply where the case asks
+for the toggles at 1, writes a second set and then resets the ring, often
+with an apply pending, a core reset or a firing near the fall. The bench
+follows every value of the request toggle through the crossing and both
+stages of the core's synchronizer, marked with the apply that set it or with
+the ring reset's clear, and judges each load and each follow of the core by
+the apply that it takes. Once both resets are over, a firing must load any
+apply still pending, and a closing apply must load at the next firing and
+clear ``apply_pending``. The case then prints one line, with up to five
+failures between the brackets, each a tag and its detail::
+
+  RESULT case=12000 checks=11 failures=0 applies=2 loads=2 cancelled_core=0 cancelled_ring=0 margin_fall=9.375 margin_rise=- late=1 []
+
+A case fails on any of these:
+
++------------------------+----------------------------------------------------+
+| Tag                    | Fault                                              |
++========================+====================================================+
+| ``SPURIOUS_LOAD``      | a load of the toggle value of power-up or of the   |
+|                        | ring reset's clear                                 |
++------------------------+----------------------------------------------------+
+| ``CANCELLED_LOAD``     | a load of an apply that a reset has cancelled or   |
+|                        | that is already loaded                             |
++------------------------+----------------------------------------------------+
+| ``WRONG_SET``          | an active set after a load that is not the set     |
+|                        | staged when the apply was taken                    |
++------------------------+----------------------------------------------------+
+| ``APPLY_LOST``         | the follow takes back an apply taken after the     |
+|                        | ring's release, with ``ring_rst_n`` high and no    |
+|                        | ring reset since                                   |
++------------------------+----------------------------------------------------+
+| ``FOLLOW_LATE``        | the cleared request reaches the core outside its   |
+|                        | own reset before the core follows                  |
++------------------------+----------------------------------------------------+
+| ``PENDING_AT_RELEASE`` | ``apply_pending`` other than 0 at the ring's       |
+|                        | release                                            |
++------------------------+----------------------------------------------------+
+| ``NOT_LOADED``         | an apply still pending after the resets that the   |
+|                        | next firing does not load                          |
++------------------------+----------------------------------------------------+
+| ``END_STATE``          | toggles apart or ``apply_pending`` high after that |
+|                        | firing                                             |
++------------------------+----------------------------------------------------+
+| ``WRITE_REFUSED``,     | a write refused, or 0xC0 read other than 0, in the |
+| ``READ_C0``            | first clk_ring cycle after a release               |
++------------------------+----------------------------------------------------+
+| ``WINDOW_MISS``        | no load by a firing sampled before the third       |
+|                        | clk_ring edge after the fall, with the header at   |
+|                        | least four clk_q edges old                         |
++------------------------+----------------------------------------------------+
+| ``WINDOW_LATE``        | a load by a firing sampled on the third clk_q edge |
+|                        | after that clk_ring edge or later, the fourth when |
+|                        | a synchronizer other than the ring side's reset    |
+|                        | synchronizer is late                               |
++------------------------+----------------------------------------------------+
+| ``CLOSING_APPLY``      | the closing apply not loaded, or ``apply_pending`` |
+|                        | still high after it                                |
++------------------------+----------------------------------------------------+
+| ``X_POWERUP``, ``X``   | an unknown handshake signal once the power-up      |
+|                        | resets are over                                    |
++------------------------+----------------------------------------------------+
+| ``TIMEOUT``            | no end within 400 us (40 us in test mode)          |
++------------------------+----------------------------------------------------+
+
+The two margins show how close the follow comes to its bounds (interface
+specification, Resets). The fall margin runs from the clk_q edge where the
+core starts to follow to the first edge with the cleared request, and the
+rise margin from the edge where it stops to the first edge with the request
+of an apply taken in the first clk_ring cycle after a release. The rise
+margin counts only an apply taken with ``ring_rst_n`` high and seen outside
+a core reset, since the next reset cancels any other.
+
+``scripts/checks/handshake_cases.py`` writes the case list from a fixed seed,
+so every build runs the same 19,486 cases. About half come from five random
+families and the rest from a fixed grid:
+
++-------------------+------------+-----------+----------------------------------------------+
+| Family            | Functional | Test mode | Cases                                        |
++===================+============+===========+==============================================+
+| ``ring``          | 2,400      | 600       | a ring reset of 8 to 20 cycles at any phase, |
+|                   |            |           | apply headers from six clk_ring edges before |
+|                   |            |           | the fall to two after it, firings, and in    |
+|                   |            |           | three of four an access after the release    |
++-------------------+------------+-----------+----------------------------------------------+
+| ``window``        | 1,600      | 400       | one firing from 15 ns before to 60 ns after  |
+|                   |            |           | the fall, with an apply header near it       |
++-------------------+------------+-----------+----------------------------------------------+
+| ``core``          | 2,400      | 600       | ``rst_n`` from 320 ns before the fall to     |
+|                   |            |           | 120 ns after the rise, core resets of 3.2 to |
+|                   |            |           | 320 ns (40 ns in test mode), ``div_sync`` 4  |
+|                   |            |           | to 16 cycles after them                      |
++-------------------+------------+-----------+----------------------------------------------+
+| ``back_to_back``  | 1,200      | 300       | two to four ring resets 1 to 60 ns apart,    |
+|                   |            |           | with up to three core resets                 |
++-------------------+------------+-----------+----------------------------------------------+
+| ``powerup``       | 300        | 100       | both resets from power-up, either ending     |
+|                   |            |           | first, ``ring_rst_n`` low for at least 85 ns |
+|                   |            |           | after clk_ring starts                        |
++-------------------+------------+-----------+----------------------------------------------+
+| ``late_rst_n``    | 2,520      |           | ``rst_n`` falling in 1 ns steps from 40 ns   |
+|                   |            |           | before the rise of ``ring_rst_n`` to 29 ns   |
+|                   |            |           | after it, ring resets of 8 and 20 cycles,    |
+|                   |            |           | toggles at 1                                 |
++-------------------+------------+-----------+----------------------------------------------+
+| ``ring_phase``    | 1,600      |           | the clk_ring phase in 50 ps steps, an apply  |
+|                   |            |           | in the first clk_ring cycle after the        |
+|                   |            |           | release                                      |
++-------------------+------------+-----------+----------------------------------------------+
+| ``cancel_window`` | 1,932      |           | one firing in 0.25 ns steps from 5 to 45 ns  |
+|                   |            |           | after the fall, the header three clk_ring    |
+|                   |            |           | edges old                                    |
++-------------------+------------+-----------+----------------------------------------------+
+| ``ring_in_core``  | 1,674      |           | ``ring_rst_n`` falling in 2 ns steps from    |
+|                   |            |           | 5 ns before the fall of ``rst_n`` to 40 ns   |
+|                   |            |           | after its rise, core resets of 20, 100 and   |
+|                   |            |           | 300 ns                                       |
++-------------------+------------+-----------+----------------------------------------------+
+| ``test_rst_n``    |            | 1,500     | ``rst_n`` at 100 places around the ring      |
+|                   |            |           | reset                                        |
++-------------------+------------+-----------+----------------------------------------------+
+| ``test_window``   |            | 360       | one firing at 120 places after the fall      |
++-------------------+------------+-----------+----------------------------------------------+
+| all               | 15,626     | 3,860     |                                              |
++-------------------+------------+-----------+----------------------------------------------+
+
+Each grid family runs every place with a few fixed sets of crossing delays,
+pin delays and late synchronizers. In test mode the times of the ring's
+sequence shrink with the ring period, from 10 ns to 0.78125 ns. In the
+power-up family the divider starts unknown only where ``div_sync`` comes at
+least 14 ns before the rise of ``ring_rst_n``. A four-state simulation keeps
+the divided clocks unknown up to the first ``div_sync``, while in silicon
+they run from power-up, so a ring that leaves reset before it reads
+``apply_pending`` as X (design review, Release 2.2.2, row U2). The other
+power-up cases start the divider at 0.
+
+The cases run ``HANDSHAKE_JOBS`` (8) at a time, one simulator thread each,
+and each case's ``RESULT`` line is kept. ``scripts/checks/handshake_judge.py``
+prints the cases by family, the checks judged, the applies, loads and
+cancels, how many of the late synchronizers that the cases ask for were
+taken, the least margins of each mode, and up to three examples of each tag.
+It fails on any tag, on a case without a ``RESULT`` line or with more than
+one, on a count of lines that differs from the case list, and on an empty
+list or empty results.
+
+Bad input ``handshake_judge``: nineteen cases of the list with their results
+on the design, which must pass, and the same results with one line removed,
+with one line taken from the early clear fault below and with one line twice,
+empty results and an empty case list, which must each be refused with their
+own message.
+
+``make check-handshake-case`` also runs two faults planted in copies of the
+RTL, each a patch in ``tests/cases``. Both pass every run of the top-level
+bench. The check must pass on the design and fail on the patched copy. To
+save time the two cases run every eighth case of the list (2,435 cases).
+
++---------------------------+-------------------------------+---------------------------+---------------------------+
+| Case                      | Fault                         | Every eighth case         | Whole list                |
++===========================+===============================+===========================+===========================+
+| ``handshake_late_follow`` | the core follows until        | 83 fail, ``APPLY_LOST``   | 377 fail, ``APPLY_LOST``  |
+|                           | ring_clearing's synchronizer  |                           |                           |
+|                           | shows the release, ignoring   |                           |                           |
+|                           | the pin                       |                           |                           |
++---------------------------+-------------------------------+---------------------------+---------------------------+
+| ``handshake_early_clear`` | the ring side clears its      | 284 fail,                 | 1,929 fail,               |
+|                           | request toggle on the third   | ``CANCELLED_LOAD`` 138,   | ``CANCELLED_LOAD`` 698,   |
+|                           | clk_ring edge of its reset    | ``NOT_LOADED`` 147        | ``NOT_LOADED`` 1,237      |
+|                           | instead of the fourth         |                           |                           |
++---------------------------+-------------------------------+---------------------------+---------------------------+
+
+The late follow takes back an apply in the first clk_ring cycle after the
+release whenever the request crosses ahead of ring_clearing, by a shorter
+crossing delay or a late synchronizer of ring_clearing. Every case that it
+fails has an apply in that cycle, and 377 of the 7,040 such cases fail.
+
+The bench expects the clear on the fourth clk_ring edge, as the interface
+specification has it, so the early clear passes for a change made by the
+apply that set the toggle. A firing that loads it is refused as a load of an
+apply already loaded or cancelled, and an apply whose request it takes back
+is refused as not loaded.
+
+On the release 2.2.2 RTL the check passes in 2 minutes 47 seconds and
+2 minutes 57 seconds in two runs, with 8 cases at a time on a machine of 15
+cores:
+
++--------------------------+--------------------------------------------------+
+| Figure                   | Result                                           |
++==========================+==================================================+
+| cases                    | 19,486, none failed                              |
++--------------------------+--------------------------------------------------+
+| checks judged            | 214,541, with 50,520 applies, 43,158 loads,      |
+|                          | 2,554 applies cancelled by the core reset and    |
+|                          | 4,805 by the ring reset                          |
++--------------------------+--------------------------------------------------+
+| late synchronizers       | 7,746 taken of the 10,335 that the cases ask     |
+|                          | for, the others asking for a change that does    |
+|                          | not come                                         |
++--------------------------+--------------------------------------------------+
+| least fall margin        | 6.250 ns (two clk_q periods), 0.781 ns in test   |
+|                          | mode (one clk_f period)                          |
++--------------------------+--------------------------------------------------+
+| least rise margin        | 15.625 ns (five clk_q periods), 1.562 ns in test |
+|                          | mode (two clk_f periods)                         |
++--------------------------+--------------------------------------------------+
+
+The functional margins are those of the design review (Release 2.2.2, row
+U1). The check reads the RTL alone, so it does not cover the netlist or the
+clock tree's skew between the synchronizers. Nor does it cover two late
+synchronizers in one case, or one that resolves more than one edge late.
+``make check-handshake-case`` took 1 minute 36 seconds and 1 minute 52
+seconds in the same two runs.
 
 Results
 -------

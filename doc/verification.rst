@@ -1052,4 +1052,6 @@ ring_clearing's synchronizer and ignores the pin, survives every run and
 stays a listed weakness of the bench. It changes the outcome only when the
 request synchronizer resolves a cycle ahead of ring_clearing's, which the
 review simulation of the handshake units models (design review, Release
-2.2.2) and no zero-delay case can reach.
+2.2.2) and no zero-delay case can reach. The handshake check catches it, and
+a ring side that clears its request toggle one clk_ring edge early as well
+(rxcorr own checks, Handshake units).

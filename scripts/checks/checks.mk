@@ -23,7 +23,7 @@ CHECK_CASES := scan_gated_chain scan_chain_table scan_clk_h_bypass reset_unknown
 	abstract_m7 pin_order_swap drop_split scan_spare_count endpoint_spare_count spare_flop_off_chain endpoint_used_flop
 
 .PHONY: checks check-scan check-reset check-clocks check-layout check-latency check-drop check-cases check-spares check-spares-case check-endpoints spare-leakage \
-	check-masks check-masks-case check-netlist-run
+	check-masks check-masks-case check-netlist-run check-handshake check-handshake-case
 
 checks: check-scan check-reset check-clocks check-layout check-latency check-drop
 
@@ -203,3 +203,34 @@ check-masks:
 # The comparison must refuse a GDS with one cell moved and pass a copy.
 check-masks-case:
 	PLATFORM_DIR=$(PLATFORM_DIR) PYTHON_EXE=$(PYTHON_EXE) THREADS=$(THREADS) sh tests/cases/gds_cell_moved/run.sh $(CHECK_GDS)
+
+# HANDSHAKE UNITS
+# The ring side, settings, reset control and divider alone, with crossing
+# delays within the SDC's bounds, ring_rst_n reaching the two sides apart and
+# one synchronizer taking a chosen change a destination edge late. The case
+# list is fixed, and the cases run side by side in the simulator.
+HANDSHAKE_DIR = $(CHECK_DIR)/handshake
+HANDSHAKE_JOBS ?= 8
+HANDSHAKE_CASE_CACHE = build/checks/cases/handshake_cache
+
+check-handshake:
+	rm -rf $(HANDSHAKE_DIR)
+	mkdir -p $(HANDSHAKE_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"] + ["tb/tb_handshake.sv"]))' \
+		> $(HANDSHAKE_DIR)/bench.f
+	python3 scripts/checks/handshake_cases.py $(HANDSHAKE_DIR)/cases.txt
+	xargs -P $(HANDSHAKE_JOBS) -L 1 $(call handshake_sim,$(HANDSHAKE_DIR)/cache) -f $(HANDSHAKE_DIR)/bench.f < $(HANDSHAKE_DIR)/cases.txt 2>&1 \
+		| grep '^RESULT' > $(HANDSHAKE_DIR)/results.txt; \
+	python3 scripts/checks/handshake_judge.py $(HANDSHAKE_DIR)/cases.txt $(HANDSHAKE_DIR)/results.txt
+
+# The judge must refuse results with a line missing, repeated or failed, and
+# an empty file. The check must pass on the design and fail on two faults
+# planted in copies of the RTL: a follow that ends on ring_clearing's
+# synchronizer alone, and a request toggle cleared one clk_ring edge early.
+check-handshake-case:
+	@rm -rf $(HANDSHAKE_CASE_CACHE); \
+	status=0; \
+	sh tests/cases/handshake_judge/run.sh || status=1; \
+	HANDSHAKE_JOBS=$(HANDSHAKE_JOBS) sh tests/cases/handshake_late_follow/run.sh $(call handshake_sim,$(HANDSHAKE_CASE_CACHE)) || status=1; \
+	HANDSHAKE_JOBS=$(HANDSHAKE_JOBS) sh tests/cases/handshake_early_clear/run.sh $(call handshake_sim,$(HANDSHAKE_CASE_CACHE)) || status=1; \
+	exit $$status
