@@ -1081,8 +1081,7 @@ The late follow without the extra register, a follow that ends on
 ring_clearing's synchronizer and ignores the pin, survives every run and
 stays a listed weakness of the bench, as does the clear on the third edge.
 Each changes the outcome only when the request synchronizer resolves a cycle
-ahead of ring_clearing's, which no zero-delay case can reach. The review
-simulation of the handshake units (design review, Release 2.2.2) models
-that, and on 3,000 of its random cases it refused both mutants: the early
-clear with loads of cancelled applies and applies never loaded, the late
-follow with applies lost.
+ahead of ring_clearing's, which no zero-delay case can reach. The handshake
+check models that and refuses both mutants (rxcorr own checks, Handshake
+units): the late follow with applies lost, the early clear with loads of
+cancelled applies and applies never loaded.
