@@ -422,7 +422,9 @@ each phase of the handshake, and an apply, write or read in the first
 clk_ring cycle after the release. Crossing delays went up to 0.78 ns,
 ``ring_rst_n`` reached the two sides up to 4.78 ns apart in either order,
 and in about 60% of the cases one of six synchronizers took a chosen change
-one edge late. No case broke a rule of the specification.
+one edge late. Apart from four-state power-up (row U2), no case broke a rule
+of the specification. The review's bench became the project's handshake
+check (rxcorr own checks, Handshake units).
 
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 | #   | Finding                                     | Severity | Fix                                          | Covered by                          |
@@ -438,10 +440,12 @@ one edge late. No case broke a rule of the specification.
 |     | depends on rst_n.                           |          |                                              |                                     |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 | U2  | In a four-state simulation of power-up, the | note     | None in the design: clk_q runs from          | Reset check (``div_sync`` before    |
-|     | divided clocks stay unknown until the first |          | power-up in silicon, and the core then takes | the ring's release)                 |
-|     | ``div_sync``, so the core's acknowledge and |          | the cleared toggle during its reset. A       |                                     |
+|     | divided clocks stay unknown until the first |          | power-up in silicon, and the core then takes | the ring's release); the handshake  |
+|     | ``div_sync``, so the core's acknowledge and |          | the cleared toggle during its reset. A       | check's power-up cases give it too  |
 |     | ``apply_pending`` read X when the ring      |          | four-state test of power-up gives            |                                     |
-|     | leaves its first reset before it. Release   |          | ``div_sync`` before the ring's release.      |                                     |
-|     | 2.2.1 behaves the same, as its forced       |          |                                              |                                     |
-|     | acknowledge is a clk_q register too.        |          |                                              |                                     |
+|     | leaves its first reset before it (742 of    |          | ``div_sync`` before the ring's release.      |                                     |
+|     | 1,758 in-spec power-up cases). By reasoning |          |                                              |                                     |
+|     | release 2.2.1 behaves the same, as its      |          |                                              |                                     |
+|     | forced acknowledge is a clk_q register too  |          |                                              |                                     |
+|     | (not simulated).                            |          |                                              |                                     |
 +-----+---------------------------------------------+----------+----------------------------------------------+-------------------------------------+
