@@ -245,3 +245,9 @@ taps included. Each run has a record of its own, titled by its number.
 |     |                   |         |             |           | shift   |           | 1.25%,   |     |
 |     |                   |         |             |           | FF      |           | 1.12%    |     |
 +-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
+| 47  | aae90f8 (release  | release | +40.5       | 0         | +6.6    | 0         | 0 beyond | 54% |
+|     | 2.2.2)            | run:    | (sign-off)  |           | FF,     |           | stock;   |     |
+|     |                   | PASS,   |             |           | +8.9    |           | IR       |     |
+|     |                   | handoff |             |           | shift   |           | 1.25%,   |     |
+|     |                   |         |             |           | FF      |           | 1.12%    |     |
++-----+-------------------+---------+-------------+-----------+---------+-----------+----------+-----+
